@@ -1,0 +1,476 @@
+veleta-lmg specification
+========================
+
+veleta-lmg gathers dictionary-encoded strings for late materialization in a
+data-warehouse query accelerator, which carries eight of these engines, one
+per query pipeline. Four lanes each take two row IDs per cycle from the query
+pipeline, read each row's dictionary code from a window of the column, and
+drop codes that are already being fetched. Unique codes cross a 4x4 crossbar
+to a shared dictionary page cache. The top sums string lengths in request
+order into output offsets, returns the offsets to the query pipeline and
+writes the string bytes through a 256-bit AXI4 write master. Page fills use a
+256-bit AXI4 read master. The process is ASAP7; setup is signed off at SS,
+0.63 V, 100 C and hold at SS and FF, at 943 ps (1.06 GHz).
+
+Ports, registers and memory formats are in ``doc/interface.rst``. This page
+is the behaviour, the microarchitecture, the clocking, the floorplan and the
+metal-only B0 revision.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - placed
+     - SRAMs
+     - planned cells
+   * - lane partition
+     - ``veleta_lane``
+     - hardened, four copies
+     - 2 ``fakeram7_256x32``, 2 ``fakeregfile_128x64``
+     - about 27,000
+   * - top
+     - ``veleta``
+     - top level
+     - 4 ``fakeram7_256x32``, 4 ``fakeram_256x128``
+     - about 18,000 of its own
+
+The pending-table depth ``PENDING_DEPTH`` (16 to 48, planned 32) sets most of
+the lane's size. The figures from synthesis are in ``runs/``.
+
+Every SRAM sits behind a wrapper (``veleta_sram_*``), every clock gate behind
+``veleta_clock_gate`` and every reset synchronizer behind
+``veleta_reset_sync``. The SRAM views are typical only, so timing through them
+is an estimate with a 10% derate.
+
+Normal operation
+----------------
+
+Software writes the bases, the length limit and the lane enables, then
+writes CTRL.start. The start copies those registers into the core, clears
+the counters and every cache tag (column pages, offset pages and heap lines),
+and raises ``run`` for each enabled lane. The query pipeline then sends each
+enabled lane its row IDs, two per beat, ending with a beat that has
+``row_last``. For every row the engine writes the row's string to the lane's
+output buffer and returns the row's end offset on ``row_ofs``. A lane is done
+when its last beat has been written and answered and its last offset reply
+has been taken; the job ends when every enabled lane is done.
+
+Invalidating the tags at each start means that a new job never sees column
+pages, offset pages or heap lines of an earlier one, even when the bases are
+unchanged and memory was rewritten in between.
+
+Lane
+----
+
+Each lane is a pipeline of two row slots. Slot 0 carries even rows and slot 1
+odd rows, because the code page buffer holds even rows in bank 0 and odd rows
+in bank 1, and the filter has one copy per slot.
+
+Intake and dispatch
+   The row-ID link ends in the intake register (the port register, edge 1
+   in the latency table), with one skid entry behind it. The dispatcher takes
+   rows of the oldest beat in order, one per slot and at most two per cycle,
+   and gives each row the next entry of the row-order queue. Two rows of one
+   beat with the same parity take two cycles. A row whose column page is
+   absent moves to the miss register, where it waits alone for its page
+   while later rows go on; a second absent row holds the dispatcher until
+   the first has gone. A beat is taken from the link only when the
+   row-order queue has two free entries.
+
+Code page buffer
+   Two ``fakeram7_256x32`` hold eight pages of 64 rows. Page slot ``p`` is
+   row ID bits [8:6]; the tag is bits [31:9], held in flops with a valid bit.
+   Within a bank the word address is {row[8:6], row[5:1]}. A page is filled
+   through ``col_req``/``col_fill`` in 32 pieces of two words. Its tag is
+   invalid from the request to the last piece. Fill words are written in
+   cycles in which the dispatcher reads neither bank. When a row of page
+   ``p`` is dispatched and page ``p + 1`` is neither resident nor being
+   filled, and no fill is outstanding, page ``p + 1`` is requested
+   (prefetch). A demand miss is requested before a prefetch. A code word is
+   a 30-bit code and a null flag; a null row skips the filter and has an
+   empty string.
+
+Filter
+   Two ``fakeregfile_128x64`` hold identical copies; slot ``s`` reads copy
+   ``s`` and an insert writes both. The set index is
+   code[6:0] ^ code[13:7] ^ code[20:14] ^ code[27:21]. A set holds two ways of
+   {code[29:0], valid, pending} (way 0 in bits [31:0]). The regfile's pending
+   bit is written with each insert but never read for the decision: the
+   qualifier is a per-way in-flight flop (256 per lane), set by the insert
+   and cleared by a return of the lookup that owns the way, or by the core
+   reset. Returns never write the regfile, so stale contents after a reset or
+   at power-up only cause a repeat lookup. One age flop per set names the way
+   inserted last.
+
+   The regfile is read at edge 3 with the set of the code read at edge 2.
+   In the next cycle each row compares its code with both ways, selects the
+   way and reads its in-flight flop. Inserts are forwarded into this compare
+   from the classify stage (an insert that lands at the next edge) and from
+   the insert that lands at the read edge itself, since the regfile returns
+   old data on a read during a write. The two codes in the compare stage are
+   also compared with each other.
+
+Classify
+   A row that hits a way whose in-flight flop is set (or a forwarded insert)
+   is a duplicate. A row whose code equals that of the other slot's unique
+   row in the same stage is a duplicate of it. Any other non-null row is
+   unique: it takes a pending-table entry, is inserted into the filter and
+   issues a lookup tagged with its entry. The insert goes to the way that
+   holds the code if there is one, else to an invalid way (way 0 first),
+   else to the way not inserted last (A0 replacement). A lane inserts at
+   most one code per cycle, so when both rows of the stage are unique with
+   different codes the second is classified one cycle later and the stages
+   behind it hold. The pipeline also holds when no pending entry is free or
+   the lookup register is still full. A held stage reads its SRAM again at
+   the next edge, since a macro output is valid only in the cycle after its
+   access.
+
+Pending table
+   ``PENDING_DEPTH`` entries, one per unique code whose rows await strings.
+   An entry holds the code, its filter set and way, an owns-way bit, a
+   current bit, a done bit, the result {length, heap offset, 16-byte heap
+   row} and the count of rows in the row-order queue that point at it.
+
+   - A return completes exactly the entry named in its tag. If that entry
+     owns its way, the way's in-flight flop is cleared, unless an insert
+     writes the same way in the same cycle.
+   - An insert into a way clears the owns-way bit of any entry that owns it,
+     so that a late return of an evicted code never clears another code's
+     flop.
+   - A new entry for a code clears the current bit of any older entry with
+     that code. A duplicate joins the current entry of its code, found by
+     comparing codes.
+   - An entry is freed when it is done and its row count falls to zero. A
+     duplicate that joins in the same cycle keeps it.
+
+   A duplicate always finds a current entry: its way's in-flight flop was
+   set when it was compared, so the owning entry was not yet done, and it
+   cannot be freed before the duplicate joins in the classify cycle. A row
+   compared while its code returns therefore takes the returned result.
+   Strings of duplicates are served from the entry, never re-read.
+
+Row-order queue
+   64 entries in request order, allocated at dispatch and written at
+   classify with the row's entry number or the null flag. Up to two rows
+   leave per cycle from the head, each when it is classified and its entry
+   is done (or it is null). A row whose result returns at an edge leaves in
+   the cycle after it. The leaving rows read their entries into the output
+   register and lower the entries' row counts.
+
+Top
+---
+
+Lookup crossbar
+   A lookup of code ``c`` goes to cache bank ``k`` = c[7:6], the bank that
+   holds its offset page. Each lane has a two-entry queue per bank, so a
+   busy bank does not hold up the lane's lookups to other banks. Each bank
+   takes one lookup per cycle, round robin over the four lanes, so up to
+   four lookups per cycle are served. ``lkup_ready`` is high when the queue
+   for the code's bank has room.
+
+Cache banks
+   Bank ``k`` has an offset bank (``fakeram7_256x32``) holding four pages of
+   64 codes: page slot c[9:8], tag c[29:10], word address {c[9:8], c[5:0]}.
+   The granted lookup reads the offset bank at edge 6. In the next cycle the
+   page tag is checked, the length is compared with the job's limit for the
+   over-limit counter, and the heap row R = offset[23:4] of the string's
+   first byte is requested from data bank R[1:0]. A bank whose page is
+   absent requests the page (ID 4 + k) and takes no new lookups until it is
+   filled and the lookup has been read again.
+
+Data cache
+   The four ``fakeram_256x128`` data banks form one 16 KB cache of heap rows,
+   interleaved by row: heap row R lives in data bank R[1:0], so the 16 rows
+   of a 256-byte heap line are spread over all four banks and a long string
+   can be read at up to 64 bytes per cycle. The cache is direct-mapped by
+   line: line index offset[13:8], tag offset[23:14], held in flops with a
+   valid bit. A data bank's word address is {offset[13:8], offset[7:6]}.
+   Each data bank serves one read per cycle. Its requesters are the four
+   cache banks (first rows) and the four output stages (tail rows); a fill
+   write takes the bank first, and a request that lost is served before a
+   newer one. The line tag is checked with the read. A read that misses
+   returns a miss and starts a fill of the line (ID 8) unless one is under
+   way; its requester retries after the fill. One line fill is outstanding
+   at a time.
+
+Returns
+   Each cache bank returns its results through a two-entry buffer. Each lane
+   takes one return per cycle, round robin over the banks. A bank whose
+   buffer is full stops taking lookups.
+
+Fill engine
+   One AXI4 read master serves nine requesters: the four lanes' column pages
+   (ID 0 to 3, from COL_BASE[l] + 256 * page), the four cache banks' offset
+   pages (ID 4 to 7, from DICT_BASE + 256 * c[29:6]) and heap lines (ID 8,
+   from HEAP_BASE + 256 * offset[23:8]). Every burst is 8 beats of 32 bytes.
+   Address requests are served round robin. A read beat is taken into one
+   holding register and passed on: to a lane as four 64-bit pieces, to an
+   offset bank as eight 32-bit words, to the data cache as two rows in one
+   cycle. ``mem_rready`` is low while the holding register is full.
+
+Output stages
+   One per lane. A stage takes up to two rows per cycle from its lane, adds
+   each length to the lane's running offset, returns the end offsets on
+   ``row_ofs``, and packs the string bytes into 32-byte beats at
+   OUT_BASE[l] plus the offset. A string of up to 16 bytes comes whole from
+   the lane; the first 16 bytes of a longer one come from the lane and the
+   rest (its tail rows) are read from the data cache, up to two rows per
+   cycle. A beat is passed on when it is full, or as a partial beat with
+   strobes when the lane has no next row ready, so an isolated row is not
+   held back.
+
+Write master
+   Round robin over the lanes' beats, each beat a one-beat burst with the
+   lane's ID. A lane's beats keep their order.
+
+Registers
+   The AXI4-Lite slave and the registers of ``doc/interface.rst`` run on
+   ``cfg_clk``. The start, the register copies and the counters cross
+   between ``cfg_clk`` and ``clk``, which share edges; the start is a
+   register on ``cfg_clk`` that the core turns into a one-cycle pulse. A0
+   compares each offset-bank result with the limit and counts those above
+   it. The read path of STATUS.over_limit exists in A0 and reads a constant
+   0 there (kept through synthesis).
+
+Latency
+-------
+
+Latency is counted in clock edges from the edge that takes a beat at a
+``row_`` port to the edge after which its first string byte is valid on
+``mem_wdata``, for a hit without contention. An SRAM address is driven from
+the stage before, so each access costs one edge and its data is used in the
+next cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 1
+     - Intake register (the port register; there is no register at the west
+       edge or in the spine).
+   * - 2
+     - Code bank access; code, set index and filter address in the next
+       cycle.
+   * - 3
+     - Filter access; compare, way select and in-flight qualifier in the
+       next cycle.
+   * - 4
+     - Classify register.
+   * - 5
+     - Lookup register; the lookup leaves the lane.
+   * - 6
+     - Crossbar register at the bank and offset bank access.
+   * - 7
+     - Data bank access, addressed from the offset bank output.
+   * - 8
+     - Return register at the bank.
+   * - 9
+     - Result written into the lane's pending entry; the row at the head is
+       released in the same cycle.
+   * - 10
+     - Lane output register; the row leaves the lane.
+   * - 11
+     - Output stage register (offset sum, byte alignment).
+   * - 12
+     - Write data register; the first byte is valid on ``mem_wdata``.
+
+The total is 12 edges against the limit of 13. A register that the floorplan
+adds must come out of the remaining edge. The bench measures the figure
+``latency_cycles`` per lane.
+
+Rate on hits
+------------
+
+A hit is a row whose column page is resident and whose offset page and heap
+rows are cached. With at most four unique codes per cycle spread over the
+four banks (at most one per lane) and rows of alternating parity, the engine
+takes eight rows per cycle, or writes 32 bytes per cycle, whichever binds
+first. The bench measures ``rows_per_cycle`` and ``bytes_per_cycle``.
+
+Three bounds follow from the single-port memories and are stated here so that
+a workload outside the conditions above is not taken as a fault:
+
+- A stream that moves through the column is held to one row per cycle per
+  lane, because every code word is written once and read once on the
+  single-port code banks.
+- Random row parity costs a cycle for each beat whose two rows fall in one
+  code bank.
+- Four random lookups per cycle meet in the banks; with the per-bank queues
+  the crossbar serves about three per cycle.
+
+A repeated long string is not bound by one data bank: its tail rows are
+interleaved over the four data banks, and the output stage reads two rows
+per cycle.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - description
+   * - ``clk``
+     - port ``clk``
+     - 943 ps
+     - Core clock, both levels.
+   * - ``cfg_clk``
+     - output of the ``cfg_clk`` clock-gate wrapper
+     - 1886 ps
+     - Generated from ``clk`` with edges 1 2 5. The gate's enable is
+       ``clk_phase`` registered on ``clk``; ``test_mode`` opens it.
+
+In shift mode (``scan_en`` = 1, ``test_mode`` = 1) ``clk`` runs at 10 ns,
+every clock gate is open and ``cfg_clk`` follows ``clk``. No clock is
+asynchronous to another. All functional logic is clocked on the rising
+edge.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - leaves
+     - minimum length
+   * - ``rst_n``
+     - Lanes, caches and their tags, fills, output stages, write master,
+       STATUS, counters and the job's register copies. Both ``mem_``
+       interfaces, whose slave is reset with it.
+     - The AXI4-Lite registers and slave.
+     - 8 core cycles
+   * - ``cfg_rst_n``
+     - AXI4-Lite slave, CTRL, LEN_LIMIT, bases, lane_enable.
+     - A running job, which uses its copies.
+     - 8 AXI4-Lite cycles
+
+Both are asynchronous at their ports and synchronized by a two-stage
+synchronizer on their own clock; the logic uses synchronous resets, because
+no ASAP7 scan flop has an asynchronous reset. While the core is in reset
+``row_ready``, ``mem_arvalid``, ``mem_awvalid``, ``mem_wvalid``,
+``mem_rready``, ``mem_bready`` and ``row_ofs_valid`` are low; while the
+AXI4-Lite side is in reset its ready and valid outputs are low. The first
+cycle after a reset ends accepts a transfer. A core reset in the middle of a
+job ends it: software resets the memory slave with it and starts again. The
+filter regfiles are not cleared; their stale entries are harmless because
+the in-flight flops are.
+
+Floorplan
+---------
+
+The die is a rectangle near 1.3:1 with the four lanes in a 2 x 2 array around
+a central spine. L0 and L2 (west) are placed R0 and L1 and L3 (east) MY, so
+every lane's pin edge faces the spine. The dimensions are derived from the
+first synthesis:
+
+- lane core area = (lane cell area + lane macro area) / 0.54, aspect near
+  0.9;
+- die width = 2 x lane width + spine + 2 x 8 um, die height = 2 x lane height
+  + 10 um channel + 20 um south band + 8 um.
+
+The channel between L0 and L2 and between L1 and L3 is 10 um, below the
+12 um limit. The spine holds the registers, the crossbar, the four offset
+banks and the four data banks in two facing pairs at its south end; the
+output stages, the fill engine and both AXI4 masters sit in the south band
+along the ``mem_`` ports. The monitor keep-out is 25 x 25 um in the spine's
+north half: a placement blockage and routing blockages on M1 to M6, with the
+monitor fed from M7 and above. ``row_`` ports are on the west edge,
+``mem_`` ports on the south edge, ``cfg_`` ports on the east edge at the
+channel between L1 and L3. Lanes route on M1 to M5, the top on M1 to M7; M8
+and M9 carry power only.
+
+Power, test and spares
+----------------------
+
+- The IR-drop limit of 3% is split 0.5% for the lane and 2.5% for the top.
+  Macro power for the analysis: 3 mW per ``fakeram7_256x32``, 5 mW per
+  ``fakeregfile_128x64``, 8 mW per ``fakeram_256x128``.
+- Full scan: lane ``scan_in[3:0]``/``scan_out[3:0]``, top
+  ``scan_in[7:0]``/``scan_out[7:0]``, each top chain running through lane
+  chains and top segments, with lockup latches between tree branches.
+- Spare cells of the seven types (NAND, NOR, inverter, mux, XOR, buffer,
+  scan flop) with tied inputs, at least 2% of cell area per level, no placed
+  point farther than 25 um from a spare of each type.
+
+B0 revision
+-----------
+
+B0 reuses A0's base masks; both changes are metal-only scripts on A0's routed
+databases, each at most 30 gates from placed spares.
+
+- Change (a), every lane: a way whose in-flight flop is set is never
+  evicted. When both ways of the set are in flight and neither holds the
+  code, the row still issues a lookup under a new entry, but nothing is
+  inserted and the entry's owns-way bit is written 0, so its return clears
+  no flop. The extra gates sit on the one-cycle probe path, which keeps at
+  least 120 ps of slack in A0 for them.
+- Change (b), top: STATUS.over_limit, set when an offset-bank result has a
+  length above the job's limit, read at STATUS[8], cleared by a start. A0
+  already has the compares and the read path.
+
+Internal interfaces of the top
+------------------------------
+
+``veleta_cache`` holds the crossbar, the cache banks, the data cache, the
+return crossbar and the fill engine. The top connects it to the lanes, to
+the output stages and to the job control.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - lane side: ``lkup_*``, ``ret_*``, ``col_req_*``, ``col_fill_*``
+     - 
+     - x4
+     - The lane ports above, packed by lane.
+   * - ``tail_req_valid``
+     - in
+     - 8
+     - Two per output stage, ``[2l +: 2]``; request 1 only with request 0.
+   * - ``tail_req_row``
+     - in
+     - 160
+     - 20-bit heap row per request; request 1 is the row after request 0.
+   * - ``tail_req_grant``
+     - out
+     - 8
+     - Same cycle as the request. A request that is not granted is offered
+       again; request 1 is granted only with request 0.
+   * - ``tail_rsp_valid``, ``tail_rsp_hit``, ``tail_rsp_data``
+     - out
+     - 8, 8, 1024
+     - Two cycles after the grant cycle, registered. A miss carries no data
+       and the row must be requested again.
+   * - ``job_start``, ``dict_base``, ``heap_base``, ``col_base``,
+       ``len_limit``
+     - in
+     - 1, 24, 28, 96, 8
+     - Start pulse and the job's copies (bases without their zero low bits).
+   * - ``over_limit_count``
+     - out
+     - 3
+     - Offset-bank results above the limit in this cycle.
+   * - ``read_error``
+     - out
+     - 1
+     - A read beat with a response other than OKAY.
+   * - ``idle``
+     - out
+     - 1
+     - No lookup, return or fill in flight.
+   * - AXI4 read master ``mem_ar*``, ``mem_r*``
+     - 
+     - 
+     - As at the top.

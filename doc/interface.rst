@@ -311,7 +311,7 @@ and ignore writes.
      - HEAP_BASE
      - RW
      - 0
-     - [31:4] string heap base; [3:0] read 0.
+     - [31:8] string heap base; [7:0] read 0.
    * - 0x20 + 4l
      - COL_BASE[l]
      - RW
@@ -387,9 +387,11 @@ Where requests meet
    * - A row whose column page is absent
      - It waits alone for the page fill; up to one such row per lane waits
        while later rows go on. Output order is unchanged.
-   * - A row probed while its code's lookup returns (return in the access,
-       compare or classify cycle)
-     - The row is a duplicate of that lookup and takes its result.
+   * - A row probed while its code's lookup returns
+     - A return written by the row's filter access edge leaves the code not
+       in flight, so the row issues a new lookup. A return written later, up
+       to the row's classify cycle, makes the row a duplicate of that lookup,
+       and it takes its result. Either way the row gets its string.
    * - A code whose earlier lookup is still in flight but whose filter way
        was taken by another code (A0)
      - The code is fetched again under a new pending entry. Each return

@@ -145,13 +145,22 @@ Pending table
      that code. A duplicate joins the current entry of its code, found by
      comparing codes.
    - An entry is freed when it is done and its row count falls to zero. A
-     duplicate that joins in the same cycle keeps it.
+     duplicate that joins in the same cycle keeps it, and so does a
+     duplicate of its code that waits in a held classify stage, as long as
+     the entry is current. Only the current entry is kept this way, because
+     in B0 a code can have several done entries and keeping them all can
+     fill the table.
+   - When the second unique row of a classify stage waits its cycle, the
+     first row's insert is forwarded into it and its way is chosen again, so
+     it never overwrites the way that the first row has just taken.
 
    A duplicate always finds a current entry: its way's in-flight flop was
    set when it was compared, so the owning entry was not yet done, and it
-   cannot be freed before the duplicate joins in the classify cycle. A row
-   compared while its code returns therefore takes the returned result.
-   Strings of duplicates are served from the entry, never re-read.
+   cannot be freed before the duplicate joins. A return that is written by
+   the filter access edge clears the flop before the compare, so that row
+   issues a new lookup; a return written from the end of the compare cycle
+   until the row joins makes it a duplicate, and it takes the returned
+   result. Strings of duplicates are served from the entry, never re-read.
 
 Row-order queue
    64 entries in request order, allocated at dispatch and written at
@@ -193,9 +202,11 @@ Data cache
    cache banks (first rows) and the four output stages (tail rows); a fill
    write takes the bank first, and a request that lost is served before a
    newer one. The line tag is checked with the read. A read that misses
-   returns a miss and starts a fill of the line (ID 8) unless one is under
-   way; its requester retries after the fill. One line fill is outstanding
-   at a time.
+   returns a miss and its line joins a queue of up to eight distinct missing
+   lines; the requester retries after the fill. Lines are filled one at a
+   time (ID 8) in the order they missed, because output stages that retry
+   every cycle would otherwise win every free fill slot and starve the
+   cache banks.
 
 Returns
    Each cache bank returns its results through a two-entry buffer. Each lane

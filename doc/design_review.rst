@@ -23,14 +23,14 @@ here because it held for the plan.
      - critical
      - The in-flight flop is read in the compare cycle; a row that saw it set
        joins the owning entry, which cannot be freed before the row joins.
-     - Murphi pipeline model; bench run ``race``.
+     - Murphi pipeline model; bench run ``races``.
    * - R2
      - An insert lands one cycle after its compare, so the next row misses
        it and the same code is fetched twice; equal codes in one beat too.
      - medium
      - Inserts forwarded from the classify stage and from the landing write;
        the two codes of the compare stage compared with each other.
-     - Bench run ``race``: fetch count equals distinct codes.
+     - Bench run ``races``: fetch count equals distinct codes.
    * - R3
      - A core reset in mid-traffic leaves code X valid and pending in the
        filter regfile, so the first row with X after the reset waits for
@@ -38,7 +38,7 @@ here because it held for the plan.
      - critical
      - The qualifier is the in-flight flop, cleared by reset; stale regfile
        contents only cause a repeat lookup.
-     - Bench run ``resets``; gate-level runs from random starts.
+     - Bench run ``core_reset``; gate-level runs from random starts.
    * - R4
      - Four unique codes per cycle need an insert and a pending clear per
        cycle on one write port.
@@ -90,17 +90,17 @@ here because it held for the plan.
      - ``cfg_clk`` divided inside has no defined phase at the boundary.
      - high
      - ``clk_phase`` registered as the gate enable.
-     - Bench run ``cfg``; ``cfg_`` port timing.
+     - Bench runs ``cfg_reset`` and ``reset_phase``; ``cfg_`` port timing.
    * - R13
      - A core reset in the middle of a burst leaves the slave owed beats.
      - high
      - ``rst_n`` is ARESETn of both ``mem_`` interfaces.
-     - Bench run ``resets``.
+     - Bench run ``core_reset``.
    * - R14
      - ``cfg_rst_n`` alone clears the bases of a running job.
      - medium
      - The core copies bases and limits at start.
-     - Bench run ``resets``.
+     - Bench run ``cfg_reset``.
    * - S1
      - In B0 an uninserted lookup has no way of its own, so its return
        clears the flop of whichever code holds way 0, and that code is then
@@ -117,14 +117,14 @@ here because it held for the plan.
      - high
      - ``clk_phase`` is high in the core cycle that starts at each AXI4-Lite
        edge; the bench makes its own AXI4-Lite clock.
-     - Bench run ``cfg``.
+     - Every bench run drives its own AXI4-Lite clock; ``reset_phase``.
    * - S3
      - One code can hold two pending entries; matched by code, the first
        return completes both, and the next duplicate waits for ever.
      - critical
      - The lookup tag names the entry; a return completes only that entry;
        duplicates join only the current entry.
-     - Murphi pipeline model; bench run ``evict``.
+     - Murphi pipeline model; bench run ``races``.
    * - S4
      - Cached column and dictionary pages survive into the next job, which
        then reads old data.

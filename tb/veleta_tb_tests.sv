@@ -1,0 +1,1334 @@
+`timescale 1ns/1ps
+
+package veleta_tb_tests_pkg;
+  import veleta_tb_pkg::*;
+
+  // Sequences live in a class because Verilator compiles each method once,
+  // where a module task is expanded again at every call.
+  class veleta_tests;
+
+    // Waits for the half cycle after the next AXI4-Lite edge.
+    static task automatic after_cfg_edge();
+      do @(negedge_tick); while (core_edge[0] != 1);
+    endtask
+
+    static task automatic cycles(int count);
+      repeat (count) @(negedge_tick);
+    endtask
+
+    static task automatic cfg_transfer(bit write, logic [7:0] address, logic [31:0] data, logic [3:0] strobe,
+                                       output logic [31:0] read_data, output bit okay, input bit prompt = 0);
+      int ticket;
+      cfg_queue.push_back('{write, prompt, address, data, strobe});
+      cfg_tickets++;
+      ticket = cfg_tickets;
+      while (cfg_served < ticket)
+        @(negedge_tick);
+      read_data = cfg_reply_data;
+      okay = cfg_reply_okay;
+    endtask
+
+    static task automatic cfg_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, output bit okay,
+                                    input bit prompt = 0);
+      logic [31:0] unused;
+      cfg_transfer(1, address, data, strobe, unused, okay, prompt);
+    endtask
+
+    static task automatic cfg_read(logic [7:0] address, output logic [31:0] data, output bit okay);
+      cfg_transfer(0, address, 0, 0, data, okay);
+    endtask
+
+    // REGISTER SHADOWS
+
+    static logic [31:0] shadow [logic [7:0]];
+
+    static function automatic logic [31:0] register_mask(logic [7:0] address);
+      case (address)
+        CTRL: return 32'h0000_00f0;
+        LEN_LIMIT: return 32'h0000_00ff;
+        DICT_BASE: return 32'hffff_ff00;
+        HEAP_BASE: return 32'hffff_ff00;
+        default:
+          if (address >= COL_BASE && address < COL_BASE + 16 && address[1:0] == 0)
+            return 32'hffff_ff00;
+          else if (address >= OUT_BASE && address < OUT_BASE + 16 && address[1:0] == 0)
+            return 32'hffff_ffe0;
+          else
+            return 0;
+      endcase
+    endfunction
+
+    static function automatic void reset_shadow();
+      shadow.delete();
+      shadow[CTRL] = 0;
+      shadow[LEN_LIMIT] = 32'hff;
+      shadow[DICT_BASE] = 0;
+      shadow[HEAP_BASE] = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        shadow[COL_BASE + 8'(4 * lane)] = 0;
+        shadow[OUT_BASE + 8'(4 * lane)] = 0;
+      end
+    endfunction
+
+    static task automatic write_register(logic [7:0] address, logic [31:0] data, logic [3:0] strobe = 4'hf);
+      bit okay;
+      logic [31:0] bytes = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+      cfg_write(address, data, strobe, okay);
+      if (okay && shadow.exists(address))
+        shadow[address] = ((shadow[address] & ~bytes) | (data & bytes)) & register_mask(address);
+    endtask
+
+    static task automatic read_register(logic [7:0] address, output logic [31:0] data);
+      bit okay;
+      cfg_read(address, data, okay);
+    endtask
+
+    static task automatic expect_register(logic [7:0] address, logic [31:0] expected, string what);
+      logic [31:0] value;
+      read_register(address, value);
+      if (value !== expected)
+        fail("register", $sformatf("%s (%02h) reads %08h, expected %08h", what, address, value, expected));
+    endtask
+
+    static task automatic check_writable_registers();
+      foreach (shadow[address])
+        expect_register(address, shadow[address], "writable register");
+    endtask
+
+    // DATA BUILDING
+
+    static logic [31:0] col_base [4];
+    static logic [31:0] out_base [4];
+    static logic [31:0] dict_base;
+    static logic [31:0] heap_base;
+    static logic [31:0] heap_next = 0;
+    static int code_length [int unsigned];
+    static logic [19:0] code_tag = 0;
+
+    static function automatic void default_bases();
+      for (int lane = 0; lane < 4; lane++) begin
+        col_base[lane] = 32'h1000_0000 + 32'(lane) * 32'h0100_0000;
+        out_base[lane] = 32'h6000_0000 + 32'(lane) * 32'h0100_0000;
+      end
+      dict_base = 32'h2000_0000;
+      heap_base = 32'h4000_0000;
+      heap_next = 0;
+      code_tag = 20'($urandom);
+    endfunction
+
+    static function automatic bit address_taken(logic [31:0] address);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (address - col_base[lane] < 32'h0010_0000)
+          return 1;
+        if (address - out_base[lane] < 32'h0010_0000)
+          return 1;
+      end
+      return address - heap_base < 32'h0100_0000;
+    endfunction
+
+    static function automatic bit code_usable(logic [29:0] code);
+      logic [31:0] entry = dict_base + {code, 2'b00};
+      return !address_taken(entry) && !code_length.exists(int'(code));
+    endfunction
+
+    static function automatic logic [23:0] heap_alloc(int length);
+      logic [31:0] offset;
+      if (length > 16 || heap_next[3:0] + length > 16)
+        heap_next = (heap_next + 15) & ~32'd15;
+      offset = heap_next;
+      heap_next += 32'(length);
+      return offset[23:0];
+    endfunction
+
+    // Writes the offset entry and a fresh string for the code.
+    static function automatic void define_code(logic [29:0] code, int length);
+      logic [23:0] offset = heap_alloc(length);
+      write_word(dict_base + {code, 2'b00}, {8'(length), offset});
+      for (int i = 0; i < length; i++)
+        write_byte(heap_base + {8'h00, offset} + 32'(i), 8'($urandom));
+      code_length[int'(code)] = length;
+    endfunction
+
+    // Codes share one tag, so that their sixteen offset pages fit the four
+    // page slots of every bank at once. A stray code takes a random tag.
+    static function automatic logic [29:0] new_code(int bank, int length, bit stray = 0);
+      logic [29:0] code;
+      do begin
+        code = {stray ? 20'($urandom) : code_tag, 10'($urandom)};
+        if (bank >= 0)
+          code[7:6] = 2'(bank);
+      end while (!code_usable(code));
+      define_code(code, length);
+      return code;
+    endfunction
+
+    static function automatic logic [29:0] new_code_in_set(logic [6:0] set_index, int bank, int length);
+      logic [29:0] code;
+      do
+        code = code_in_set(set_index, 2'(bank));
+      while (!code_usable(code));
+      define_code(code, length);
+      return code;
+    endfunction
+
+    static function automatic void set_row(int lane, logic [31:0] row, logic [29:0] code);
+      write_word(col_base[lane] + 32'(4 * row), {2'b00, code});
+    endfunction
+
+    static function automatic void set_null(int lane, logic [31:0] row);
+      write_word(col_base[lane] + 32'(4 * row), 32'h8000_0000 | 32'($urandom_range(32'h3fff_ffff)));
+    endfunction
+
+    static function automatic int random_length();
+      int pick = $urandom_range(99);
+      if (pick < 5)
+        return 0;
+      if (pick < 35)
+        return $urandom_range(4, 1);
+      if (pick < 75)
+        return $urandom_range(16, 5);
+      if (pick < 92)
+        return $urandom_range(64, 17);
+      return $urandom_range(255, 65);
+    endfunction
+
+    // BEATS
+
+    static function automatic void push_beat(int lane, logic [31:0] row0, logic [31:0] row1, logic [1:0] keep = 2'b11,
+                                      bit last = 0, int gap = 0, bit probe = 0);
+      beat_t beat;
+      beat.row0 = keep[0] ? row0 : $urandom;
+      beat.row1 = keep[1] ? row1 : $urandom;
+      beat.keep = keep;
+      beat.last = last;
+      beat.probe = probe;
+      beat.gap = 16'(gap);
+      beat_queue[lane].push_back(beat);
+    endfunction
+
+    static function automatic void push_pairs(int lane, int first_pair, int pair_count, int gap = 0);
+      for (int pair = first_pair; pair < first_pair + pair_count; pair++)
+        push_beat(lane, 32'(2 * pair), 32'(2 * pair + 1), 2'b11, 0, gap);
+    endfunction
+
+    static function automatic void push_last(int lane, logic [1:0] keep = 2'b00, logic [31:0] row0 = 0, logic [31:0] row1 = 1);
+      push_beat(lane, row0, row1, keep, 1);
+    endfunction
+
+    // JOBS
+
+    static task automatic write_job_registers(logic [7:0] limit);
+      write_register(LEN_LIMIT, {24'h0, limit});
+      write_register(DICT_BASE, dict_base);
+      write_register(HEAP_BASE, heap_base);
+      for (int lane = 0; lane < 4; lane++) begin
+        write_register(COL_BASE + 8'(4 * lane), col_base[lane]);
+        write_register(OUT_BASE + 8'(4 * lane), out_base[lane]);
+      end
+    endtask
+
+    // The job copies are taken from the shadows at the start, as the core
+    // takes them from the registers.
+    static task automatic start_job(logic [3:0] enable);
+      clear_job();
+      for (int lane = 0; lane < 4; lane++) begin
+        job_col_base[lane] = shadow[COL_BASE + 8'(4 * lane)];
+        job_out_base[lane] = shadow[OUT_BASE + 8'(4 * lane)];
+      end
+      job_dict_base = shadow[DICT_BASE];
+      job_heap_base = shadow[HEAP_BASE];
+      job_len_limit = shadow[LEN_LIMIT][7:0];
+      job_lane_enable = enable;
+      job_armed = 1;
+      write_register(CTRL, {24'h0, enable, 4'h1});
+    endtask
+
+    static function automatic bit all_complete();
+      for (int lane = 0; lane < 4; lane++)
+        if (job_lane_enable[lane] && !lane_complete(lane))
+          return 0;
+      return 1;
+    endfunction
+
+    static function automatic void check_status(logic [31:0] value, bit at_end);
+      logic [3:0] done = value[7:4];
+      if (value[8])
+        fail("status_over_limit", "STATUS.over_limit reads 1 in A0");
+      if (value[31:10] != 0 || value[3:1] != 0)
+        fail("status_reserved", $sformatf("STATUS reads %08h", value));
+      if (value[9] && !job_error_expected)
+        fail("status_error", "STATUS.error set with no error response given");
+      if (at_end && value[9] != job_error_expected)
+        fail("status_error", $sformatf("STATUS.error %0d, expected %0d", value[9], job_error_expected));
+      for (int lane = 0; lane < 4; lane++)
+        if (job_lane_enable[lane] && done[lane] && !lane_complete(lane))
+          fail("lane_done_early", $sformatf("lane %0d done with %0d replies and %0d of %0d bytes, %0d of %0d responses left",
+               lane, expected_ends[lane].size(), bytes_written[lane], bytes_expected[lane], writes_acked[lane], writes_issued[lane]));
+      if (!value[0] && !all_complete())
+        fail("busy_early", $sformatf("STATUS %08h shows idle before every enabled lane is done", value));
+      if (!value[0] && (done & job_lane_enable) != job_lane_enable)
+        fail("lane_done", $sformatf("STATUS %08h idle without lane_done for enable %b", value, job_lane_enable));
+    endfunction
+
+    static function automatic string read_stall();
+      if (r_wait_edges < 100)
+        return "";
+      return $sformatf("; a read beat of ARID %0d has waited %0d edges for RREADY", r_wait_id, r_wait_edges);
+    endfunction
+
+    static task automatic wait_job(int timeout = 20000);
+      logic [31:0] value;
+      longint limit = core_edge + timeout;
+      cycles(8);
+      forever begin
+        read_register(STATUS, value);
+        check_status(value, 0);
+        if (!value[0])
+          break;
+        if (core_edge > limit) begin
+          fail("job_timeout", $sformatf("STATUS %08h after %0d cycles; replies left %0d %0d %0d %0d%s", value, timeout,
+               expected_ends[0].size(), expected_ends[1].size(), expected_ends[2].size(), expected_ends[3].size(),
+               read_stall()));
+          break;
+        end
+        cycles(16);
+      end
+    endtask
+
+    static task automatic check_counters();
+      logic [31:0] fetch;
+      logic [31:0] dup;
+      logic [31:0] over;
+      for (int lane = 0; lane < 4; lane++) begin
+        read_register(FETCH_COUNT + 8'(4 * lane), fetch);
+        read_register(DUP_COUNT + 8'(4 * lane), dup);
+        if (!job_lane_enable[lane] && (fetch != 0 || dup != 0))
+          fail("counts_idle_lane", $sformatf("lane %0d not enabled has FETCH %0d DUP %0d", lane, fetch, dup));
+        if (fetch + dup != 32'(nonnull_rows[lane]))
+          fail("counts_sum", $sformatf("lane %0d FETCH %0d + DUP %0d, expected %0d non-null rows", lane, fetch, dup,
+               nonnull_rows[lane]));
+        if (fetch < 32'(distinct_codes[lane]))
+          fail("counts_fetch", $sformatf("lane %0d FETCH %0d below its %0d distinct codes", lane, fetch, distinct_codes[lane]));
+        if (exact_fetch[lane] >= 0 && (fetch != 32'(exact_fetch[lane]) || dup != 32'(exact_dup[lane])))
+          fail("counts_exact", $sformatf("lane %0d FETCH %0d DUP %0d, the model gives %0d %0d", lane, fetch, dup,
+               exact_fetch[lane], exact_dup[lane]));
+      end
+      read_register(OVER_LIMIT_COUNT, over);
+      if (over < 32'(over_distinct) || over > 32'(over_rows))
+        fail("over_limit_count", $sformatf("OVER_LIMIT_COUNT %0d, expected %0d to %0d", over, over_distinct, over_rows));
+      if (exact_over >= 0 && over != 32'(exact_over))
+        fail("over_limit_count", $sformatf("OVER_LIMIT_COUNT %0d, the model gives %0d", over, exact_over));
+    endtask
+
+    static task automatic check_unlisted();
+      logic [7:0] unlisted [6] = '{8'h14, 8'h18, 8'h1c, 8'h64, 8'h70, 8'hfc};
+      foreach (unlisted[i])
+        expect_register(unlisted[i], 0, "unlisted address");
+    endtask
+
+    static task automatic finish_job(int timeout = 20000);
+      logic [31:0] value;
+      wait_job(timeout);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!job_lane_enable[lane])
+          continue;
+        if (expected_ends[lane].size() != 0 || beat_queue[lane].size() != 0)
+          fail("job_rows", $sformatf("lane %0d ends with %0d beats unsent and %0d rows unanswered", lane,
+               beat_queue[lane].size(), expected_ends[lane].size()));
+        if (bytes_written[lane] != bytes_expected[lane])
+          fail("job_bytes", $sformatf("lane %0d wrote %0d of %0d string bytes", lane, bytes_written[lane], bytes_expected[lane]));
+      end
+      read_register(STATUS, value);
+      check_status(value, 1);
+      if (value[0])
+        fail("status_busy", "STATUS.busy after the job");
+      check_counters();
+      check_writable_registers();
+      job_armed = 0;
+    endtask
+
+    static task automatic drain(int timeout = 20000);
+      longint limit = core_edge + timeout;
+      bit busy;
+      do begin
+        cycles(4);
+        busy = 0;
+        for (int lane = 0; lane < 4; lane++)
+          if (beat_queue[lane].size() != 0 || expected_ends[lane].size() != 0 || bytes_written[lane] != bytes_expected[lane]
+              || writes_acked[lane] != writes_issued[lane])
+            busy = 1;
+        if (core_edge > limit) begin
+          fail("drain_timeout", $sformatf("rows left %0d %0d %0d %0d, bytes %0d/%0d %0d/%0d %0d/%0d %0d/%0d%s",
+               expected_ends[0].size(), expected_ends[1].size(), expected_ends[2].size(), expected_ends[3].size(),
+               bytes_written[0], bytes_expected[0], bytes_written[1], bytes_expected[1],
+               bytes_written[2], bytes_expected[2], bytes_written[3], bytes_expected[3], read_stall()));
+          break;
+        end
+      end while (busy);
+      cycles(16);
+    endtask
+
+    static task automatic wait_sent();
+      bit left;
+      do begin
+        cycles(1);
+        left = 0;
+        for (int lane = 0; lane < 4; lane++)
+          if (beat_queue[lane].size() != 0)
+            left = 1;
+      end while (left);
+      cycles(2);
+    endtask
+
+    // RESETS
+
+    // Drives the port low for exactly the given number of rising edges.
+    static task automatic pulse_core_reset(int edges = 8);
+      rst_n = 0;
+      flush = 1;
+      cycles(edges);
+      rst_n = 1;
+      flush = 0;
+    endtask
+
+    static task automatic pulse_cfg_reset(int cfg_edges = 8);
+      cfg_rst_n = 0;
+      cycles(2 * cfg_edges);
+      cfg_rst_n = 1;
+      reset_shadow();
+    endtask
+
+    static task automatic pulse_both_resets();
+      fork
+        pulse_core_reset(8);
+        pulse_cfg_reset(8);
+      join
+    endtask
+
+    // The core has dropped the job: beats still queued and expected results
+    // of a job cut by the reset are forgotten.
+    static function automatic void forget_job();
+      clear_job();
+      job_armed = 0;
+      job_lane_enable = 0;
+    endfunction
+
+    static task automatic core_reset_mid_job(int edges = 8);
+      fork
+        pulse_core_reset(edges);
+        begin
+          cycles(3);
+          forget_job();
+        end
+      join
+    endtask
+
+    static task automatic expect_core_cleared();
+      expect_register(STATUS, 0, "STATUS after core reset");
+      for (int lane = 0; lane < 4; lane++) begin
+        expect_register(FETCH_COUNT + 8'(4 * lane), 0, "FETCH_COUNT after core reset");
+        expect_register(DUP_COUNT + 8'(4 * lane), 0, "DUP_COUNT after core reset");
+      end
+      expect_register(OVER_LIMIT_COUNT, 0, "OVER_LIMIT_COUNT after core reset");
+    endtask
+
+    // The logic leaves reset two edges of its clock after the port rises, and
+    // a transfer offered in the next cycle must be taken at its end.
+    static task automatic expect_first_read_taken(logic [7:0] address, output logic [31:0] data);
+      bit okay;
+      cfg_read(address, data, okay);
+      if (cfg_reply_edges != 1)
+        fail("first_access", $sformatf("read of %02h right after reset taken after %0d AXI4-Lite edges", address,
+             cfg_reply_edges));
+    endtask
+
+    static task automatic expect_first_write_taken(logic [7:0] address, logic [31:0] data);
+      bit okay;
+      cfg_write(address, data, 4'hf, okay, 1);
+      if (cfg_reply_edges != 1)
+        fail("first_access", $sformatf("write of %02h right after reset taken after %0d AXI4-Lite edges", address,
+             cfg_reply_edges));
+      if (okay && shadow.exists(address))
+        shadow[address] = data & register_mask(address);
+    endtask
+
+    // Raises cfg_rst_n in the half cycle after an AXI4-Lite edge, then waits
+    // for the two edges of the synchronizer.
+    static task automatic cfg_reset_aligned(int cfg_edges = 8);
+      after_cfg_edge();
+      cfg_rst_n = 0;
+      cycles(2 * cfg_edges);
+      cfg_rst_n = 1;
+      reset_shadow();
+      after_cfg_edge();
+      after_cfg_edge();
+    endtask
+
+    static task automatic core_reset_aligned(int edges = 8);
+      rst_n = 0;
+      flush = 1;
+      cycles(3);
+      forget_job();
+      cycles(edges - 3);
+      rst_n = 1;
+      flush = 0;
+      cycles(2);
+    endtask
+
+    // FIGURES
+
+    static task automatic measure_rows_begin();
+      measure_edges.delete();
+      measure_amounts.delete();
+      measure_rows = 1;
+    endtask
+
+    static task automatic measure_bytes_begin();
+      measure_edges.delete();
+      measure_amounts.delete();
+      measure_bytes = 1;
+    endtask
+
+    // SHARED SETUPS
+
+    static function automatic void memory_fixed(int latency);
+      read_latency_min = latency;
+      read_latency_max = latency;
+      ar_ready_percent = 100;
+      r_valid_percent = 100;
+      r_interleave = 0;
+      aw_ready_percent = 100;
+      w_ready_percent = 100;
+      b_delay_max = 0;
+      ofs_ready_percent = 100;
+      row_valid_percent = 100;
+    endfunction
+
+    static function automatic void memory_random(int latency_max);
+      read_latency_min = $urandom_range(8, 1);
+      read_latency_max = read_latency_min + $urandom_range(latency_max, 0);
+      ar_ready_percent = $urandom_range(100, 50);
+      r_valid_percent = $urandom_range(100, 50);
+      r_interleave = 1;
+      aw_ready_percent = $urandom_range(100, 50);
+      w_ready_percent = $urandom_range(100, 50);
+      b_delay_max = $urandom_range(12, 0);
+      ofs_ready_percent = $urandom_range(100, 40);
+      row_valid_percent = $urandom_range(100, 50);
+    endfunction
+
+    // 64 codes per bank, in one offset page each, with strings of 1 to 4 bytes
+    // packed into the first heap lines.
+    static function automatic void bank_codes(output logic [29:0] codes [4][64]);
+      for (int bank = 0; bank < 4; bank++) begin
+        logic [19:0] tag;
+        bit clear;
+        do begin
+          tag = 20'($urandom);
+          clear = 1;
+          for (int index = 0; index < 64; index++)
+            if (!code_usable({tag, 2'b00, 2'(bank), 6'(index)}))
+              clear = 0;
+        end while (!clear);
+        for (int index = 0; index < 64; index++) begin
+          codes[bank][index] = {tag, 2'b00, 2'(bank), 6'(index)};
+          define_code(codes[bank][index], $urandom_range(4, 1));
+        end
+      end
+    endfunction
+
+    static function automatic void push_last_all(logic [3:0] enable);
+      for (int lane = 0; lane < 4; lane++)
+        if (enable[lane])
+          push_last(lane, lane == 0 ? 2'b00 : 2'b11, 0, 1);
+    endfunction
+
+    static task automatic print_rate(string name, real value);
+      $display("FIGURE %s %0.3f", name, value);
+    endtask
+
+    // WORKLOAD
+
+    static task automatic test_workload();
+      logic [29:0] codes [4][64];
+      memory_fixed(8);
+      bank_codes(codes);
+      for (int lane = 0; lane < 4; lane++)
+        for (int pair = 0; pair < 256; pair++) begin
+          set_row(lane, 32'(2 * pair), codes[lane][(pair * 37) % 64]);
+          set_row(lane, 32'(2 * pair + 1), codes[lane][(pair * 37) % 64]);
+        end
+      write_job_registers(8'hff);
+      start_job(4'hf);
+
+      // Pages 0 to 6 stay resident, since page 7 is the only prefetch
+      for (int lane = 0; lane < 4; lane++)
+        push_pairs(lane, 0, 224);
+      drain();
+
+      measure_rows_begin();
+      for (int pass = 0; pass < 2; pass++)
+        for (int lane = 0; lane < 4; lane++)
+          push_pairs(lane, 0, 224);
+      wait_sent();
+      measure_rows = 0;
+      drain();
+
+      push_last_all(4'hf);
+      finish_job();
+      print_rate("rows_per_cycle", steady_rate(16));
+    endtask
+
+    // LONG STRINGS AND LATENCY
+
+    static task automatic test_bytes();
+      logic [29:0] long_code [4];
+      logic [29:0] short_code [4];
+      int worst = 0;
+      memory_fixed(8);
+      for (int lane = 0; lane < 4; lane++) begin
+        long_code[lane] = new_code(lane, 240);
+        short_code[lane] = {long_code[lane][29:6], long_code[lane][5:0] ^ 6'd1};
+        define_code(short_code[lane], 6 + lane);
+        for (int row = 0; row < 64; row++)
+          set_row(lane, 32'(row), long_code[lane]);
+        for (int row = 64; row < 72; row++)
+          set_row(lane, 32'(row), short_code[lane]);
+      end
+      write_job_registers(8'hff);
+      start_job(4'hf);
+
+      for (int lane = 0; lane < 4; lane++) begin
+        push_beat(lane, 0, 1);
+        push_beat(lane, 64, 65);
+      end
+      drain();
+
+      measure_bytes_begin();
+      for (int lane = 0; lane < 4; lane++)
+        push_pairs(lane, 0, 12);
+      wait_sent();
+      drain();
+      measure_bytes = 0;
+      print_rate("bytes_per_cycle", steady_rate(16));
+
+      measure_bytes_begin();
+      push_pairs(0, 0, 16);
+      wait_sent();
+      drain();
+      measure_bytes = 0;
+      print_rate("lane_long_string_bytes_per_cycle", steady_rate(16));
+
+      // Isolated hits, one lane at a time, in slot 0 on lanes 0 and 1 and slot 1 on 2 and 3
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane < 2)
+          push_beat(lane, 66, 0, 2'b01, 0, 0, 1);
+        else
+          push_beat(lane, 0, 67, 2'b10, 0, 0, 1);
+        drain();
+        if (probe_latency[lane] < 0)
+          fail("latency", $sformatf("lane %0d isolated hit never seen on mem_wdata", lane));
+        $display("lane %0d isolated hit latency %0d edges", lane, probe_latency[lane]);
+        if (probe_latency[lane] > worst)
+          worst = probe_latency[lane];
+      end
+
+      push_last_all(4'hf);
+      finish_job();
+      $display("FIGURE latency_cycles %0d", worst);
+    endtask
+
+    // STATED BOUNDS
+
+    static task automatic test_bounds();
+      logic [29:0] codes [4][64];
+      logic [31:0] fetch_before;
+      logic [31:0] fetch_after;
+      logic [31:0] value;
+      memory_fixed(8);
+      bank_codes(codes);
+      write_job_registers(8'hff);
+
+      // Moving stream: ten fresh pages per lane after a warm start
+      for (int lane = 0; lane < 4; lane++)
+        for (int pair = 0; pair < 384; pair++) begin
+          set_row(lane, 32'(2 * pair), codes[lane][pair % 64]);
+          set_row(lane, 32'(2 * pair + 1), codes[lane][pair % 64]);
+        end
+      start_job(4'hf);
+      for (int lane = 0; lane < 4; lane++)
+        push_pairs(lane, 0, 64);
+      drain();
+      measure_rows_begin();
+      for (int lane = 0; lane < 4; lane++)
+        push_pairs(lane, 64, 320);
+      wait_sent();
+      measure_rows = 0;
+      drain();
+      push_last_all(4'hf);
+      finish_job();
+      print_rate("moving_stream_rows_per_cycle", steady_rate(16));
+
+      // Random parity: both rows of a beat from one group of eight rows, one code
+      for (int lane = 0; lane < 4; lane++)
+        for (int row = 0; row < 512; row++)
+          set_row(lane, 32'(row), codes[lane][(row >> 3) % 64]);
+      start_job(4'hf);
+      for (int lane = 0; lane < 4; lane++)
+        push_pairs(lane, 0, 224);
+      drain();
+      measure_rows_begin();
+      for (int lane = 0; lane < 4; lane++)
+        for (int beat = 0; beat < 224; beat++) begin
+          int group = $urandom_range(55);
+          push_beat(lane, 32'(8 * group + $urandom_range(7)), 32'(8 * group + $urandom_range(7)));
+        end
+      wait_sent();
+      measure_rows = 0;
+      drain();
+      push_last_all(4'hf);
+      finish_job();
+      print_rate("random_parity_rows_per_cycle", steady_rate(16));
+
+      // Random banks: every cached code of every bank, one lookup per beat
+      for (int lane = 0; lane < 4; lane++)
+        for (int pair = 0; pair < 224; pair++) begin
+          logic [29:0] code = pair < 64 ? codes[lane][pair] : codes[$urandom_range(3)][$urandom_range(63)];
+          set_row(lane, 32'(2 * pair), code);
+          set_row(lane, 32'(2 * pair + 1), code);
+        end
+      start_job(4'hf);
+      for (int lane = 0; lane < 4; lane++)
+        push_pairs(lane, 0, 64);
+      drain();
+      fetch_before = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        read_register(FETCH_COUNT + 8'(4 * lane), value);
+        fetch_before += value;
+      end
+      measure_rows_begin();
+      for (int lane = 0; lane < 4; lane++)
+        push_pairs(lane, 64, 160);
+      wait_sent();
+      measure_rows = 0;
+      drain();
+      fetch_after = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        read_register(FETCH_COUNT + 8'(4 * lane), value);
+        fetch_after += value;
+      end
+      push_last_all(4'hf);
+      finish_job();
+      print_rate("random_banks_rows_per_cycle", steady_rate(16));
+      print_rate("random_banks_lookups_per_cycle",
+                 real'(fetch_after - fetch_before) / real'(measure_edges[$] - measure_edges[0] + 1));
+
+      // One value in every row of every lane
+      for (int lane = 0; lane < 4; lane++)
+        for (int row = 0; row < 448; row++)
+          set_row(lane, 32'(row), codes[0][0]);
+      start_job(4'hf);
+      for (int lane = 0; lane < 4; lane++)
+        push_beat(lane, 0, 1);
+      drain();
+      measure_rows_begin();
+      for (int lane = 0; lane < 4; lane++)
+        push_pairs(lane, 0, 224);
+      wait_sent();
+      measure_rows = 0;
+      drain();
+      push_last_all(4'hf);
+      finish_job();
+      print_rate("one_value_rows_per_cycle", steady_rate(16));
+    endtask
+
+    // LOOKUP RACES AND PAGE EDGES
+
+    static task automatic test_races();
+      logic [29:0] a;
+      logic [29:0] b;
+      logic [29:0] c;
+      logic [29:0] d;
+      logic [29:0] e;
+      logic [29:0] f;
+      logic [29:0] g;
+      logic [29:0] x;
+      logic [29:0] y;
+      logic [29:0] z;
+      logic [29:0] lane_codes [$];
+      logic [29:0] codes [$];
+
+      // Repeats and evictions while every fill is slow, so no lookup returns
+      // before the lane has classified its last row.
+      memory_fixed(60);
+      a = new_code(0, 5);
+      b = new_code(1, 7);
+      c = new_code(2, 3);
+      d = new_code(3, 9);
+      e = new_code(0, 20);
+      f = new_code(1, 2);
+      g = new_code(2, 30);
+      x = new_code_in_set(7'd5, 0, 4);
+      y = new_code_in_set(7'd5, 1, 4);
+      z = new_code_in_set(7'd5, 2, 4);
+      lane_codes = '{a, a, a, a, b, b, a, b};
+      foreach (lane_codes[row])
+        set_row(0, 32'(row), lane_codes[row]);
+      lane_codes = '{c, c, d, e, d, e, e, d};
+      foreach (lane_codes[row])
+        set_row(1, 32'(row), lane_codes[row]);
+      lane_codes = '{x, y, z, x, x, y};
+      foreach (lane_codes[row])
+        set_row(2, 32'(row), lane_codes[row]);
+      lane_codes = '{f, f, f, f, f, f, g, g};
+      foreach (lane_codes[row])
+        set_row(3, 32'(row), lane_codes[row]);
+      set_null(3, 2);
+      set_null(3, 5);
+      write_job_registers(8'd8);
+      start_job(4'hf);
+      exact_fetch = '{2, 3, 5, 2};
+      exact_dup = '{6, 5, 1, 4};
+      exact_over = 3;
+      // Lane 2 sends one row per beat, so that every insert into the shared
+      // set reaches the next row through the forwarding paths alone.
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane == 2)
+          for (int row = 0; row < 6; row++)
+            push_beat(lane, 32'(row), 32'(row), row % 2 == 0 ? 2'b01 : 2'b10);
+        else
+          push_pairs(lane, 0, 4);
+        push_last(lane);
+      end
+      finish_job();
+
+      // Return in the access, compare or classify cycle of a duplicate: the
+      // second row of each code follows the first after 0 to 15 idle cycles.
+      memory_fixed(10);
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [29:0] warm;
+        int index = 0;
+        heap_next = (heap_next + 255) & ~32'd255;
+        warm = new_code(lane, 3);
+        codes.delete();
+        for (int sweep = 0; sweep < 16; sweep++) begin
+          logic [29:0] code;
+          do begin
+            code = {warm[29:6], 6'(index)};
+            index++;
+          end while (!code_usable(code));
+          define_code(code, 1 + sweep % 8);
+          codes.push_back(code);
+        end
+        set_row(lane, 0, warm);
+        for (int sweep = 0; sweep < 16; sweep++) begin
+          set_row(lane, 32'(2 * sweep + 2), codes[sweep]);
+          set_row(lane, 32'(2 * sweep + 3), codes[sweep]);
+          set_row(lane, 32'(40 + 2 * sweep), codes[sweep]);
+        end
+      end
+      start_job(4'hf);
+      for (int lane = 0; lane < 4; lane++) begin
+        push_beat(lane, 0, 0, 2'b01, 0, lane);
+        for (int sweep = 0; sweep < 16; sweep++) begin
+          push_beat(lane, 32'(2 * sweep + 2), 0, 2'b01, 0, sweep == 0 ? 200 : 40);
+          if (sweep % 2 == 0)
+            push_beat(lane, 0, 32'(2 * sweep + 3), 2'b10, 0, sweep);
+          else
+            push_beat(lane, 32'(40 + 2 * sweep), 0, 2'b01, 0, sweep);
+        end
+        push_last(lane);
+      end
+      finish_job();
+
+      // Page edges: rows 511 and 512 in one beat, and pages 0 and 8, which
+      // share page slot 0, in one beat and in alternate beats.
+      memory_fixed(12);
+      ar_ready_percent = 80;
+      codes.delete();
+      for (int index = 0; index < 24; index++)
+        codes.push_back(new_code(-1, random_length()));
+      for (int lane = 0; lane < 4; lane++)
+        for (int row = 0; row < 1024; row++)
+          if ($urandom_range(9) == 0)
+            set_null(lane, 32'(row));
+          else
+            set_row(lane, 32'(row), codes[$urandom_range(codes.size() - 1)]);
+      write_job_registers(8'd100);
+      start_job(4'hf);
+      push_beat(0, 511, 512);
+      push_beat(0, 512, 511);
+      push_beat(0, 510, 513);
+      push_beat(0, 509, 514, 2'b11, 0, 20);
+      push_beat(0, 511, 512);
+      for (int step = 0; step < 16; step++)
+        push_beat(1, 32'(5 + step), 32'(517 + step));
+      for (int page = 1; page < 16; page++)
+        push_beat(2, 32'(64 * page - 1), 32'(64 * page));
+      for (int step = 0; step < 16; step++) begin
+        push_beat(3, 32'(step), 0, 2'b01);
+        push_beat(3, 32'(512 + step), 0, 2'b01);
+      end
+      for (int lane = 0; lane < 4; lane++)
+        push_last(lane, 2'b01, 32'(1000 + lane));
+      finish_job(30000);
+    endtask
+
+    // CONSECUTIVE JOBS AND REGISTERS
+
+    static task automatic test_jobs();
+      logic [29:0] normal [$];
+      logic [29:0] over [4][4];
+      logic [31:0] new_out_base;
+      logic [31:0] value;
+
+      // Reset values
+      check_writable_registers();
+      expect_register(STATUS, 0, "STATUS after reset");
+      for (int lane = 0; lane < 4; lane++) begin
+        expect_register(FETCH_COUNT + 8'(4 * lane), 0, "FETCH_COUNT after reset");
+        expect_register(DUP_COUNT + 8'(4 * lane), 0, "DUP_COUNT after reset");
+      end
+      expect_register(OVER_LIMIT_COUNT, 0, "OVER_LIMIT_COUNT after reset");
+      check_unlisted();
+
+      // Field masks, byte strobes, read-only and unlisted addresses
+      write_register(CTRL, 32'hffff_fffe);
+      write_register(LEN_LIMIT, 32'hffff_ff5a);
+      write_register(DICT_BASE, 32'hffff_ffff);
+      write_register(HEAP_BASE, 32'hffff_ffff);
+      for (int lane = 0; lane < 4; lane++) begin
+        write_register(COL_BASE + 8'(4 * lane), 32'hffff_ffff);
+        write_register(OUT_BASE + 8'(4 * lane), 32'hffff_ffff);
+      end
+      check_writable_registers();
+      write_register(DICT_BASE, 32'h1234_5678, 4'b0101);
+      write_register(HEAP_BASE, 32'h9abc_def0, 4'b1010);
+      write_register(COL_BASE + 8'd8, 32'h0000_0000, 4'b0110);
+      write_register(OUT_BASE + 8'd12, 32'h0000_0000, 4'b1001);
+      write_register(LEN_LIMIT, 32'h0000_0000, 4'b1110);
+      write_register(CTRL, 32'h0000_0000, 4'b0001);
+      write_register(STATUS, 32'hffff_ffff);
+      for (int lane = 0; lane < 4; lane++) begin
+        write_register(FETCH_COUNT + 8'(4 * lane), 32'hffff_ffff);
+        write_register(DUP_COUNT + 8'(4 * lane), 32'hffff_ffff);
+      end
+      write_register(OVER_LIMIT_COUNT, 32'hffff_ffff);
+      write_register(8'h14, 32'hffff_ffff);
+      write_register(8'h1c, 32'hffff_ffff);
+      write_register(8'h64, 32'hffff_ffff);
+      write_register(8'hfc, 32'hffff_ffff);
+      check_writable_registers();
+      expect_register(STATUS, 0, "STATUS after writes");
+      expect_register(FETCH_COUNT + 8'd8, 0, "FETCH_COUNT after a write");
+      check_unlisted();
+      write_register(CTRL, 0);
+
+      // Job 1: over-limit codes once per lane, and a prefetch of lane 0 held
+      // back past the end of the job
+      memory_fixed(10);
+      for (int index = 0; index < 16; index++)
+        normal.push_back(new_code(-1, index == 3 ? 0 : $urandom_range(20, 1)));
+      for (int lane = 0; lane < 4; lane++)
+        for (int index = 0; index < 4; index++)
+          over[lane][index] = new_code(-1, $urandom_range(80, 21));
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int row = 0; row < 128; row++)
+          if ($urandom_range(9) == 0)
+            set_null(lane, 32'(row));
+          else
+            set_row(lane, 32'(row), normal[$urandom_range(15)]);
+        for (int index = 0; index < 4; index++)
+          set_row(lane, 32'(index * 11 + 3), over[lane][index]);
+      end
+      hold_enable = 1;
+      hold_address = col_base[0] + 32'd256;
+      hold_id = 0;
+      hold_seen = 0;
+      write_job_registers(8'd20);
+      start_job(4'hf);
+      for (int lane = 0; lane < 4; lane++) begin
+        push_pairs(lane, 0, 23);
+        push_last(lane, 2'b11, 46, 47);
+      end
+      finish_job(6000);
+      if (!hold_seen)
+        fail("prefetch", "lane 0 did not prefetch column page 1 while reading page 0");
+
+      // Job 2: the same bases with new strings and new column data; the held
+      // fill of the old page 1 returns after the start.
+      heap_next += 32'd4096;
+      foreach (normal[index]) begin
+        code_length.delete(int'(normal[index]));
+        define_code(normal[index], index == 3 ? 0 : $urandom_range(24, 1));
+      end
+      for (int lane = 0; lane < 4; lane++)
+        for (int row = 0; row < 128; row++)
+          set_row(lane, 32'(row), normal[$urandom_range(15)]);
+      write_register(LEN_LIMIT, 32'd12);
+      start_job(4'hf);
+      fork
+        begin
+          cycles(30);
+          hold_enable = 0;
+        end
+      join_none
+      for (int lane = 0; lane < 4; lane++) begin
+        push_pairs(lane, 0, 64);
+        push_last(lane);
+      end
+      finish_job(20000);
+
+      // Job 3: lanes 1 and 3; beats waiting on lanes 0 and 2 must stay there.
+      // A start and an output base written during the job change nothing in it.
+      ofs_ready_percent = 70;
+      for (int lane = 0; lane < 4; lane++)
+        push_pairs(lane, 0, 30, lane == 1 ? 3 : 0);
+      push_last(1);
+      push_last(3);
+      start_job(4'b1010);
+      cycles(20);
+      write_register(CTRL, {24'h0, 4'b0101, 4'h1});
+      new_out_base = out_base[1] + 32'h0008_0000;
+      write_register(OUT_BASE + 8'd4, new_out_base);
+      finish_job();
+      flush = 1;
+      cycles(2);
+      flush = 0;
+
+      // Job 4: lane 1 at its new base with empty strings, lane 2 all null, and
+      // one read beat answered with SLVERR
+      for (int row = 0; row < 64; row++) begin
+        set_row(1, 32'(row), normal[$urandom_range(1) == 0 ? 3 : $urandom_range(15)]);
+        set_null(2, 32'(row));
+      end
+      read_error_countdown = 5;
+      start_job(4'b0110);
+      push_pairs(1, 0, 32);
+      push_last(1, 2'b01, 0);
+      push_pairs(2, 0, 32);
+      push_last(2);
+      finish_job();
+      read_error_countdown = -1;
+
+      // Job 5: every non-empty string above a limit of 0; STATUS.error cleared
+      for (int lane = 0; lane < 4; lane++)
+        for (int row = 0; row < 64; row++)
+          set_row(lane, 32'(row), normal[$urandom_range(15)]);
+      write_register(LEN_LIMIT, 0);
+      start_job(4'hf);
+      for (int lane = 0; lane < 4; lane++) begin
+        push_pairs(lane, 0, 32);
+        push_last(lane);
+      end
+      finish_job();
+      read_register(STATUS, value);
+      if (value[9])
+        fail("status_error", "STATUS.error still set after a new start");
+    endtask
+
+    // RESETS IN MID-TRAFFIC
+
+    static function automatic void random_plan(output beat_t plan [4][$], input int beats, input int rows);
+      for (int lane = 0; lane < 4; lane++) begin
+        plan[lane].delete();
+        for (int index = 0; index < beats; index++) begin
+          beat_t beat;
+          int pick = $urandom_range(99);
+          beat.row0 = $urandom_range(rows - 1);
+          beat.row1 = $urandom_range(rows - 1);
+          beat.keep = pick < 85 ? 2'b11 : pick < 92 ? 2'b01 : 2'b10;
+          beat.last = index == beats - 1;
+          beat.probe = 0;
+          beat.gap = $urandom_range(9) == 0 ? 16'($urandom_range(6)) : 16'd0;
+          if (beat.last && $urandom_range(3) == 0)
+            beat.keep = 2'b00;
+          plan[lane].push_back(beat);
+        end
+      end
+    endfunction
+
+    static function automatic void random_columns(logic [29:0] codes [$], int rows, int null_percent);
+      for (int lane = 0; lane < 4; lane++)
+        for (int row = 0; row < rows; row++)
+          if ($urandom_range(99) < null_percent)
+            set_null(lane, 32'(row));
+          else
+            set_row(lane, 32'(row), codes[$urandom_range(codes.size() - 1)]);
+    endfunction
+
+    static function automatic void push_plan(beat_t plan [4][$], logic [3:0] enable);
+      for (int lane = 0; lane < 4; lane++)
+        if (enable[lane])
+          foreach (plan[lane][index])
+            beat_queue[lane].push_back(plan[lane][index]);
+    endfunction
+
+    static task automatic test_core_reset();
+      logic [29:0] codes [$];
+      beat_t plan [4][$];
+      longint limit;
+      memory_random(30);
+      ofs_ready_percent = 80;
+      for (int index = 0; index < 48; index++)
+        codes.push_back(new_code(-1, random_length()));
+      random_columns(codes, 256, 8);
+      random_plan(plan, 100, 256);
+      write_job_registers(8'($urandom_range(255)));
+
+      // In the middle of a read burst, with the memory slave reset too
+      push_plan(plan, 4'hf);
+      start_job(4'hf);
+      limit = core_edge + 4000;
+      do
+        cycles(1);
+      while (!(read_mid_burst && write_owed) && core_edge < limit);
+      if (core_edge >= limit)
+        fail("reset_point", "no read burst and write in flight together");
+      core_reset_aligned(8);
+      check_writable_registers();
+      expect_core_cleared();
+
+      // The same codes again; stale filter contents may only cost lookups
+      push_plan(plan, 4'hf);
+      start_job(4'hf);
+      finish_job(30000);
+
+      // In the middle of output writes, then a start straight after the reset
+      w_ready_percent = 60;
+      push_plan(plan, 4'hf);
+      start_job(4'hf);
+      limit = core_edge + 4000;
+      do
+        cycles(1);
+      while (!(w_offered || write_owed) && core_edge < limit);
+      if (core_edge >= limit)
+        fail("reset_point", "no output write in flight");
+      core_reset_aligned(8);
+      push_plan(plan, 4'hf);
+      start_job(4'hf);
+      finish_job(30000);
+    endtask
+
+    static task automatic test_cfg_reset();
+      logic [29:0] codes [$];
+      beat_t plan [4][$];
+      logic [31:0] value;
+      memory_random(20);
+      for (int index = 0; index < 40; index++)
+        codes.push_back(new_code(-1, random_length()));
+      random_columns(codes, 256, 8);
+      random_plan(plan, 80, 256);
+
+      // AXI4-Lite reset alone in mid-job: the job runs on its copies
+      write_job_registers(8'd40);
+      push_plan(plan, 4'hf);
+      start_job(4'hf);
+      cycles(150);
+      cfg_reset_aligned(8);
+      expect_first_read_taken(STATUS, value);
+      check_status(value, 0);
+      if (!value[0] && !all_complete())
+        fail("cfg_reset_job", "the job stopped at an AXI4-Lite reset");
+      check_writable_registers();
+      check_unlisted();
+      finish_job(30000);
+
+      // Again with a write as the first access after the reset
+      write_job_registers(8'd90);
+      random_plan(plan, 60, 256);
+      push_plan(plan, 4'b1011);
+      start_job(4'b1011);
+      cycles(100);
+      cfg_reset_aligned(8);
+      expect_first_write_taken(LEN_LIMIT, 32'h0000_0033);
+      check_writable_registers();
+      finish_job(30000);
+
+      // An idle reset, a write as the first access, then a job
+      cfg_reset_aligned(8);
+      expect_first_write_taken(CTRL, 0);
+      write_job_registers(8'd200);
+      random_plan(plan, 20, 256);
+      push_plan(plan, 4'hf);
+      start_job(4'hf);
+      finish_job(30000);
+    endtask
+
+    // RESETS AGAINST AN AXI4-LITE TRANSFER
+
+    static task automatic test_reset_phase();
+      logic [29:0] codes [$];
+      beat_t plan [4][$];
+      logic [31:0] value;
+      memory_fixed(6);
+      for (int index = 0; index < 8; index++)
+        codes.push_back(new_code(-1, $urandom_range(40, 0)));
+      random_columns(codes, 64, 10);
+
+      for (int variant = 0; variant < 3; variant++)
+        for (int offset = 0; offset < 8; offset++) begin
+          logic [7:0] limit = 8'($urandom_range(200, 1));
+          bit okay = 0;
+          bit core = variant != 1;
+          bit cfg = variant != 0;
+          logic [3:0] enable = 4'(1 << (offset % 4)) | 4'(1 << ((offset + variant + 1) % 4));
+
+          // A write of LEN_LIMIT, with the reset asserted in core cycle
+          // `offset` of it
+          after_cfg_edge();
+          fork
+            cfg_write(LEN_LIMIT, {24'h0, limit}, 4'hf, okay);
+            begin
+              cycles(offset);
+              case (variant)
+                0: pulse_core_reset(8);
+                1: pulse_cfg_reset(8);
+                default: pulse_both_resets();
+              endcase
+            end
+          join
+          if (!core && !cfg)
+            fail("reset_variant", "no reset");
+
+          if (cfg) begin
+            after_cfg_edge();
+            after_cfg_edge();
+            expect_first_read_taken(LEN_LIMIT, value);
+            if (value != 32'hff)
+              fail("reset_register", $sformatf("LEN_LIMIT %08h after an AXI4-Lite reset", value));
+          end else begin
+            cycles(2);
+            read_register(STATUS, value);
+            if (value != 0)
+              fail("reset_status", $sformatf("STATUS %08h after a core reset", value));
+            if (!okay)
+              fail("reset_transfer", "AXI4-Lite write lost to a core reset alone");
+            shadow[LEN_LIMIT] = {24'h0, limit};
+          end
+          check_writable_registers();
+          if (core)
+            expect_register(FETCH_COUNT, 0, "FETCH_COUNT after core reset");
+
+          write_job_registers(8'(limit));
+          random_plan(plan, 6, 64);
+          push_plan(plan, enable);
+          start_job(enable);
+          finish_job();
+        end
+
+      // A read of a core register with the core reset in each of its cycles
+      for (int offset = 0; offset < 8; offset++) begin
+        bit okay = 0;
+        logic [31:0] count_before;
+        read_register(FETCH_COUNT + 8'd4, count_before);
+        after_cfg_edge();
+        fork
+          cfg_read(FETCH_COUNT + 8'd4, value, okay);
+          begin
+            cycles(offset);
+            pulse_core_reset(8);
+          end
+        join
+        if (!okay)
+          fail("reset_transfer", "AXI4-Lite read lost to a core reset alone");
+        else if (value != count_before && value != 0)
+          fail("reset_read", $sformatf("FETCH_COUNT[1] read %0d across a core reset, before %0d", value, count_before));
+        cycles(4);
+      end
+    endtask
+
+    // RANDOM TRAFFIC
+
+    static task automatic test_random();
+      for (int job = 0; job < 3; job++) begin
+        logic [29:0] codes [$];
+        logic [3:0] enable = 4'($urandom_range(15, 1));
+        int window [4];
+        memory_random(40);
+        for (int lane = 0; lane < 4; lane++) begin
+          col_base[lane] = {4'(lane), 20'($urandom), 8'h00};
+          out_base[lane] = {4'(8 + lane), 23'($urandom), 5'h00};
+          window[lane] = 64 * $urandom_range(1500);
+        end
+        heap_base = {4'hc, 20'($urandom), 8'h00};
+        dict_base = {24'($urandom), 8'h00};
+        heap_next = 0;
+        code_tag = 20'($urandom);
+        code_length.delete();
+        for (int index = 0; index < 36; index++)
+          codes.push_back(new_code(-1, random_length(), $urandom_range(4) == 0));
+        for (int group = 0; group < 2; group++) begin
+          logic [6:0] set_index = 7'($urandom);
+          for (int index = 0; index < 3; index++)
+            codes.push_back(new_code_in_set(set_index, $urandom_range(3), random_length()));
+        end
+
+        for (int lane = 0; lane < 4; lane++) begin
+          int row = 0;
+          for (int offset = 0; offset < 1024; offset++)
+            if ($urandom_range(9) == 0)
+              set_null(lane, 32'(window[lane] + offset));
+            else
+              set_row(lane, 32'(window[lane] + offset), codes[$urandom_range(codes.size() - 1)]);
+          if (!enable[lane])
+            continue;
+          for (int index = 0; index < 60; index++) begin
+            int pick = $urandom_range(99);
+            logic [1:0] keep = pick < 85 ? 2'b11 : pick < 92 ? 2'b01 : 2'b10;
+            logic [31:0] first;
+            logic [31:0] second;
+            row = $urandom_range(9) == 0 ? $urandom_range(1000) : (row + $urandom_range(3)) % 1000;
+            first = 32'(window[lane] + row);
+            second = 32'(window[lane] + (($urandom_range(3) == 0) ? $urandom_range(1023) : row + 1));
+            push_beat(lane, first, second, keep, 0, $urandom_range(7) == 0 ? $urandom_range(8) : 0);
+          end
+          if ($urandom_range(3) == 0)
+            push_last(lane);
+          else
+            push_last(lane, 2'b11, 32'(window[lane] + 5), 32'(window[lane] + 6));
+        end
+
+        read_error_countdown = job == 1 ? $urandom_range(60) : -1;
+        write_error_countdown = job == 2 ? $urandom_range(20) : -1;
+        write_job_registers(8'($urandom));
+        start_job(enable);
+        finish_job(30000);
+        read_error_countdown = -1;
+        write_error_countdown = -1;
+      end
+    endtask
+
+    // RUNS
+
+    static task automatic power_up();
+      default_bases();
+      reset_shadow();
+      clear_job();
+      cycles(4);
+      rst_n = 0;
+      cfg_rst_n = 0;
+      cycles(24);
+      rst_n = 1;
+      cfg_rst_n = 1;
+      cycles(8);
+    endtask
+
+    static task automatic run(string name);
+      case (name)
+        "workload": test_workload();
+        "bytes": test_bytes();
+        "bounds": test_bounds();
+        "races": test_races();
+        "jobs": test_jobs();
+        "core_reset": test_core_reset();
+        "cfg_reset": test_cfg_reset();
+        "reset_phase": test_reset_phase();
+        "random": test_random();
+        default: fail("test", $sformatf("no test named %s", name));
+      endcase
+    endtask
+
+  endclass
+
+endpackage

@@ -202,7 +202,7 @@ AXI4 write master (south)
      - Write response handshake.
    * - ``mem_bid``, ``mem_bresp``
      - in
-     - 2, 1
+     - 2, 2
      - A response other than OKAY sets STATUS.error.
 
 The address and data of a beat are offered in the same cycle; either channel
@@ -408,8 +408,8 @@ Where requests meet
      - One is served, the other retried in the next cycle; a request that
        lost is served before a newer one. A fill write takes the bank first.
    * - A column page fill while rows of that lane wait or stream
-     - Fill words are written in cycles where the lane reads neither code
-       bank; the waiting row goes on in the cycle after the page's last word.
+     - Fill words take the code banks first, and rows wait in those
+       cycles; the waiting row goes on after the page's last word.
    * - A fill and a lookup for the same heap line or offset page
      - The line or page is marked absent from its first fill beat to its
        last. A read in that window misses and is retried after the fill.

@@ -86,8 +86,13 @@ Code page buffer
    row ID bits [8:6]; the tag is bits [31:9], held in flops with a valid bit.
    Within a bank the word address is {row[8:6], row[5:1]}. A page is filled
    through ``col_req``/``col_fill`` in 32 pieces of two words. Its tag is
-   invalid from the request to the last piece. Fill words are written in
-   cycles in which the dispatcher reads neither bank. When a row of page
+   invalid from the request to the last piece. A fill piece takes both code
+   banks first, and the lane takes fill pieces whenever it is out of reset:
+   the fill engine holds every read beat in one register, so a lane that
+   waited for its own lookups before taking a piece could hold back the
+   offset page that those lookups wait for. In a cycle with a fill write the
+   dispatcher reads nothing, and a held stage that could not read its word
+   again reads it before it advances. When a row of page
    ``p`` is dispatched and page ``p + 1`` is neither resident nor being
    filled, and no fill is outstanding, page ``p + 1`` is requested
    (prefetch). A demand miss is requested before a prefetch. A code word is

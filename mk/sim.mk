@@ -39,7 +39,7 @@ sim-build: $(SIM_BENCH)
 sim: $(SIM_BENCH)
 	$(SIM_BENCH) +test=$(TEST) $(PLUSARGS) +period_ns=$(PERIOD_NS) > $(SIM_DIR)/$(TEST).log 2>&1; \
 		status=$$?; tail -25 $(SIM_DIR)/$(TEST).log; \
-		test $$status -eq 0 && tail -1 $(SIM_DIR)/$(TEST).log | grep -q '^BENCH PASS'
+		test $$status -eq 0 && grep -v '^- ' $(SIM_DIR)/$(TEST).log | tail -1 | grep -q '^BENCH PASS'
 
 # Every run of the bench, one after another; the seed follows the colon.
 sim-all: $(SIM_BENCH)
@@ -50,5 +50,5 @@ sim-all: $(SIM_BENCH)
 		end=$$(date +%s.%N); verdict=$$(grep -m1 -o 'BENCH [A-Z]*.*' $$log || echo 'no verdict'); \
 		printf '%-22s %6.2f s  %s\n' "$$args" $$(echo "$$end - $$start" | bc) "$$verdict"; \
 		grep '^FIGURE' $$log | sed 's/^/    /'; \
-		tail -1 $$log | grep -q '^BENCH PASS' || failed=1; \
+		grep -v '^- ' $$log | tail -1 | grep -q '^BENCH PASS' || failed=1; \
 	done; test $$failed -eq 0

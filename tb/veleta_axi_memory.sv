@@ -37,7 +37,7 @@ module veleta_axi_memory
   output logic         mem_bvalid,
   input  logic         mem_bready,
   output logic [1:0]   mem_bid,
-  output logic [0:0]   mem_bresp
+  output logic [1:0]   mem_bresp
 );
 
   // READ BURSTS, ONE PER ID
@@ -306,7 +306,7 @@ module veleta_axi_memory
           mem_bid <= response.id;
           mem_bresp <= 0;
           if (write_error_countdown == 0) begin
-            mem_bresp <= 1;
+            mem_bresp <= 2'b10;
             job_error_expected = 1;
           end
           if (write_error_countdown >= 0)

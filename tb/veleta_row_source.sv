@@ -8,6 +8,7 @@ module veleta_row_source
   input  logic        clk,
   input  logic        checks_on,
   input  logic        in_reset,
+  input  logic        reset_low,      // rst_n low now: outputs may drop at once
   input  logic        flush,          // drop queued beats, as at a core reset
 
   output logic        row_valid,
@@ -77,7 +78,7 @@ module veleta_row_source
       if (row_ready && (!job_armed || !job_lane_enable[LANE] || last_accepted[LANE]))
         fail("row_ready", $sformatf("lane %0d row_ready high with no beat owed (armed %0d enable %b last taken %0d)",
              LANE, job_armed, job_lane_enable, last_accepted[LANE]));
-      if (reply_waiting && (!row_ofs_valid || ({row_ofs_keep, row_ofs_last, row_ofs} & reply_mask) !== reply_held))
+      if (reply_waiting && !reset_low && (!row_ofs_valid || ({row_ofs_keep, row_ofs_last, row_ofs} & reply_mask) !== reply_held))
         fail("reply_stable", $sformatf("lane %0d reply changed or dropped before row_ofs_ready", LANE));
       if (trace && beat_taken)
         $display("%0d lane %0d beat %0d %0d keep %b last %0d", core_edge, LANE, current.row0, current.row1, current.keep, current.last);
@@ -88,7 +89,7 @@ module veleta_row_source
       if (row_ofs_valid && row_ofs_ready)
         check_reply();
     end
-    reply_waiting = checks_on && !in_reset && row_ofs_valid && !row_ofs_ready;
+    reply_waiting = checks_on && !in_reset && !reset_low && row_ofs_valid && !row_ofs_ready;
     reply_mask = {3'b111, {32{row_ofs_keep[1]}}, {32{row_ofs_keep[0]}}};
     reply_held = {row_ofs_keep, row_ofs_last, row_ofs} & reply_mask;
   end

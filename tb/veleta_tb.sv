@@ -94,7 +94,7 @@ module veleta_tb;
   logic mem_bvalid;
   logic mem_bready;
   logic [1:0] mem_bid;
-  logic [0:0] mem_bresp;
+  logic [1:0] mem_bresp;
 
   logic cfg_awvalid = 0;
   logic cfg_awready;
@@ -193,6 +193,7 @@ module veleta_tb;
       .clk(clk),
       .checks_on(checks_on),
       .in_reset(core_in_reset),
+      .reset_low(!rst_n),
       .flush(flush),
       .row_valid(row_valid[lane]),
       .row_ready(row_ready[lane]),

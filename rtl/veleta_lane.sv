@@ -68,11 +68,12 @@ module veleta_lane #(
   logic [25:0]      dispatch_page;
   logic [1:0]       bank_read;
   logic [1:0][7:0]  bank_address;
-  logic             bank_busy;
+  logic             fill_write;
   logic [1:0][31:0] bank_data;
   logic             fill_active;
 
   logic [1:0]       code_valid;
+  logic             code_stale;
   logic [1:0][5:0]  code_queue_index;
 
   logic [1:0]       probe_valid;
@@ -104,12 +105,11 @@ module veleta_lane #(
   logic [1:0][5:0]  write_queue_index;
   logic [1:0][5:0]  write_entry;
   logic [1:0]       write_null;
-  logic [1:0]       write_ready;
 
   logic             free_any;
   logic [5:0]       free_index;
   logic [1:0][5:0]  join_index;
-  logic [1:0]       join_ready;
+  logic [PENDING_DEPTH-1:0] entry_done;
   logic             clear_valid;
   logic [6:0]       clear_set;
   logic             clear_way;
@@ -169,8 +169,9 @@ module veleta_lane #(
     .queue_allocate      (queue_allocate),
     .bank_read           (bank_read),
     .bank_address        (bank_address),
-    .bank_busy           (bank_busy),
+    .fill_write          (fill_write),
     .code_valid          (code_valid),
+    .code_stale          (code_stale),
     .code_queue_index    (code_queue_index)
   );
 
@@ -185,7 +186,7 @@ module veleta_lane #(
     .dispatch_page       (dispatch_page),
     .bank_read           (bank_read),
     .bank_address        (bank_address),
-    .bank_busy           (bank_busy),
+    .fill_write          (fill_write),
     .bank_data           (bank_data),
     .col_req_valid       (col_req_valid),
     .col_req_ready       (col_req_ready),
@@ -203,6 +204,7 @@ module veleta_lane #(
     .scan_en             (scan_en),
     .advance             (advance),
     .code_valid          (code_valid),
+    .code_stale          (code_stale),
     .code_queue_index    (code_queue_index),
     .bank_data           (bank_data),
     .insert_fire         (insert_fire),
@@ -244,7 +246,6 @@ module veleta_lane #(
     .free_any            (free_any),
     .free_index          (free_index),
     .join_index          (join_index),
-    .join_ready          (join_ready),
     .advance             (advance),
     .class_valid         (class_valid),
     .class_code          (class_code),
@@ -265,7 +266,6 @@ module veleta_lane #(
     .write_queue_index   (write_queue_index),
     .write_entry         (write_entry),
     .write_null          (write_null),
-    .write_ready         (write_ready),
     .lkup_valid          (lkup_valid),
     .lkup_ready          (lkup_ready),
     .lkup_code           (lkup_code),
@@ -292,7 +292,6 @@ module veleta_lane #(
     .free_index  (free_index),
     .join_valid  (join_valid),
     .join_index  (join_index),
-    .join_ready  (join_ready),
     .ret_valid   (ret_valid),
     .ret_tag     (ret_tag),
     .ret_length  (ret_length),
@@ -301,6 +300,7 @@ module veleta_lane #(
     .clear_valid (clear_valid),
     .clear_set   (clear_set),
     .clear_way   (clear_way),
+    .entry_done  (entry_done),
     .leave_valid (leave_valid),
     .leave_entry (leave_entry),
     .read_length (read_length),
@@ -309,7 +309,9 @@ module veleta_lane #(
   );
 
   // ROW ORDER AND OUTPUT
-  veleta_lane_order u_order (
+  veleta_lane_order #(
+    .PENDING_DEPTH (PENDING_DEPTH)
+  ) u_order (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
@@ -324,9 +326,7 @@ module veleta_lane #(
     .write_queue_index (write_queue_index),
     .write_entry       (write_entry),
     .write_null        (write_null),
-    .write_ready       (write_ready),
-    .ret_valid         (ret_valid),
-    .ret_tag           (ret_tag),
+    .entry_done        (entry_done),
     .leave_valid       (leave_valid),
     .leave_entry       (leave_entry),
     .read_length       (read_length),

@@ -17,7 +17,6 @@ module veleta_lane_classify (
   input  logic             free_any,
   input  logic [5:0]       free_index,
   input  logic [1:0][5:0]  join_index,
-  input  logic [1:0]       join_ready,
 
   output logic             advance,
   output logic [1:0]       class_valid,
@@ -42,7 +41,6 @@ module veleta_lane_classify (
   output logic [1:0][5:0]  write_queue_index,
   output logic [1:0][5:0]  write_entry,
   output logic [1:0]       write_null,
-  output logic [1:0]       write_ready,
 
   output logic             lkup_valid,
   input  logic             lkup_ready,
@@ -156,8 +154,6 @@ module veleta_lane_classify (
   assign write_null = class_null;
   assign write_entry[0] = unique_first ? free_index : join_index[0];
   assign write_entry[1] = (pair | unique_second) ? free_index : join_index[1];
-  assign write_ready[0] = class_null[0] | (class_duplicate[0] & join_ready[0]);
-  assign write_ready[1] = class_null[1] | (!pair & class_duplicate[1] & join_ready[1]);
 
   // LOOKUP REGISTER
   // A skid entry behind the lookup register keeps lkup_ready off the

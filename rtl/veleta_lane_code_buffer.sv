@@ -13,7 +13,7 @@ module veleta_lane_code_buffer (
 
   input  logic [1:0]      bank_read,
   input  logic [1:0][7:0] bank_address,
-  input  logic            bank_busy,
+  output logic            fill_write,
   output logic [1:0][31:0] bank_data,
 
   output logic            col_req_valid,
@@ -29,7 +29,6 @@ module veleta_lane_code_buffer (
   logic [7:0][22:0] page_tag;
   logic [7:0]       page_valid;
   logic [4:0]       piece;
-  logic             fill_write;
   logic             fill_last;
   logic             prefetch_valid;
   logic [25:0]      prefetch_base;
@@ -86,9 +85,17 @@ module veleta_lane_code_buffer (
   end
 
   // FILL
-  // Fill pieces are taken only in cycles in which no code bank read can
-  // happen, so the write never meets a dispatch or a re-read.
-  assign col_fill_ready = fill_active & !col_req_valid & !bank_busy;
+  // A fill piece takes both code banks whenever it arrives. The fill engine
+  // holds every read beat in one register, so a lane that waited for its own
+  // pipeline before taking a piece could hold back the offset page that its
+  // lookups wait for. A code stage read lost to the write is made again.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      col_fill_ready <= 1'b0;
+    else
+      col_fill_ready <= 1'b1;
+  end
+
   assign fill_write = col_fill_valid & col_fill_ready;
   assign fill_last = fill_write & (piece == 5'd31);
 

@@ -26,9 +26,10 @@ module veleta_lane_dispatch #(
 
   output logic [1:0]      bank_read,
   output logic [1:0][7:0] bank_address,
-  output logic            bank_busy,
+  input  logic            fill_write,
 
   output logic [1:0]      code_valid,
+  output logic            code_stale,      // words lost to a fill write
   output logic [1:0][5:0] code_queue_index
 );
 
@@ -52,6 +53,7 @@ module veleta_lane_dispatch #(
   logic [1:0][7:0]  slot_address;
   logic [1:0][5:0]  slot_queue_index;
   logic [1:0][7:0]  code_address;
+  logic             code_load;
 
   // ROW SELECTION
   assign first_row = beat_keep[0] ? beat_id[31:0] : beat_id[63:32];
@@ -82,6 +84,10 @@ module veleta_lane_dispatch #(
   assign second_miss = first_taken & second_present & !query_resident[1] & miss_free & !first_miss;
   assign second_taken = second_go | second_miss;
 
+  // The code stage loads when the pipeline advances and its words are on the
+  // bank outputs. A stale stage passes a bubble and reads its words again.
+  assign code_load = advance & !code_stale;
+
   for (genvar s = 0; s < 2; s++) begin : g_slot
     logic miss_here;
     logic first_here;
@@ -96,35 +102,33 @@ module veleta_lane_dispatch #(
 
     // A held code stage reads its word again, since the bank output is
     // valid only in the cycle after an access.
-    assign bank_read[s] = advance ? slot_valid[s] : code_valid[s];
-    assign bank_address[s] = advance ? slot_address[s] : code_address[s];
+    assign bank_read[s] = code_load ? slot_valid[s] : code_valid[s];
+    assign bank_address[s] = code_load ? slot_address[s] : code_address[s];
   end
 
   // BEAT AND QUEUE
-  assign beat_taken[0] = advance & first_taken & beat_keep[0];
-  assign beat_taken[1] = advance & ((first_taken & !beat_keep[0]) | second_taken);
-  assign beat_done = advance & beat_valid & ((beat_keep & ~{second_taken | (first_taken & !beat_keep[0]), first_taken & beat_keep[0]}) == 2'b00);
+  assign beat_taken[0] = code_load & first_taken & beat_keep[0];
+  assign beat_taken[1] = code_load & ((first_taken & !beat_keep[0]) | second_taken);
+  assign beat_done = code_load & beat_valid & ((beat_keep & ~{second_taken | (first_taken & !beat_keep[0]), first_taken & beat_keep[0]}) == 2'b00);
   assign beat_end = beat_done & beat_last;
-  assign queue_allocate = advance ? {second_taken, first_taken} : 2'b00;
+  assign queue_allocate = code_load ? {second_taken, first_taken} : 2'b00;
 
-  assign dispatch_page_valid = advance & (miss_go | first_go | second_go);
+  assign dispatch_page_valid = code_load & (miss_go | first_go | second_go);
   assign dispatch_page = second_go ? second_row[31:6] : first_go ? first_row[31:6] : miss_row[31:6];
-
-  assign bank_busy = |code_valid | |slot_valid;
 
   // MISS REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n)
       miss_valid <= 1'b0;
-    else if (advance)
+    else if (code_load)
       miss_valid <= first_miss | second_miss | (miss_valid & !miss_go);
   end
 
   always_ff @(posedge clk) begin
-    if (advance & first_miss) begin
+    if (code_load & first_miss) begin
       miss_row <= first_row;
       miss_queue_index <= queue_tail;
-    end else if (advance & second_miss) begin
+    end else if (code_load & second_miss) begin
       miss_row <= second_row;
       miss_queue_index <= queue_tail + 6'd1;
     end
@@ -132,14 +136,18 @@ module veleta_lane_dispatch #(
 
   // CODE STAGE REGISTER
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       code_valid <= 2'b00;
-    else if (advance)
-      code_valid <= slot_valid;
+      code_stale <= 1'b0;
+    end else begin
+      if (code_load)
+        code_valid <= slot_valid;
+      code_stale <= fill_write & (code_load ? |slot_valid : |code_valid);
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (code_load) begin
       code_address <= slot_address;
       code_queue_index <= slot_queue_index;
     end

@@ -6,6 +6,7 @@ module veleta_lane_filter (
   input  logic             advance,
 
   input  logic [1:0]       code_valid,
+  input  logic             code_stale,
   input  logic [1:0][5:0]  code_queue_index,
   input  logic [1:0][31:0] bank_data,
 
@@ -33,6 +34,7 @@ module veleta_lane_filter (
   output logic             probe_pair_equal
 );
 
+  logic [1:0]       code_pass;
   logic [1:0][6:0]  code_set;
   logic [1:0][63:0] filter_data;
   logic [1:0][127:0] in_flight;        // way, set
@@ -45,11 +47,13 @@ module veleta_lane_filter (
   end
 
   // PROBE REGISTER
+  assign code_pass = code_stale ? 2'b00 : code_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       probe_valid <= 2'b00;
     else if (advance)
-      probe_valid <= code_valid;
+      probe_valid <= code_pass;
   end
 
   veleta_clock_gate u_probe_gate (
@@ -74,7 +78,7 @@ module veleta_lane_filter (
   for (genvar s = 0; s < 2; s++) begin : g_copy
     veleta_sram_128x64 u_copy (
       .clk           (clk),
-      .read_enable   (advance ? code_valid[s] : probe_valid[s]),
+      .read_enable   (advance ? code_pass[s] : probe_valid[s]),
       .read_address  (advance ? code_set[s] : probe_set[s]),
       .read_data     (filter_data[s]),
       .write_enable  (insert_fire & rst_n),

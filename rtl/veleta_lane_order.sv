@@ -1,5 +1,7 @@
 // Row-order queue of a lane and its output register.
-module veleta_lane_order (
+module veleta_lane_order #(
+  parameter int PENDING_DEPTH = 32
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -16,10 +18,7 @@ module veleta_lane_order (
   input  logic [1:0][5:0]   write_queue_index,
   input  logic [1:0][5:0]   write_entry,
   input  logic [1:0]        write_null,
-  input  logic [1:0]        write_ready,
-
-  input  logic              ret_valid,
-  input  logic [5:0]        ret_tag,
+  input  logic [PENDING_DEPTH-1:0] entry_done,
 
   output logic [1:0]        leave_valid,
   output logic [1:0][5:0]   leave_entry,
@@ -42,7 +41,7 @@ module veleta_lane_order (
   logic [63:0][5:0] queue_entry;
   logic [63:0]      queue_null;
   logic [63:0]      queue_classified;
-  logic [63:0]      queue_ready;
+  logic [63:0]      done;             // entry_done widened to the entry number
   logic [1:0][5:0]  head_index;
   logic [1:0]       head_null;
   logic [1:0]       head_ready;
@@ -81,18 +80,10 @@ module veleta_lane_order (
     assign write_hit[1] = write_valid[1] & (write_queue_index[1] == 6'(i));
 
     always_ff @(posedge clk) begin
-      if (allocate_hit) begin
+      if (allocate_hit)
         queue_classified[i] <= 1'b0;
-        queue_ready[i] <= 1'b0;
-      end else if (write_hit[0]) begin
+      else if (|write_hit)
         queue_classified[i] <= 1'b1;
-        queue_ready[i] <= write_ready[0];
-      end else if (write_hit[1]) begin
-        queue_classified[i] <= 1'b1;
-        queue_ready[i] <= write_ready[1];
-      end else if (ret_valid & queue_classified[i] & (queue_entry[i] == ret_tag)) begin
-        queue_ready[i] <= 1'b1;
-      end
     end
 
     veleta_clock_gate u_entry_gate (
@@ -110,12 +101,15 @@ module veleta_lane_order (
 
   // HEAD RELEASE
   // A row leaves when it is classified and its entry is done, or when it is
-  // null. The second row leaves only together with the first.
+  // null. The second row leaves only together with the first. An entry
+  // keeps its done bit until its last row has left.
+  assign done = 64'(entry_done);
+
   for (genvar r = 0; r < 2; r++) begin : g_head
     assign head_index[r] = head[5:0] + 6'(r);
     assign head_null[r] = queue_null[head_index[r]];
-    assign head_ready[r] = queue_ready[head_index[r]] & (occupancy > 7'(r));
     assign leave_entry[r] = queue_entry[head_index[r]];
+    assign head_ready[r] = queue_classified[head_index[r]] & (head_null[r] | done[leave_entry[r]]) & (occupancy > 7'(r));
   end
 
   assign output_free = !out_valid | out_ready;

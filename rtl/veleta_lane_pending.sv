@@ -18,7 +18,6 @@ module veleta_lane_pending #(
 
   input  logic [1:0]        join_valid,
   output logic [1:0][5:0]   join_index,
-  output logic [1:0]        join_ready,
 
   input  logic              ret_valid,
   input  logic [5:0]        ret_tag,
@@ -28,6 +27,7 @@ module veleta_lane_pending #(
   output logic              clear_valid,
   output logic [6:0]        clear_set,
   output logic              clear_way,
+  output logic [PENDING_DEPTH-1:0] entry_done,
 
   input  logic [1:0]        leave_valid,
   input  logic [1:0][5:0]   leave_entry,
@@ -36,30 +36,16 @@ module veleta_lane_pending #(
   output logic [1:0][127:0] read_data
 );
 
-  // Bits needed to count to value, ceiling of log2.
-  function automatic int index_bits(input int value);
-    int bits;
-    bits = 0;
-    while ((1 << bits) < value)
-      bits++;
-    return bits;
-  endfunction
-
   localparam int D = PENDING_DEPTH;
-  localparam int LEVELS = index_bits(PENDING_DEPTH);
-  localparam int LEAVES = 1 << LEVELS;
 
   logic [D-1:0]        entry_valid;
-  logic [D-1:0]        entry_done;
   logic [D-1:0]        entry_owns;
   logic [D-1:0]        entry_current;
   logic [D-1:0][6:0]   entry_count;
   logic [D-1:0][29:0]  entry_code;
   logic [D-1:0][6:0]   entry_set;
   logic [D-1:0]        entry_way;
-  logic [D-1:0][7:0]   entry_length;
-  logic [D-1:0][23:0]  entry_offset;
-  logic [D-1:0][127:0] entry_data;
+  logic [D-1:0][159:0] entry_result;     // length, offset, heap row
 
   logic [D-1:0]        first_free;
   logic [D-1:0]        alloc_hit;
@@ -70,6 +56,9 @@ module veleta_lane_pending #(
   logic [D-1:0]        current_clear;
   logic [1:0]          decrement_valid;
   logic [1:0][5:0]     decrement_entry;
+  logic                returned_valid;
+  logic [5:0]          returned_tag;
+  logic [1:0][159:0]   read_word;
 
   // FREE ENTRY
   always_comb begin
@@ -101,20 +90,33 @@ module veleta_lane_pending #(
   for (genvar s = 0; s < 2; s++) begin : g_join
     always_comb begin
       join_index[s] = 6'd0;
-      join_ready[s] = 1'b0;
-      for (int e = 0; e < D; e++) begin
+      for (int e = 0; e < D; e++)
         join_index[s] = join_index[s] | (join_hit[s][e] ? 6'(e) : 6'd0);
-        join_ready[s] = join_ready[s] | (join_hit[s][e] & (entry_done[e] | return_hit[e]));
-      end
     end
   end
 
   // RETURN
-  // The return clears the in-flight flop of the way only while its entry
-  // still owns that way.
-  assign clear_valid = ret_valid & entry_owns[ret_tag];
-  assign clear_set = entry_set[ret_tag];
-  assign clear_way = entry_way[ret_tag];
+  // The result and the done bit are written at the return edge. The in-flight
+  // flop is cleared one edge later from the registered tag, which keeps the
+  // tag port off the entry and set decode. A row compared in the cycle after
+  // the return still sees the flop and joins as a duplicate. Its entry
+  // cannot be freed before that join, because rows that leave lower the row
+  // count one cycle late. The flop is cleared only while the entry still
+  // owns its way.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      returned_valid <= 1'b0;
+    else
+      returned_valid <= ret_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    returned_tag <= ret_tag;
+  end
+
+  assign clear_valid = returned_valid & entry_owns[returned_tag];
+  assign clear_set = entry_set[returned_tag];
+  assign clear_way = entry_way[returned_tag];
 
   // ROW COUNT DECREMENT
   // Rows that leave lower their entry's count one cycle later, which keeps
@@ -184,31 +186,30 @@ module veleta_lane_pending #(
     );
 
     always_ff @(posedge result_clk) begin
-      entry_length[e] <= ret_length;
-      entry_offset[e] <= ret_offset;
-      entry_data[e] <= ret_data;
+      entry_result[e] <= {ret_length, ret_offset, ret_data};
     end
   end
 
   // RESULT READ
-  // Each read port is a binary mux tree over the entries, leaves at
-  // LEAVES + e. Leaves past PENDING_DEPTH are tied to zero.
+  // The read ports are AND-OR selects on a decoded entry number, which map
+  // onto AO222 cells better than a mux tree.
   for (genvar r = 0; r < 2; r++) begin : g_read
-    logic [2*LEAVES-1:1][159:0] node;
+    logic [D-1:0]        select;
+    logic [159:0][D-1:0] column;
+    logic [159:0]        word;
 
-    for (genvar e = 0; e < LEAVES; e++) begin : g_leaf
-      if (e < D) begin : g_used
-        assign node[LEAVES + e] = {entry_length[e], entry_offset[e], entry_data[e]};
-      end else begin : g_unused
-        assign node[LEAVES + e] = '0;
+    for (genvar e = 0; e < D; e++) begin : g_select
+      assign select[e] = leave_entry[r] == 6'(e);
+      for (genvar b = 0; b < 160; b++) begin : g_bit
+        assign column[b][e] = entry_result[e][b];
       end
     end
 
-    for (genvar n = 1; n < LEAVES; n++) begin : g_node
-      assign node[n] = leave_entry[r][LEVELS - index_bits(n + 1)] ? node[2*n + 1] : node[2*n];
+    for (genvar b = 0; b < 160; b++) begin : g_word
+      assign word[b] = |(column[b] & select);
     end
 
-    assign {read_length[r], read_offset[r], read_data[r]} = node[1];
+    assign {read_length[r], read_offset[r], read_data[r]} = word;
   end
 
 endmodule

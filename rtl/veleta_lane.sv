@@ -74,6 +74,7 @@ module veleta_lane #(
 
   logic [1:0]       code_valid;
   logic             code_stale;
+  logic [1:0][7:0]  code_address;
   logic [1:0][5:0]  code_queue_index;
 
   logic [1:0]       probe_valid;
@@ -88,6 +89,7 @@ module veleta_lane #(
 
   logic [1:0]       class_valid;
   logic [1:0][29:0] class_code;
+  logic [1:0][6:0]  class_set;
   logic             insert_fire;
   logic [29:0]      insert_code;
   logic [6:0]       insert_set;
@@ -172,6 +174,7 @@ module veleta_lane #(
     .fill_write          (fill_write),
     .code_valid          (code_valid),
     .code_stale          (code_stale),
+    .code_address        (code_address),
     .code_queue_index    (code_queue_index)
   );
 
@@ -186,6 +189,8 @@ module veleta_lane #(
     .dispatch_page       (dispatch_page),
     .bank_read           (bank_read),
     .bank_address        (bank_address),
+    .code_valid          (code_valid),
+    .code_address        (code_address),
     .fill_write          (fill_write),
     .bank_data           (bank_data),
     .col_req_valid       (col_req_valid),
@@ -249,6 +254,7 @@ module veleta_lane #(
     .advance             (advance),
     .class_valid         (class_valid),
     .class_code          (class_code),
+    .class_set           (class_set),
     .insert_fire         (insert_fire),
     .insert_code         (insert_code),
     .insert_set          (insert_set),
@@ -282,6 +288,7 @@ module veleta_lane #(
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .match_code  (class_code),
+    .match_set   (class_set),
     .alloc_fire  (alloc_fire),
     .alloc_slot  (alloc_slot),
     .alloc_owns  (alloc_owns),

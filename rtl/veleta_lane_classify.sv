@@ -21,6 +21,7 @@ module veleta_lane_classify (
   output logic             advance,
   output logic [1:0]       class_valid,
   output logic [1:0][29:0] class_code,
+  output logic [1:0][6:0]  class_set,
 
   output logic             insert_fire,
   output logic [29:0]      insert_code,
@@ -52,7 +53,6 @@ module veleta_lane_classify (
 
   logic             class_clk;
   logic [1:0]       class_null;
-  logic [1:0][6:0]  class_set;
   logic [1:0][5:0]  class_queue_index;
   logic [1:0]       class_duplicate;
   logic [1:0]       class_insert_way;
@@ -109,7 +109,9 @@ module veleta_lane_classify (
 
   // UNIQUE AND DUPLICATE ROWS
   // Slot 0 goes first. A row of slot 1 with the code of a unique slot 0 row
-  // joins that row's new entry in the same cycle.
+  // joins that row's new entry in the same cycle. Any other duplicate joins
+  // in its first classify cycle, even when the unique row beside it waits,
+  // so a held stage never keeps a duplicate from its entry.
   assign unique_first = class_valid[0] & !class_null[0] & !class_duplicate[0];
   assign pair = unique_first & class_valid[1] & !class_null[1] & !class_duplicate[1] & class_pair_equal;
   assign unique_second = class_valid[1] & !class_null[1] & !class_duplicate[1] & !pair;

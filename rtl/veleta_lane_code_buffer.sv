@@ -13,6 +13,8 @@ module veleta_lane_code_buffer (
 
   input  logic [1:0]      bank_read,
   input  logic [1:0][7:0] bank_address,
+  input  logic [1:0]      code_valid,
+  input  logic [1:0][7:0] code_address,
   output logic            fill_write,
   output logic [1:0][31:0] bank_data,
 
@@ -30,6 +32,7 @@ module veleta_lane_code_buffer (
   logic [7:0]       page_valid;
   logic [4:0]       piece;
   logic             fill_last;
+  logic             dispatched;
   logic             prefetch_valid;
   logic [25:0]      prefetch_base;
   logic [25:0]      prefetch_page;
@@ -37,13 +40,14 @@ module veleta_lane_code_buffer (
   logic             demand;
   logic             prefetch;
   logic [25:0]      request_page;
+  logic [1:0]       slot_read;
+  logic             request_sent;
 
   // PAGE TAG LOOKUP
   for (genvar q = 0; q < 3; q++) begin : g_query
     assign query_resident[q] = page_valid[query_page[q][2:0]] & (page_tag[query_page[q][2:0]] == query_page[q][25:3]);
   end
 
-  assign prefetch_page = prefetch_base + 26'd1;
   assign prefetch_resident = page_valid[prefetch_page[2:0]] & (page_tag[prefetch_page[2:0]] == prefetch_page[25:3]);
 
   // REQUEST
@@ -55,26 +59,42 @@ module veleta_lane_code_buffer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      dispatched <= 1'b0;
       prefetch_valid <= 1'b0;
     end else begin
-      prefetch_valid <= dispatch_page_valid;
+      dispatched <= dispatch_page_valid;
+      prefetch_valid <= dispatched;
     end
   end
 
+  // The next page number is registered before its tag check, which keeps the
+  // incrementer off the request and page tag paths.
   always_ff @(posedge clk) begin
     if (dispatch_page_valid)
       prefetch_base <= dispatch_page;
+    prefetch_page <= prefetch_base + 26'd1;
+  end
+
+  // The page slot is claimed first and requested in a later cycle, once no
+  // row of the code stage reads from it. Rows read their words again after a
+  // fill write, so a word of the old page must not be overwritten under them.
+  // Rows dispatched after the claim cannot use the slot, because its tag is
+  // invalid from the claim on.
+  for (genvar s = 0; s < 2; s++) begin : g_slot_read
+    assign slot_read[s] = code_valid[s] & (code_address[s][7:5] == col_req_page[2:0]);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       col_req_valid <= 1'b0;
+      request_sent <= 1'b0;
       fill_active <= 1'b0;
     end else if (!fill_active) begin
-      col_req_valid <= demand | prefetch;
+      request_sent <= 1'b0;
       fill_active <= demand | prefetch;
     end else begin
-      col_req_valid <= col_req_valid & !col_req_ready;
+      col_req_valid <= (col_req_valid & !col_req_ready) | (!request_sent & !(|slot_read));
+      request_sent <= request_sent | !(|slot_read);
       fill_active <= !fill_last;
     end
   end

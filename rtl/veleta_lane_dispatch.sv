@@ -30,6 +30,7 @@ module veleta_lane_dispatch #(
 
   output logic [1:0]      code_valid,
   output logic            code_stale,      // words lost to a fill write
+  output logic [1:0][7:0] code_address,
   output logic [1:0][5:0] code_queue_index
 );
 
@@ -52,7 +53,6 @@ module veleta_lane_dispatch #(
   logic [1:0]       slot_valid;
   logic [1:0][7:0]  slot_address;
   logic [1:0][5:0]  slot_queue_index;
-  logic [1:0][7:0]  code_address;
   logic             code_load;
 
   // ROW SELECTION

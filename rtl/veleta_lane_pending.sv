@@ -7,6 +7,7 @@ module veleta_lane_pending #(
   input  logic              scan_en,
 
   input  logic [1:0][29:0]  match_code,
+  input  logic [1:0][6:0]   match_set,
   input  logic              alloc_fire,
   input  logic              alloc_slot,
   input  logic              alloc_owns,
@@ -42,7 +43,7 @@ module veleta_lane_pending #(
   logic [D-1:0]        entry_owns;
   logic [D-1:0]        entry_current;
   logic [D-1:0][6:0]   entry_count;
-  logic [D-1:0][29:0]  entry_code;
+  logic [D-1:0][29:7]  entry_code;       // bits [6:0] follow from the set
   logic [D-1:0][6:0]   entry_set;
   logic [D-1:0]        entry_way;
   logic [D-1:0][159:0] entry_result;     // length, offset, heap row
@@ -58,7 +59,6 @@ module veleta_lane_pending #(
   logic [1:0][5:0]     decrement_entry;
   logic                returned_valid;
   logic [5:0]          returned_tag;
-  logic [1:0][159:0]   read_word;
 
   // FREE ENTRY
   always_comb begin
@@ -78,8 +78,8 @@ module veleta_lane_pending #(
 
   // CODE COMPARE
   for (genvar e = 0; e < D; e++) begin : g_match
-    assign code_equal[0][e] = entry_code[e] == match_code[0];
-    assign code_equal[1][e] = entry_code[e] == match_code[1];
+    assign code_equal[0][e] = (entry_code[e] == match_code[0][29:7]) & (entry_set[e] == match_set[0]);
+    assign code_equal[1][e] = (entry_code[e] == match_code[1][29:7]) & (entry_set[e] == match_set[1]);
     assign join_hit[0][e] = join_valid[0] & entry_valid[e] & entry_current[e] & code_equal[0][e];
     assign join_hit[1][e] = join_valid[1] & entry_valid[e] & entry_current[e] & code_equal[1][e];
     assign return_hit[e] = ret_valid & (ret_tag == 6'(e));
@@ -173,7 +173,7 @@ module veleta_lane_pending #(
     );
 
     always_ff @(posedge alloc_clk) begin
-      entry_code[e] <= alloc_slot ? match_code[1] : match_code[0];
+      entry_code[e] <= alloc_slot ? match_code[1][29:7] : match_code[0][29:7];
       entry_set[e] <= alloc_set;
       entry_way[e] <= alloc_way;
     end

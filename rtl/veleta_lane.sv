@@ -1,6 +1,6 @@
 // Gather lane: takes row IDs, reads their codes, drops codes already in flight and returns rows in order.
 module veleta_lane #(
-  parameter int PENDING_DEPTH = 32
+  parameter int PENDING_DEPTH = 21
 ) (
   input  logic         clk,
   input  logic         rst_n,

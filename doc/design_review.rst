@@ -67,7 +67,8 @@ here because it held for the plan.
        beat can evict their own window.
      - high
      - Eight 64-row pages with tags, prefetch, rows of a beat retire apart;
-       the bound of one row per cycle per lane is stated.
+       the bounds of one row per cycle per lane and two rows per cycle over
+       all lanes are stated.
      - Bench run ``bounds``.
    * - R9
      - The pending table alone is about 6,200 scan flops, so the planned lane
@@ -135,6 +136,6 @@ here because it held for the plan.
      - A repeated long string is read from one data bank at 16 bytes per
        cycle.
      - high
-     - Heap rows interleaved over the four data banks; tail reads two rows
-       per cycle.
+     - Every data bank holds every cached heap row, and tail row R is read
+       from data bank R[1:0]; tail reads two rows per cycle.
      - Figure ``bytes_per_cycle``.

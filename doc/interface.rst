@@ -403,8 +403,8 @@ Where requests meet
    * - A lookup that misses in a bank (offset page or heap line)
      - That bank stops taking lookups until the fill returns, then serves
        the lookup again. Other banks go on.
-   * - Two first-row reads, or a read and a tail read, to one data bank in
-       one cycle
+   * - A first-row read and a tail read, or two output stages' tail reads,
+       to one data bank in one cycle
      - One is served, the other retried in the next cycle; a request that
        lost is served before a newer one. A fill write takes the bank first.
    * - A column page fill while rows of that lane wait or stream

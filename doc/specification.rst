@@ -192,21 +192,25 @@ Cache banks
    The granted lookup reads the offset bank at edge 6. In the next cycle the
    page tag is checked, the length is compared with the job's limit for the
    over-limit counter, and the heap row R = offset[23:4] of the string's
-   first byte is requested from data bank R[1:0]. A bank whose page is
+   first byte is requested from data bank ``k``. A bank whose page is
    absent requests the page (ID 4 + k) and takes no new lookups until it is
    filled and the lookup has been read again.
 
 Data cache
-   The four ``fakeram_256x128`` data banks form one 16 KB cache of heap rows,
-   interleaved by row: heap row R lives in data bank R[1:0], so the 16 rows
-   of a 256-byte heap line are spread over all four banks and a long string
-   can be read at up to 64 bytes per cycle. The cache is direct-mapped by
-   line: line index offset[13:8], tag offset[23:14], held in flops with a
-   valid bit. A data bank's word address is {offset[13:8], offset[7:6]}.
-   Each data bank serves one read per cycle. Its requesters are the four
-   cache banks (first rows) and the four output stages (tail rows); a fill
+   The four ``fakeram_256x128`` data banks hold four identical copies of one
+   4 KB cache of heap rows. Cache bank ``k`` reads first rows from data bank
+   ``k`` only, so the four first-row reads of a cycle never meet. We keep
+   copies rather than one 16 KB cache interleaved by row because four
+   first rows on random heap rows would find only about 2.7 distinct banks
+   per cycle. Tail row R is read from data bank R[1:0], so the two rows that
+   an output stage requests in one cycle lie in two banks. The cache is
+   direct-mapped by line: line index offset[11:8], tag offset[23:12], held
+   in flops with a valid bit. A data bank's word address is offset[11:4].
+   Each data bank serves one read per cycle. Its requesters are its own
+   cache bank (first rows) and the four output stages (tail rows); a fill
    write takes the bank first, and a request that lost is served before a
-   newer one. The line tag is checked with the read. A read that misses
+   newer one. A fill writes each row to all four banks at once. The line
+   tag is checked with the read. A read that misses
    returns a miss and its line joins a queue of up to eight distinct missing
    lines; the requester retries after the fill. Lines are filled one at a
    time (ID 8) in the order they missed, because output stages that retry
@@ -225,8 +229,10 @@ Fill engine
    from HEAP_BASE + 256 * offset[23:8]). Every burst is 8 beats of 32 bytes.
    Address requests are served round robin. A read beat is taken into one
    holding register and passed on: to a lane as four 64-bit pieces, to an
-   offset bank as eight 32-bit words, to the data cache as two rows in one
-   cycle. ``mem_rready`` is low while the holding register is full.
+   offset bank as eight 32-bit words, to the data cache as one row per
+   cycle. ``mem_rready`` is low while the holding register is full, except
+   in the last cycle of a beat, so the next beat is taken as the held one
+   leaves.
 
 Output stages
    One per lane. A stage takes up to two rows per cycle from its lane, adds
@@ -308,19 +314,23 @@ four banks (at most one per lane) and rows of alternating parity, the engine
 takes eight rows per cycle, or writes 32 bytes per cycle, whichever binds
 first. The bench measures ``rows_per_cycle`` and ``bytes_per_cycle``.
 
-Three bounds follow from the single-port memories and are stated here so that
-a workload outside the conditions above is not taken as a fault:
+Three bounds follow from the single-port memories and the fill path, and are
+stated here so that a workload outside the conditions above is not taken as
+a fault:
 
 - A stream that moves through the column is held to one row per cycle per
   lane, because every code word is written once and read once on the
-  single-port code banks.
+  single-port code banks. Over all lanes it is held to two rows per cycle,
+  because the fill engine passes column beats through its one holding
+  register as 64-bit pieces (four cycles per 32-byte beat). This bound
+  applies to any run whose column pages are not yet resident.
 - Random row parity costs a cycle for each beat whose two rows fall in one
   code bank.
 - Four random lookups per cycle meet in the banks; with the per-bank queues
   the crossbar serves about three per cycle.
 
 A repeated long string is not bound by one data bank: its tail rows are
-interleaved over the four data banks, and the output stage reads two rows
+read from the four data banks in turn, and the output stage reads two rows
 per cycle.
 
 Clocks

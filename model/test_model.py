@@ -59,7 +59,7 @@ def test_bank_and_slot_fields():
     assert model.offset_page_slot(code) == 2
     assert model.column_page_slot(511) == 7
     assert model.column_page_slot(512) == 0
-    assert model.heap_line_index(0x3FF0) == 0x3F
+    assert model.heap_line_index(0x3FF0) == 0xF
     assert model.data_bank(0x30) == 3
 
 

@@ -62,7 +62,7 @@ def column_page_slot(row):
 
 
 def heap_line_index(offset):
-    return (offset >> 8) & 0x3F
+    return (offset >> 8) & 0xF
 
 
 def data_bank(offset):

@@ -94,9 +94,9 @@ module veleta_cache (
   logic [15:0]  line_number;
   logic         line_accept;
   logic         line_write;
-  logic [2:0]   line_beat;
+  logic [3:0]   line_row;
   logic         line_last;
-  logic [255:0] line_data;
+  logic [127:0] line_data;
   logic         fill_idle;
 
   // Length compares of the four offset banks, kept as named nets because the B0 sticky over-limit bit is fed from them.
@@ -133,8 +133,8 @@ module veleta_cache (
     .read_valid    (bank_read_valid[0]),
     .read_row      (bank_read_row[19:0]),
     .read_grant    (bank_read_grant[0]),
-    .read_data     (read_data),
-    .read_hit      (read_hit),
+    .read_data     (read_data[127:0]),
+    .read_hit      (read_hit[0]),
     .line_wait     (line_wait),
     .line_filled   (line_filled),
     .return_valid  (return_valid[0]),
@@ -169,8 +169,8 @@ module veleta_cache (
     .read_valid    (bank_read_valid[1]),
     .read_row      (bank_read_row[39:20]),
     .read_grant    (bank_read_grant[1]),
-    .read_data     (read_data),
-    .read_hit      (read_hit),
+    .read_data     (read_data[255:128]),
+    .read_hit      (read_hit[1]),
     .line_wait     (line_wait),
     .line_filled   (line_filled),
     .return_valid  (return_valid[1]),
@@ -205,8 +205,8 @@ module veleta_cache (
     .read_valid    (bank_read_valid[2]),
     .read_row      (bank_read_row[59:40]),
     .read_grant    (bank_read_grant[2]),
-    .read_data     (read_data),
-    .read_hit      (read_hit),
+    .read_data     (read_data[383:256]),
+    .read_hit      (read_hit[2]),
     .line_wait     (line_wait),
     .line_filled   (line_filled),
     .return_valid  (return_valid[2]),
@@ -241,8 +241,8 @@ module veleta_cache (
     .read_valid    (bank_read_valid[3]),
     .read_row      (bank_read_row[79:60]),
     .read_grant    (bank_read_grant[3]),
-    .read_data     (read_data),
-    .read_hit      (read_hit),
+    .read_data     (read_data[511:384]),
+    .read_hit      (read_hit[3]),
     .line_wait     (line_wait),
     .line_filled   (line_filled),
     .return_valid  (return_valid[3]),
@@ -285,7 +285,7 @@ module veleta_cache (
     .line_wait       (line_wait),
     .line_filled     (line_filled),
     .line_write      (line_write),
-    .line_beat       (line_beat),
+    .line_row        (line_row),
     .line_last       (line_last),
     .line_data       (line_data),
     .idle            (data_idle)
@@ -332,7 +332,7 @@ module veleta_cache (
     .line_number    (line_number),
     .line_accept    (line_accept),
     .line_write     (line_write),
-    .line_beat      (line_beat),
+    .line_row       (line_row),
     .line_last      (line_last),
     .line_data      (line_data),
     .mem_arvalid    (mem_arvalid),

@@ -15,8 +15,8 @@ module veleta_cache_bank (
   output logic         read_valid,
   output logic [19:0]  read_row,
   input  logic         read_grant,
-  input  logic [511:0] read_data,
-  input  logic [3:0]   read_hit,
+  input  logic [127:0] read_data,
+  input  logic         read_hit,
   input  logic         line_wait,
   input  logic         line_filled,
 
@@ -101,9 +101,6 @@ module veleta_cache_bank (
   logic         head_valid;
   logic         head_missed;
   logic [23:0]  head_offset;
-  logic [1:0]   response_bank;
-  logic [127:0] response_data;
-  logic         response_hit;
 
   // HEAD RETRY
   logic        retry_request;
@@ -277,11 +274,6 @@ module veleta_cache_bank (
     first_offset <= xbar_word[23:0];
   end
 
-  // DATA BANK RESPONSE
-  assign response_bank = buffer_write ? first_offset[5:4] : head_offset[5:4];
-  assign response_data = read_data[128*response_bank +: 128];
-  assign response_hit = read_hit[response_bank];
-
   // RETURN BUFFER
   // A first-row read is written at the tail with its hit flag, and a retry read rewrites the head.
   always_ff @(posedge clk) begin
@@ -309,7 +301,7 @@ module veleta_cache_bank (
       if (!rst_n) begin
         buffer_hit[i] <= 1'b0;
       end else if (data_write) begin
-        buffer_hit[i] <= response_hit;
+        buffer_hit[i] <= read_hit;
       end
     end
 
@@ -332,7 +324,7 @@ module veleta_cache_bank (
     end
 
     always_ff @(posedge data_clk[i]) begin
-      stored_data <= response_data;
+      stored_data <= read_data;
     end
 
     assign buffer_info[i] = stored_info;

@@ -1,4 +1,4 @@
-// Direct-mapped heap line cache over four data banks interleaved by heap row.
+// Direct-mapped heap line cache held in four identical data banks.
 module veleta_data_cache (
   input  logic          clk,
   input  logic          rst_n,
@@ -16,7 +16,7 @@ module veleta_data_cache (
   output logic [7:0]    tail_rsp_hit,
   output logic [1023:0] tail_rsp_data,
 
-  output logic [511:0]  read_data,
+  output logic [511:0]  read_data,         // [128*k +: 128] answers cache bank k
   output logic [3:0]    read_hit,
 
   output logic          line_request,
@@ -25,33 +25,32 @@ module veleta_data_cache (
   output logic          line_wait,
   output logic          line_filled,
   input  logic          line_write,
-  input  logic [2:0]    line_beat,
+  input  logic [3:0]    line_row,
   input  logic          line_last,
-  input  logic [255:0]  line_data,
+  input  logic [127:0]  line_data,
 
   output logic          idle
 );
 
   // REQUESTERS
-  // Requester r of a data bank is cache bank r (0 to 3) or output stage r - 4 (4 to 7).
-  logic [31:0] want;                // [8*bank + requester]
-  logic [31:0] win;
-  logic [31:0] served;
+  // Requester 0 of data bank k is cache bank k, and requester r of 1 to 4 is output stage r - 1.
+  logic [19:0] want;                // [5*bank + requester]
+  logic [19:0] win;
+  logic [19:0] served;
   logic [15:0] first_at;            // [4*bank + stage] request 0 of the stage addresses the bank
   logic [15:0] second_at;
   logic [3:0]  stage_first_grant;
   logic [3:0]  stage_second_grant;
-  logic [3:0]  fill_at;
-  logic [19:0] requester_row [32];
+  logic [19:0] requester_row [20];
 
   // LINE TAGS
   logic        line_busy;
-  logic [63:0] line_valid;
-  logic [9:0]  line_tag [64];
-  logic [63:0] tag_clk;
-  logic [5:0]  fill_index;
-  logic        first_beat;
-  logic        last_beat;
+  logic [15:0] line_valid;
+  logic [11:0] line_tag [16];
+  logic [15:0] tag_clk;
+  logic [3:0]  fill_index;
+  logic        first_row;
+  logic        last_row;
 
   // ACCESSES
   logic [3:0]  data_enable;
@@ -85,25 +84,25 @@ module veleta_data_cache (
   logic [127:0] tail_data [4];
 
   // REQUEST DECODE
+  // Every data bank holds every cached row, so cache bank k always reads data bank k. Tail rows keep
+  // the row interleave (row R in data bank R[1:0]) to spread the two reads of a stage over two banks.
   for (genvar bank = 0; bank < 4; bank++) begin : g_decode
-    for (genvar k = 0; k < 4; k++) begin : g_cache_bank
-      assign want[8*bank + k] = bank_read_valid[k] & (bank_read_row[20*k +: 2] == 2'(bank));
-      assign served[8*bank + k] = win[8*bank + k];
-      assign requester_row[8*bank + k] = bank_read_row[20*k +: 20];
-    end
+    assign want[5*bank] = bank_read_valid[bank];
+    assign served[5*bank] = win[5*bank];
+    assign requester_row[5*bank] = bank_read_row[20*bank +: 20];
 
     for (genvar stage = 0; stage < 4; stage++) begin : g_stage
       localparam int F = 4*bank + stage;
 
       assign first_at[F] = tail_req_valid[2*stage] & (tail_req_row[40*stage +: 2] == 2'(bank));
       assign second_at[F] = tail_req_valid[2*stage+1] & (tail_req_row[40*stage+20 +: 2] == 2'(bank));
-      assign want[8*bank + 4 + stage] = first_at[F] | second_at[F];
+      assign want[5*bank + 1 + stage] = first_at[F] | second_at[F];
 
       // Request 1 is the row after request 0, so in data banks 1 to 3 both share row bits [19:2].
       if (bank == 0) begin : g_carry
-        assign requester_row[8*bank + 4 + stage] = second_at[F] ? tail_req_row[40*stage+20 +: 20] : tail_req_row[40*stage +: 20];
+        assign requester_row[5*bank + 1 + stage] = {second_at[F] ? tail_req_row[40*stage+22 +: 18] : tail_req_row[40*stage+2 +: 18], 2'd0};
       end else begin : g_same
-        assign requester_row[8*bank + 4 + stage] = tail_req_row[40*stage +: 20];
+        assign requester_row[5*bank + 1 + stage] = {tail_req_row[40*stage+2 +: 18], 2'(bank)};
       end
     end
   end
@@ -115,9 +114,9 @@ module veleta_data_cache (
     logic [3:0] second_won;
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-      assign first_won[bank] = win[8*bank + 4 + stage] & first_at[4*bank + stage];
-      assign second_won[bank] = win[8*bank + 4 + stage] & second_at[4*bank + stage];
-      assign served[8*bank + 4 + stage] = (first_at[4*bank + stage] & stage_first_grant[stage])
+      assign first_won[bank] = win[5*bank + 1 + stage] & first_at[4*bank + stage];
+      assign second_won[bank] = win[5*bank + 1 + stage] & second_at[4*bank + stage];
+      assign served[5*bank + 1 + stage] = (first_at[4*bank + stage] & stage_first_grant[stage])
                                         | (second_at[4*bank + stage] & stage_second_grant[stage]);
     end
 
@@ -128,38 +127,34 @@ module veleta_data_cache (
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_bank_grant
-    assign bank_read_grant[k] = win[k] | win[8 + k] | win[16 + k] | win[24 + k];
+    assign bank_read_grant[k] = win[5*k];
   end
 
   // FILL WRITES
-  // Beat b of a line holds rows 2b and 2b + 1, which sit in data banks 0 and 1 or 2 and 3.
-  assign fill_index = line_number[5:0];
-  assign first_beat = line_write & (line_beat == 3'd0);
-  assign last_beat = line_write & line_last;
-
-  for (genvar bank = 0; bank < 4; bank++) begin : g_fill
-    assign fill_at[bank] = line_write & (line_beat[0] == 1'(bank >> 1));
-  end
+  // A fill row is written to all four data banks at once.
+  assign fill_index = line_number[3:0];
+  assign first_row = line_write & (line_row == 4'd0);
+  assign last_row = line_write & line_last;
 
   // ARBITRATION
   for (genvar bank = 0; bank < 4; bank++) begin : g_data
-    logic [7:0]  bank_want;
-    logic [7:0]  bank_win;
-    logic [7:0]  lost;
-    logic [7:0]  after_last;        // requesters behind the last winner
-    logic [7:0]  beaten;
+    logic [4:0]  bank_want;
+    logic [4:0]  bank_win;
+    logic [4:0]  lost;
+    logic [4:0]  after_last;        // requesters behind the last winner
+    logic [4:0]  beaten;
     logic [19:0] selected_row;
-    logic [63:0] access_index;
-    logic [9:0]  access_tag;
+    logic [15:0] access_index;
+    logic [11:0] access_tag;
 
-    assign bank_want = want[8*bank +: 8];
+    assign bank_want = want[5*bank +: 5];
 
     // The priority order comes from flops: requesters that lost last time go first, then round robin
     // after the last winner. Only the requests themselves arrive late in the cycle.
-    for (genvar i = 0; i < 8; i++) begin : g_arbiter
-      logic [7:0] ahead;
+    for (genvar i = 0; i < 5; i++) begin : g_arbiter
+      logic [4:0] ahead;
 
-      for (genvar m = 0; m < 8; m++) begin : g_ahead
+      for (genvar m = 0; m < 5; m++) begin : g_ahead
         if (m == i) begin : g_self
           assign ahead[m] = 1'b0;
         end else if (m < i) begin : g_lower
@@ -170,32 +165,32 @@ module veleta_data_cache (
       end
 
       assign beaten[i] = |(bank_want & ahead);
-      assign bank_win[i] = bank_want[i] & ~beaten[i] & ~fill_at[bank];
+      assign bank_win[i] = bank_want[i] & ~beaten[i] & ~line_write;
     end
 
-    assign win[8*bank +: 8] = bank_win;
+    assign win[5*bank +: 5] = bank_win;
 
     always_comb begin
       selected_row = '0;
-      for (int r = 0; r < 8; r++) begin
-        selected_row = selected_row | ({20{bank_win[r]}} & requester_row[8*bank + r]);
+      for (int r = 0; r < 5; r++) begin
+        selected_row = selected_row | ({20{bank_win[r]}} & requester_row[5*bank + r]);
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        lost <= 8'd0;
-        after_last <= 8'd0;
+        lost <= 5'd0;
+        after_last <= 5'd0;
       end else begin
-        lost <= bank_want & ~served[8*bank +: 8];
+        lost <= bank_want & ~served[5*bank +: 5];
         if (|bank_win) begin
-          after_last <= ~({bank_win[6:0], 1'b0} - 8'd1);
+          after_last <= ~({bank_win[3:0], 1'b0} - 5'd1);
         end
       end
     end
 
-    assign data_enable[bank] = fill_at[bank] | (|bank_win);
-    assign data_address[8*bank +: 8] = fill_at[bank] ? {fill_index, line_beat[2:1]} : selected_row[9:2];
+    assign data_enable[bank] = line_write | (|bank_win);
+    assign data_address[8*bank +: 8] = line_write ? {fill_index, line_row} : selected_row[7:0];
 
     // LINE TAG CHECK
     always_ff @(posedge clk) begin
@@ -211,16 +206,16 @@ module veleta_data_cache (
     end
 
     // The tag is read through a decoded index and an AND-OR tree, which maps smaller than a mux tree.
-    assign access_index = 64'd1 << access_line[bank][5:0];
+    assign access_index = 16'd1 << access_line[bank][3:0];
 
     always_comb begin
       access_tag = '0;
-      for (int line = 0; line < 64; line++) begin
-        access_tag = access_tag | ({10{access_index[line]}} & line_tag[line]);
+      for (int line = 0; line < 16; line++) begin
+        access_tag = access_tag | ({12{access_index[line]}} & line_tag[line]);
       end
     end
 
-    assign hit[bank] = (|(access_index & line_valid)) & (access_tag == access_line[bank][15:6]);
+    assign hit[bank] = (|(access_index & line_valid)) & (access_tag == access_line[bank][15:4]);
     assign miss[bank] = access_valid[bank] & ~hit[bank];
   end
 
@@ -228,36 +223,36 @@ module veleta_data_cache (
   veleta_sram_256x128 u_data0 (
     .clk          (clk),
     .enable       (data_enable[0]),
-    .write_enable (fill_at[0]),
+    .write_enable (line_write),
     .address      (data_address[7:0]),
-    .write_data   (line_data[127:0]),
+    .write_data   (line_data),
     .read_data    (read_data[127:0])
   );
 
   veleta_sram_256x128 u_data1 (
     .clk          (clk),
     .enable       (data_enable[1]),
-    .write_enable (fill_at[1]),
+    .write_enable (line_write),
     .address      (data_address[15:8]),
-    .write_data   (line_data[255:128]),
+    .write_data   (line_data),
     .read_data    (read_data[255:128])
   );
 
   veleta_sram_256x128 u_data2 (
     .clk          (clk),
     .enable       (data_enable[2]),
-    .write_enable (fill_at[2]),
+    .write_enable (line_write),
     .address      (data_address[23:16]),
-    .write_data   (line_data[127:0]),
+    .write_data   (line_data),
     .read_data    (read_data[383:256])
   );
 
   veleta_sram_256x128 u_data3 (
     .clk          (clk),
     .enable       (data_enable[3]),
-    .write_enable (fill_at[3]),
+    .write_enable (line_write),
     .address      (data_address[31:24]),
-    .write_data   (line_data[255:128]),
+    .write_data   (line_data),
     .read_data    (read_data[511:384])
   );
 
@@ -318,9 +313,9 @@ module veleta_data_cache (
     end else begin
       queue_write <= queue_write + 3'(miss_push);
       queue_read <= queue_read + 3'(fill_start);
-      line_busy <= fill_start | (line_busy & ~last_beat);
+      line_busy <= fill_start | (line_busy & ~last_row);
       line_request <= fill_start | (line_request & ~line_accept);
-      line_filled <= last_beat;
+      line_filled <= last_row;
     end
   end
 
@@ -360,32 +355,32 @@ module veleta_data_cache (
 
   assign line_wait = line_busy | (|queue_valid) | staged_valid;
 
-  // A line is absent from its first fill beat to its last.
-  for (genvar line = 0; line < 64; line++) begin : g_line
-    logic       selected;
-    logic [9:0] stored_tag;
+  // A line is absent from its first fill row to its last.
+  for (genvar line = 0; line < 16; line++) begin : g_line
+    logic        selected;
+    logic [11:0] stored_tag;
 
-    assign selected = (fill_index == 6'(line));
+    assign selected = (fill_index == 4'(line));
 
     always_ff @(posedge clk) begin
       if (!rst_n || job_start) begin
         line_valid[line] <= 1'b0;
-      end else if (first_beat && selected) begin
+      end else if (first_row && selected) begin
         line_valid[line] <= 1'b0;
-      end else if (last_beat && selected) begin
+      end else if (last_row && selected) begin
         line_valid[line] <= 1'b1;
       end
     end
 
     veleta_clock_gate u_tag_gate (
       .clk         (clk),
-      .enable      (first_beat & selected),
+      .enable      (first_row & selected),
       .test_enable (scan_en),
       .gated_clk   (tag_clk[line])
     );
 
     always_ff @(posedge tag_clk[line]) begin
-      stored_tag <= line_number[15:6];
+      stored_tag <= line_number[15:4];
     end
 
     assign line_tag[line] = stored_tag;
@@ -400,7 +395,7 @@ module veleta_data_cache (
       if (!rst_n) begin
         tail_access[bank] <= 1'b0;
       end else begin
-        tail_access[bank] <= |win[8*bank+4 +: 4];
+        tail_access[bank] <= |win[5*bank+1 +: 4];
       end
     end
 

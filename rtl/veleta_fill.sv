@@ -27,9 +27,9 @@ module veleta_fill (
   input  logic [15:0]  line_number,
   output logic         line_accept,
   output logic         line_write,
-  output logic [2:0]   line_beat,
+  output logic [3:0]   line_row,
   output logic         line_last,
-  output logic [255:0] line_data,
+  output logic [127:0] line_data,
 
   output logic         mem_arvalid,
   input  logic         mem_arready,
@@ -73,11 +73,12 @@ module veleta_fill (
   logic         hold_last;
   logic [255:0] hold_data;
   logic         hold_clk;
-  logic [2:0]   step;               // lane piece or offset word within the beat
+  logic [2:0]   step;               // lane piece, offset word or heap row within the beat
   logic         to_lane;
   logic         to_bank;
   logic         piece_taken;
   logic         drained;
+  logic         drain_ahead;        // the held beat leaves in the next cycle
   logic [2:0]   beat_count [5];     // offset banks 0 to 3, then the heap line
 
   // The issue register takes a request only while empty, so no ready depends on mem_arready.
@@ -175,7 +176,7 @@ module veleta_fill (
       read_error <= 1'b0;
     end else begin
       hold_full <= hold_full_next;
-      mem_rready <= ~hold_full_next;
+      mem_rready <= ~hold_full_next | drain_ahead;
       read_error <= beat_accept & (mem_rresp != 2'b00);
     end
   end
@@ -194,7 +195,7 @@ module veleta_fill (
   end
 
   // DRAIN
-  // A lane takes four 64-bit pieces and an offset bank eight words, while a heap line beat is written at once.
+  // A lane takes four 64-bit pieces, an offset bank eight words and the data cache two rows.
   assign to_lane = hold_full & (hold_id[3:2] == 2'b00);
   assign to_bank = hold_full & (hold_id[3:2] == 2'b01);
   assign line_write = hold_full & hold_id[3];
@@ -213,19 +214,23 @@ module veleta_fill (
 
   assign page_word = {beat_count[{1'b0, hold_id[1:0]}], step};
   assign page_data = hold_data[32*step +: 32];
-  assign line_beat = beat_count[4];
-  assign line_last = hold_last;
-  assign line_data = hold_data;
+  assign line_row = {beat_count[4], step[0]};
+  assign line_last = hold_last & step[0];
+  assign line_data = step[0] ? hold_data[255:128] : hold_data[127:0];
 
-  assign drained = (piece_taken & (step[1:0] == 2'd3)) | (to_bank & (step == 3'd7)) | line_write;
-  assign hold_full_next = hold_full ? ~drained : beat_accept;
+  assign drained = (piece_taken & (step[1:0] == 2'd3)) | (to_bank & (step == 3'd7)) | (line_write & step[0]);
+  assign hold_full_next = beat_accept | (hold_full & ~drained);
+
+  // The next beat is taken in the cycle that the held one leaves, so a beat costs no idle cycle. A lane
+  // takes every piece from the end of reset on, so its last piece is known one cycle ahead.
+  assign drain_ahead = (piece_taken & (step[1:0] == 2'd2)) | (to_bank & (step == 3'd6)) | (line_write & ~step[0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= 3'd0;
     end else if (drained) begin
       step <= 3'd0;
-    end else if (piece_taken || to_bank) begin
+    end else if (piece_taken || to_bank || line_write) begin
       step <= step + 3'd1;
     end
   end

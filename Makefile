@@ -1,0 +1,10 @@
+.DEFAULT_GOAL := lane
+
+include mk/flow.mk
+-include mk/sim.mk
+-include mk/model.mk
+
+# CI
+# Other makefiles add their own prerequisites to ci.
+.PHONY: ci
+ci: ci-signoff ci-flow ci-early check-floorplan test-check-floorplan

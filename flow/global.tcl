@@ -1,0 +1,27 @@
+source $::env(PROJECT_ROOT)/flow/common.tcl
+
+read_db $build/3_pdn.odb
+read_timing_views slow
+read_constraints func
+set_parasitics_model
+set_dont_use $dont_use_cells
+
+# TIES
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
+# GLOBAL PLACEMENT
+# The lane starts at 54% and needs room for scan, spares and repair. The top is sparse on purpose,
+# so a low density spreads its cells over the spine and the bands.
+set density [dict get {veleta_lane 0.68 veleta 0.45} $level]
+global_placement -skip_io -density $density
+source $project/flow/$level/pins.tcl
+global_placement -timing_driven -routability_driven -density $density
+
+# SPARES AND SCAN
+source $project/flow/spares.tcl
+source $project/flow/scan_stitch.tcl
+connect_supplies
+
+write_db $build/4_1_global.odb
+stage_done global

@@ -1,0 +1,87 @@
+source $::env(PROJECT_ROOT)/flow/common.tcl
+
+read_db $build/2_floorplan.odb
+
+# SUPPLIES
+connect_supplies
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CELL GRID AND MESH
+# Rails on M1 and M2, straps on M5 and M6 for the spine and the bands, and a mesh on M7 to M9
+# over the whole die. M8 and M9 carry nothing but power. The M8 and M9 pairs repeat every 25 um,
+# so that each bump of the 50 um grid sits over one strap of its net.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Cut pitches from the V6, V7 and V8 spacing rules: pdngen's default arrays break them.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# LANE GRID
+# A lane brings its grid up to M5 straps, which the M6 straps of the top cross.
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells veleta_lane -halo {1 1 1 1}
+add_pdn_connect -grid lanes -layers {M5 M6}
+
+# SRAM GRID
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeram_256x128} -halo {2 2 2 2}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# CHECKS
+# M8 and M9 have no resistance in the platform, which stops the grid checks (PSM-0021).
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# BUMP FEEDS
+# Bumps stand on a 50 um grid with VDD and VSS alternating. Each is modelled as three points along
+# the M9 strap of its net under its 16 um pad, which sign-off takes as the [power] sources.
+set block [ord::get_db_block]
+set straps [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        dict lappend straps $net_name [format %.3f [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]]
+      }
+    }
+  }
+}
+set die [$block getDieArea]
+set sources [dict create VDD {} VSS {}]
+for {set column 0} {25.0 + 50.0 * $column < [microns [$die xMax]]} {incr column} {
+  for {set row 0} {25.0 + 50.0 * $row < [microns [$die yMax]]} {incr row} {
+    set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set bump_x [expr {25.0 + 50.0 * $column}]
+    set bump_y [expr {25.0 + 50.0 * $row}]
+    set nearest ""
+    foreach strap_x [dict get $straps $net_name] {
+      if {$nearest eq "" || abs($strap_x - $bump_x) < abs($nearest - $bump_x)} {
+        set nearest $strap_x
+      }
+    }
+    foreach offset {-6.0 0.0 6.0} {
+      dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $nearest [expr {$bump_y + $offset}]]
+    }
+  }
+}
+set file [open $build/power_sources.toml w]
+foreach net_name {VDD VSS} {
+  puts $file "sources.$net_name = \[[join [dict get $sources $net_name] {, }]\]"
+}
+close $file
+
+write_db $build/3_pdn.odb
+stage_done pdn

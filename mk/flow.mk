@@ -1,0 +1,179 @@
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+PYTHON ?= python3
+SIGNOFF ?= signoff
+THREADS ?= 6
+export FLOW_HOME THREADS
+export PROJECT_ROOT := $(abspath .)
+export TMPDIR := /tmp
+
+# The platform sets DONT_USE_CELLS with '=', so the list is given on ORFS's command line.
+# DFFHQx4 has no scan twin, so synthesis must not use it.
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+LANE := build/veleta_lane
+TOP := build/veleta
+rtl_files = $(shell cat $(foreach list,$(1),rtl/$(list)_files.txt) 2>/dev/null)
+LANE_RTL := $(call rtl_files,lane)
+TOP_RTL := $(call rtl_files,top cache lane)
+
+.PHONY: FORCE
+FORCE:
+
+# CONTENT STAMPS
+# Each stage depends on a stamp that holds the hash of its inputs and its settings. The stamp is
+# rewritten only when that hash changes, so a stage runs again when the content of an input changes,
+# never for a newer date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# $(call openroad,LEVEL,SCRIPT,LOG,ENVIRONMENT)
+define openroad
+	@mkdir -p build/$(1)/logs
+	@echo "openroad $(2) -> build/$(1)/logs/$(3).log"
+	@LEVEL=$(1) BUILD_DIR=$(PROJECT_ROOT)/build/$(1) $(4) nice $(OPENROAD) -no_splash -threads $(THREADS) -exit $(2) \
+	  > build/$(1)/logs/$(3).log 2>&1 || { tail -40 build/$(1)/logs/$(3).log; exit 1; }
+endef
+
+# $(call synthesize,LEVEL)
+# Only the netlist is taken from ORFS, because the top's netlist cannot become an ORFS database before
+# the lane has its LEF.
+define synthesize
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@echo "yosys (ORFS) $(1) -> build/$(1)/logs/1_synth.log"
+	@rm -rf build/$(1)/orfs
+	@env -u MAKEFLAGS -u MFLAGS nice make -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	  WORK_HOME=$(PROJECT_ROOT)/build/$(1)/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ORFS_DONT_USE)' \
+	  $(PROJECT_ROOT)/build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v \
+	  > build/$(1)/logs/1_synth.log 2>&1 || { tail -40 build/$(1)/logs/1_synth.log; exit 1; }
+	@cp build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v build/$(1)/1_synth.v
+	@cp build/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt build/$(1)/reports/1_synth_stat.txt
+endef
+
+COMMON_TCL := flow/common.tcl
+
+# LANE
+$(LANE)/stamps/synth: SETTINGS = $(ORFS_DONT_USE)
+$(LANE)/stamps/synth: $(LANE_RTL) rtl/lane_files.txt flow/veleta_lane/config.mk FORCE
+	$(stamp)
+$(LANE)/1_synth.v: $(LANE)/stamps/synth
+	$(call synthesize,veleta_lane)
+
+$(LANE)/stamps/floorplan: $(LANE)/1_synth.v $(COMMON_TCL) flow/veleta_lane/floorplan.tcl flow/veleta_lane/pins.tcl flow/scan_swap.tcl FORCE
+	$(stamp)
+$(LANE)/2_floorplan.odb: $(LANE)/stamps/floorplan
+	$(call openroad,veleta_lane,flow/veleta_lane/floorplan.tcl,2_floorplan)
+
+$(LANE)/stamps/pdn: $(LANE)/2_floorplan.odb $(COMMON_TCL) flow/veleta_lane/pdn.tcl FORCE
+	$(stamp)
+$(LANE)/3_pdn.odb: $(LANE)/stamps/pdn
+	$(call openroad,veleta_lane,flow/veleta_lane/pdn.tcl,3_pdn)
+
+$(LANE)/stamps/global: $(LANE)/3_pdn.odb $(COMMON_TCL) flow/global.tcl flow/spares.tcl flow/scan_stitch.tcl \
+    flow/veleta_lane/pins.tcl constraints/veleta_lane.func.sdc FORCE
+	$(stamp)
+$(LANE)/4_1_global.odb: $(LANE)/stamps/global
+	$(call openroad,veleta_lane,flow/global.tcl,4_1_global)
+
+$(LANE)/stamps/place: $(LANE)/4_1_global.odb $(COMMON_TCL) flow/place.tcl constraints/veleta_lane.func.sdc FORCE
+	$(stamp)
+$(LANE)/4_place.odb: $(LANE)/stamps/place
+	$(call openroad,veleta_lane,flow/place.tcl,4_place)
+
+# One corner per session: with several loaded, every view gets the slow clock-to-output.
+# VELETA_FLOW leaves the test ports free, so that the views also hold the scan arcs for shift mode.
+LANE_VIEWS := $(LANE)/veleta_lane.lef $(foreach corner,slow typical fast,$(LANE)/veleta_lane_$(corner).lib)
+$(LANE)/stamps/views: $(LANE)/4_place.odb $(COMMON_TCL) flow/views.tcl constraints/veleta_lane.func.sdc FORCE
+	$(stamp)
+$(LANE_VIEWS) &: $(LANE)/stamps/views
+	$(call openroad,veleta_lane,flow/views.tcl,5_views_slow,CORNER=slow VELETA_NO_DRIVER=1 VELETA_FLOW=1)
+	$(call openroad,veleta_lane,flow/views.tcl,5_views_typical,CORNER=typical VELETA_NO_DRIVER=1 VELETA_FLOW=1)
+	$(call openroad,veleta_lane,flow/views.tcl,5_views_fast,CORNER=fast VELETA_NO_DRIVER=1 VELETA_FLOW=1)
+
+# TOP
+$(TOP)/stamps/synth: SETTINGS = $(ORFS_DONT_USE)
+$(TOP)/stamps/synth: $(TOP_RTL) rtl/top_files.txt rtl/cache_files.txt rtl/lane_files.txt flow/veleta/config.mk \
+    flow/veleta/canonicalize.tcl FORCE
+	$(stamp)
+$(TOP)/1_synth.v: $(TOP)/stamps/synth
+	$(call synthesize,veleta)
+
+$(TOP)/stamps/floorplan: $(TOP)/1_synth.v $(LANE)/veleta_lane.lef $(COMMON_TCL) flow/veleta/floorplan.tcl \
+    flow/veleta/pins.tcl flow/scan_swap.tcl FORCE
+	$(stamp)
+$(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
+	$(call openroad,veleta,flow/veleta/floorplan.tcl,2_floorplan)
+
+$(TOP)/stamps/pdn: $(TOP)/2_floorplan.odb $(COMMON_TCL) flow/veleta/pdn.tcl FORCE
+	$(stamp)
+$(TOP)/3_pdn.odb: $(TOP)/stamps/pdn
+	$(call openroad,veleta,flow/veleta/pdn.tcl,3_pdn)
+
+$(TOP)/stamps/global: $(TOP)/3_pdn.odb $(LANE_VIEWS) $(COMMON_TCL) flow/global.tcl flow/spares.tcl \
+    flow/scan_stitch.tcl flow/veleta/pins.tcl constraints/veleta.func.sdc FORCE
+	$(stamp)
+$(TOP)/4_1_global.odb: $(TOP)/stamps/global
+	$(call openroad,veleta,flow/global.tcl,4_1_global)
+
+$(TOP)/stamps/place: $(TOP)/4_1_global.odb $(LANE_VIEWS) $(COMMON_TCL) flow/place.tcl constraints/veleta.func.sdc FORCE
+	$(stamp)
+$(TOP)/4_place.odb: $(TOP)/stamps/place
+	$(call openroad,veleta,flow/place.tcl,4_place)
+
+# STAGE TARGETS
+.PHONY: lane-synth lane-floorplan lane-pdn lane-global lane-place lane-views lane
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top
+lane-synth: $(LANE)/1_synth.v
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-pdn: $(LANE)/3_pdn.odb
+lane-global: $(LANE)/4_1_global.odb
+lane-place: $(LANE)/4_place.odb
+lane-views: $(LANE_VIEWS)
+lane: lane-views
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-global: $(TOP)/4_1_global.odb
+top-place: $(TOP)/4_place.odb
+top: top-place
+
+# PICTURES
+runs/%_placed.png: build/%/4_place.odb flow/picture.tcl
+	$(call openroad,$*,flow/picture.tcl,picture,PICTURE=$(PROJECT_ROOT)/$@ QT_QPA_PLATFORM=offscreen)
+
+.PHONY: pictures
+pictures: runs/veleta_lane_placed.png runs/veleta_placed.png
+
+# CHECKS
+# The CI flow takes the lane through global placement and stops on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an unconnected supply.
+.PHONY: ci-flow check-lane-global
+ci-flow: check-lane-global
+check-lane-global: $(LANE)/4_1_global.odb
+	$(call openroad,veleta_lane,flow/check.tcl,check_global,CHECK_DB=$(PROJECT_ROOT)/$<)
+	@grep '^CHECK' $(LANE)/logs/check_global.log
+
+.PHONY: check-floorplan test-check-floorplan
+check-floorplan: $(LANE)/4_1_global.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py veleta_lane $<
+
+# The bad case must fail, and with the misses that it plants.
+test-check-floorplan: $(LANE)/4_1_global.odb
+	@mkdir -p build/tests
+	$(call openroad,veleta_lane,tests/cases/bad_floorplan/plant.tcl,bad_floorplan,BAD_DB=$(PROJECT_ROOT)/build/tests/bad_floorplan.odb SOURCE_DB=$(PROJECT_ROOT)/$<)
+	@if $(OPENROAD) -python -exit scripts/check_floorplan.py veleta_lane build/tests/bad_floorplan.odb > build/tests/bad_floorplan.out 2>&1; then \
+	  echo "check_floorplan.py passed a bad floorplan"; exit 1; fi
+	@$(PYTHON) tests/cases/bad_floorplan/expect.py build/tests/bad_floorplan.out
+
+.PHONY: ci-early
+ci-early: $(LANE)/4_1_global.odb $(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/veleta_lane.toml --early $(LANE)/4_1_global.odb
+	$(SIGNOFF) run signoff/veleta.toml --early $(TOP)/1_synth.v
+
+.PHONY: ci-signoff
+ci-signoff:
+	$(SIGNOFF) run signoff/veleta_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/veleta_lane.ci
+	$(SIGNOFF) run signoff/veleta.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/veleta.ci

@@ -1,0 +1,95 @@
+Implementation runs
+===================
+
+veleta-lmg is built at two levels: the lane partition ``veleta_lane``, which is
+hardened once and placed four times, and the top ``veleta``, which places the
+four lanes from their abstract and Liberty views. Each level is synthesized by
+ORFS at the slow corner and then goes through our own OpenROAD stages:
+floorplan, power grid, global placement with spares and scan chains, and
+repair with detailed placement.
+
+Timing below is setup at SS (0.63 V, 100 C) with ideal clocks and placement
+parasitics, 5% OCV, 10% on the SRAM views and 30 ps of uncertainty. Every
+figure through an SRAM is an estimate, because the SRAM views are typical
+only. Hold, global-route overflow and DRC come after the clock tree and
+routing, which these runs do not reach.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - ``lane_synthesis_memories``
+     - synthesis, failed
+     - no netlist
+     - no netlist
+     - not run
+     - not run
+     - not run
+     - no netlist
+   * - ``lane_placement``
+     - detailed placement
+     - -0.063
+     - -10.83
+     - not run
+     - not run
+     - not run
+     - 6,956
+   * - ``top_synthesis``
+     - synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 7,956
+   * - ``top_placement``
+     - TOP_STAGE
+     - TOP_WNS
+     - TOP_TNS
+     - not run
+     - not run
+     - not run
+     - TOP_AREA
+
+Sizes
+-----
+
+The lane outline follows from its first synthesis. Its cells cover 5,582 um2
+and its four SRAMs 1,264 um2, so at 54% utilization the core needs
+12,678 um2. With a width to height ratio of 0.9 that is 107.136 x 118.800 um,
+rounded up to 0.432 um in x and 2.16 um in y so that its edges fall on sites,
+rows and the M4 and M5 tracks. A 2.16 um margin gives a die of
+111.456 x 123.120 um.
+
+The top is then 2 x 123.120 + 10 + 20 + 8 = 284.24 um high, rounded up to
+285.120 um, and 1.3 times that wide, 370.656 um. The spine is what the lanes
+leave: 370.656 - 2 x 111.456 - 16 = 131.744 um, enough for the two facing
+pairs of data banks (4 x 16.72 + 2 x 20 = 106.88 um).
+
+The lane's port budgets are its own. Ports that meet a register at the top
+get 380 ps, as at the top's ports. The row-ID link reaches the lane
+unregistered from the west ports, over a lane and the spine, so its lane
+budget is 600 ps: the top's 380 ps plus 220 ps for the port buffer and that
+wire.
+
+Commands
+--------
+
+``make lane`` builds the lane to its views and ``make top`` the top to
+detailed placement. Each stage also has its own target (``lane-synth``,
+``lane-floorplan``, ``lane-pdn``, ``lane-global``, ``lane-place``,
+``lane-views``, and ``top-`` likewise), and runs again only when the content
+of one of its inputs changes. ``make pictures`` draws the placed levels into
+``runs/``. ``make ci`` is what CI runs: the lane through global placement with
+its checks, ``signoff --early`` on both levels, ``scripts/check_floorplan.py``
+and its planted failure, and the sign-off design and bench checks.

@@ -1,0 +1,61 @@
+include = "signoff/veleta_lane.limits.toml"
+design = "designs/veleta_lane.json"
+
+[files]
+synth = "build/veleta_lane/1_synth.v"
+odb = "build/veleta_lane/6_final.odb"
+gds = "build/veleta_lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/veleta_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/veleta_lane.shift.sdc"]
+
+# The lane's own port budgets. The row-ID link reaches the lane unregistered from the west ports,
+# so it gets 380 ps at the top plus 220 ps for the port buffer and the wire over a lane and the spine.
+[[timing.port]]
+name = "row_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["views/fakeregfile_128x64.v"]
+
+# The lane is tested where it stands, in the top's bench, which also holds the data banks.
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops at the floorplan and the chains are stitched after global placement"
+
+[power]
+mode = "func"

@@ -10,7 +10,7 @@ set failures {}
 utl::teeStringBegin
 read_constraints func
 set sdc_log [utl::teeStringEnd]
-foreach line [regexp -all -line -inline {^\[WARNING STA-\d+\] .*(not found|no valid objects).*$} $sdc_log] {
+foreach line [regexp -all -line -inline {^\[WARNING STA-\d+\] .*(?:not found|no valid objects).*$} $sdc_log] {
   lappend failures "sdc: $line"
 }
 

@@ -2,5 +2,8 @@ source $::env(PROJECT_ROOT)/flow/common.tcl
 
 read_db $build/4_place.odb
 
-# Supply nets are left out, because the straps would hide the cells.
-save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+# The picture is 1800 pixels wide whatever the level, because save_image leaves out cells that are
+# smaller than a pixel. Supply nets are left out, since the straps would hide the cells.
+set die [[ord::get_db_block] getDieArea]
+save_image -resolution [expr {[microns [$die dx]] / 1800.0}] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

@@ -53,13 +53,13 @@ Results
      - not run
      - 7,956
    * - ``top_placement``
-     - TOP_STAGE
-     - TOP_WNS
-     - TOP_TNS
+     - detailed placement
+     - -0.154
+     - -25.40
      - not run
      - not run
      - not run
-     - TOP_AREA
+     - 10,704
 
 Sizes
 -----
@@ -76,11 +76,16 @@ The top is then 2 x 123.120 + 10 + 20 + 8 = 284.24 um high, rounded up to
 leave: 370.656 - 2 x 111.456 - 16 = 131.744 um, enough for the two facing
 pairs of data banks (4 x 16.72 + 2 x 20 = 106.88 um).
 
+The lane RTL has shrunk since these runs. Its latest synthesis, in a CI run
+that stopped at global placement, gave 27,716 cells and 4,108 um2, so the same
+formulas give a lane core of 95.040 x 105.840 um and a lane die of
+99.360 x 110.160 um. The figures above belong to the runs in the table.
+
 The lane's port budgets are its own. Ports that meet a register at the top
 get 380 ps, as at the top's ports. The row-ID link reaches the lane
 unregistered from the west ports, over a lane and the spine, so its lane
-budget is 600 ps: the top's 380 ps plus 220 ps for the port buffer and that
-wire.
+budget is 600 ps, which is the top's 380 ps plus 220 ps for the port buffer
+and that wire.
 
 Commands
 --------

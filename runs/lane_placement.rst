@@ -9,8 +9,8 @@ Outline
 -------
 
 Synthesis gave 36,095 cells and 5,582 um2 of cell area (8,659 flops, 131
-clock gates), against about 27,000 cells in the plan. The outline in
-``runs/README.rst`` follows from that: a core of 107.136 x 118.800 um and a
+clock gates), against about 27,000 cells in the plan. The outline in the
+Sizes section of Implementation runs follows from that: a core of 107.136 x 118.800 um and a
 die of 111.456 x 123.120 um, with the code banks in one column at the west
 edge and the filter regfiles 10.8 um east of them, all MY so that their pins
 face the logic::

@@ -46,8 +46,8 @@ Size
 The first netlist that came out was four times the planned size of the top's
 own logic. Without its 6,840 buffers and ties it held 63,750 cells, over the
 1.5 x 36,000 that the size check allows for ``files.synth``. The RTL changed
-while the top was being placed, and the second netlist, which the placement in
-``top_placement.rst`` uses, holds 51,689 cells without buffers and ties, just
+while the top was being placed, and the second netlist, which the top placement
+run uses, holds 51,689 cells without buffers and ties, just
 inside that bound. Most cells outside the flops are the AO21/AND2/NAND2/OA211
 trees of the byte alignment and the crossbars.
 

@@ -170,29 +170,17 @@ class Check:
             net = self.block.findBTerm(f"scan_in[{chain}]").getNet()
             length, ended = 0, False
             for _ in range(len(flops) + 1000):
-                if net is None:
+                found = self.next_scan_element(net, f"scan_out[{chain}]")
+                if found is None:
                     break
-                if any(term.getName() == f"scan_out[{chain}]" for term in net.getBTerms()):
+                if found == "port":
                     ended = True
                     break
-                step = None
-                for term in net.getITerms():
-                    inst, pin = term.getInst(), term.getMTerm().getName()
-                    master = inst.getMaster().getName()
-                    if master.startswith("SDFH") and pin == "SI":
-                        step = inst.findITerm("QN")
-                        reached.add(inst.getName())
-                        length += 1
-                    elif master.startswith("DLL") and pin == "D":
-                        step = inst.findITerm("Q")
-                    elif master.startswith("BUF") and inst.getName().startswith("scan_out_buffer"):
-                        step = inst.findITerm("Y")
-                    elif master == "veleta_lane" and pin.startswith("scan_in["):
-                        step = inst.findITerm(pin.replace("scan_in", "scan_out"))
-                        length += 1
-                    if step is not None:
-                        break
-                net = step.getNet() if step is not None else None
+                inst, net = found
+                if inst.getMaster().getName().startswith("SDFH"):
+                    reached.add(inst.getName())
+                if not inst.getMaster().getName().startswith("DLL"):
+                    length += 1
             self.expect(ended, f"scan chain {chain} does not reach scan_out[{chain}]")
             lengths.append(length)
         if not flops:
@@ -202,6 +190,29 @@ class Check:
         self.expect(not missing, f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[:3]}")
         if lengths:
             self.expect(max(lengths) - min(lengths) <= max(2, 0.02 * max(lengths)), f"scan chains are unbalanced: {lengths}")
+
+    # The next element after net, through repair buffers: "port", (instance, its output net) or None.
+    def next_scan_element(self, net, port):
+        seen, frontier = set(), [net]
+        while frontier:
+            net = frontier.pop(0)
+            if net is None or net.getName() in seen:
+                continue
+            seen.add(net.getName())
+            if any(term.getName() == port for term in net.getBTerms()):
+                return "port"
+            for term in net.getITerms():
+                inst, pin = term.getInst(), term.getMTerm().getName()
+                master = inst.getMaster().getName()
+                if master.startswith("SDFH") and pin == "SI":
+                    return inst, inst.findITerm("QN").getNet()
+                if master.startswith("DLL") and pin == "D":
+                    return inst, inst.findITerm("Q").getNet()
+                if master == "veleta_lane" and pin.startswith("scan_in["):
+                    return inst, inst.findITerm(pin.replace("scan_in", "scan_out")).getNet()
+                if re.match(r"(BUF|INV|HB)", master) and pin == "A":
+                    frontier.append(inst.findITerm("Y").getNet())
+        return None
 
     # SPARES
     def spares(self):

@@ -20,13 +20,14 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # SYNTHESIS
-# Adders are left to the ABC speed script, because the stock FAx1/HAxp5 map gives ripple chains
-# that are too slow for 943 ps at the slow corner.
 export SYNTH_HDL_FRONTEND = slang
 # Register arrays written under per-entry clock gates would become multi-clock memories, which
 # memory_map leaves unmapped. Every array here is meant as flops, so none is inferred as a memory.
 export SYNTH_SLANG_ARGS = --no-implicit-memories
+# Flat, so that ABC works across module edges. Registers keep their RTL names all the same.
 export SYNTH_HIERARCHICAL = 0
+# Adders are left to the ABC speed script, because the stock FAx1/HAxp5 map is slow on ASAP7 at
+# this size.
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_AREA = 0

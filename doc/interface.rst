@@ -436,7 +436,7 @@ Lane partition
 ``veleta_lane`` is placed four times. Its ports face the spine on one edge.
 Every port is synchronous to ``clk``; ``rst_n`` here is the top's
 synchronized core reset, taken as a synchronous input. ``PENDING_DEPTH``
-(default 32, 16 to 48) is its only parameter, and it is never overridden at
+(default 21, allowed 16 to 48) is its only parameter, and it is never overridden at
 the top.
 
 .. list-table::

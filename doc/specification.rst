@@ -38,8 +38,12 @@ Levels and sizes
      - 4 ``fakeram7_256x32``, 4 ``fakeram_256x128``
      - about 18,000 of its own
 
-The pending-table depth ``PENDING_DEPTH`` (16 to 48, planned 32) sets most of
-the lane's size. The figures from synthesis are in ``runs/``.
+The pending-table depth ``PENDING_DEPTH`` (16 to 48) sets most of the lane's
+size, about 700 cells an entry. Synthesis gave 23,550 cells at 16, 28,950 at
+24 and 34,600 at 32, so we set it to 21, the depth nearest the planned
+27,000. Hits need far fewer entries: a unique code holds its entry from the
+classify stage until its rows leave, about seven cycles. The other figures
+from synthesis are in ``runs/``.
 
 Every SRAM sits behind a wrapper (``veleta_sram_*``), every clock gate behind
 ``veleta_clock_gate`` and every reset synchronizer behind

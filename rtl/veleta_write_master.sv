@@ -180,15 +180,31 @@ module veleta_write_master (
   // WRITE RESPONSES
   // Beats are counted from the grant, so a beat still in the port or skid
   // registers keeps its lane from being quiet.
-  logic response;
+  // A response is registered at the port before it is counted, because the
+  // B channel arrives 500 ps into the cycle and the counters sit across the
+  // south band. The count then falls one cycle later, which only delays done.
+  logic       response;
+  logic [3:0] response_lane;
+  logic       response_error;
 
-  assign response    = mem_bvalid && mem_bready;
-  assign write_error = response && mem_bresp != '0;
+  assign response = mem_bvalid && mem_bready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_lane  <= '0;
+      response_error <= 1'b0;
+    end else begin
+      response_lane  <= {4{response}} & (4'b0001 << mem_bid);
+      response_error <= response && mem_bresp != '0;
+    end
+  end
+
+  assign write_error = response_error;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_outstanding
     logic answered;
 
-    assign answered           = response && mem_bid == 2'(lane);
+    assign answered           = response_lane[lane];
     assign writes_quiet[lane] = outstanding[lane] == '0;
 
     always_ff @(posedge clk) begin

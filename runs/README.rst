@@ -60,6 +60,22 @@ Results
      - not run
      - not run
      - 10,704
+   * - ``rebuild_depth21`` lane
+     - detailed placement
+     - +0.002
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 4,968
+   * - ``rebuild_depth21`` top
+     - detailed placement
+     - -0.100
+     - -102.31
+     - not run
+     - not run
+     - not run
+     - 10,053
 
 Sizes
 -----
@@ -80,6 +96,11 @@ The lane RTL has shrunk since these runs. Its latest synthesis, in a CI run
 that stopped at global placement, gave 27,716 cells and 4,108 um2, so the same
 formulas give a lane core of 95.040 x 105.840 um and a lane die of
 99.360 x 110.160 um. The figures above belong to the runs in the table.
+
+The figures above are from the first synthesis at PENDING_DEPTH 32. The
+same rule at depth 21 (run ``rebuild_depth21``) gives 4,107.6 um2 of cells,
+a core of 95.040 x 105.840 um, a lane die of 99.360 x 110.160 um and a top of
+336.960 x 259.200 um with a 122.240 um spine.
 
 The lane's port budgets are its own. Ports that meet a register at the top
 get 380 ps, as at the top's ports. The row-ID link reaches the lane

@@ -66,6 +66,7 @@
       "+test=bytes",
       "+test=bounds",
       "+test=races",
+      "+test=pending",
       "+test=jobs",
       "+test=core_reset",
       "+test=cfg_reset",

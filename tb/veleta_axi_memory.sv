@@ -203,6 +203,8 @@ module veleta_axi_memory
             burst_data[mem_arid][beat] = read_beat(mem_araddr + 32'(32 * beat));
           if (hold_enable && mem_araddr == hold_address && int'(mem_arid) == hold_id)
             hold_seen = 1;
+          if (mem_arid < 4)
+            column_bursts[mem_arid]++;
         end
       end
 

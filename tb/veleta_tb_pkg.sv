@@ -31,6 +31,8 @@ package veleta_tb_pkg;
   localparam logic [7:0] DUP_COUNT = 8'h50;
   localparam logic [7:0] OVER_LIMIT_COUNT = 8'h60;
 
+  localparam int PENDING_DEPTH = 21;    // veleta_lane default, used by the top
+
   // BENCH CONTROL
 
   logic rst_n = 0;
@@ -140,6 +142,7 @@ package veleta_tb_pkg;
   int exact_fetch [4];
   int exact_dup [4];
   int exact_over = -1;
+  int column_bursts [4];
 
   // MEASUREMENT
 
@@ -195,6 +198,7 @@ package veleta_tb_pkg;
     exact_dup[lane] = -1;
     probe_armed[lane] = 0;
     probe_latency[lane] = -1;
+    column_bursts[lane] = 0;
   endfunction
 
   function automatic void clear_job();

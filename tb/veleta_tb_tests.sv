@@ -872,6 +872,179 @@ package veleta_tb_tests_pkg;
       for (int lane = 0; lane < 4; lane++)
         push_last(lane, 2'b01, 32'(1000 + lane));
       finish_job(30000);
+
+      // Odd rows only: replacement in a set whose ways are both valid and
+      // not in flight, then inserts that reach a row two cycles later.
+      // Rows 0 and 2 fill the set first and return before the slow part.
+      memory_fixed(10);
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [6:0] set_index = 7'(16 + 23 * lane);
+        logic [29:0] t;
+        logic [29:0] u;
+        logic [29:0] w;
+        a = new_code_in_set(set_index, lane, 3);
+        b = new_code_in_set(set_index, (lane + 1) % 4, 3);
+        c = new_code_in_set(set_index, (lane + 2) % 4, 5);
+        d = new_code_in_set(set_index, (lane + 3) % 4, 6);
+        do t = new_code(lane, 7); while (filter_set(t) == set_index);
+        do u = new_code((lane + 1) % 4, 2); while (filter_set(u) == set_index);
+        do w = new_code((lane + 2) % 4, 9); while (filter_set(w) == set_index || filter_set(w) == filter_set(u));
+        set_row(lane, 0, a);
+        set_null(lane, 1);
+        set_row(lane, 2, b);
+        set_row(lane, 3, d);
+        set_row(lane, 5, c);
+        set_row(lane, 7, t);
+        set_row(lane, 9, t);
+        set_row(lane, 11, u);
+        set_row(lane, 12, w);
+        set_row(lane, 13, u);
+        push_beat(lane, 0, 1, 2'b11, 0, 4);
+        push_beat(lane, 2, 0, 2'b01, 0, 8);
+      end
+      start_job(4'hf);
+      drain();
+
+      memory_fixed(200);
+      for (int lane = 0; lane < 4; lane++) begin
+        push_beat(lane, 0, 3, 2'b10);
+        push_beat(lane, 0, 5, 2'b10, 0, 3);
+        push_beat(lane, 0, 3, 2'b10, 0, 3);
+        push_beat(lane, 0, 7, 2'b10, 0, 6);
+        push_beat(lane, 0, 9, 2'b10, 0, 1);
+        push_beat(lane, 0, 11, 2'b10, 0, 6);
+        push_beat(lane, 12, 0, 2'b01);
+        push_beat(lane, 0, 13, 2'b10);
+        push_last(lane);
+      end
+      exact_fetch = '{7, 7, 7, 7};
+      exact_dup = '{3, 3, 3, 3};
+      finish_job(30000);
+    endtask
+
+    // PENDING TABLE AND ROW-ORDER QUEUE
+
+    static task automatic fetch_counts(output logic [31:0] counts [4]);
+      for (int lane = 0; lane < 4; lane++)
+        read_register(FETCH_COUNT + 8'(4 * lane), counts[lane]);
+    endtask
+
+    static task automatic test_pending();
+      logic [29:0] codes [4][$];
+      logic [31:0] first_counts [4];
+      logic [31:0] last_counts [4];
+      logic [29:0] hit [4];
+      real rate;
+      memory_fixed(10);
+
+      // Rows 0 to 31 are null and rows 32 to 63 hold distinct codes
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int row = 0; row < 32; row++)
+          set_null(lane, 32'(row));
+        for (int row = 32; row < 64; row++) begin
+          codes[lane].push_back(new_code(-1, $urandom_range(4, 1)));
+          set_row(lane, 32'(row), codes[lane][row - 32]);
+        end
+        hit[lane] = new_code(lane, $urandom_range(4, 1));
+        for (int row = 64; row < 128; row++)
+          set_row(lane, 32'(row), hit[lane]);
+      end
+      write_job_registers(8'hff);
+      start_job(4'hf);
+      for (int lane = 0; lane < 4; lane++)
+        push_pairs(lane, 16, 16);
+      drain();
+
+      // Replies held: nulls fill the output path, then every free entry is
+      // taken and the lane must stop at exactly PENDING_DEPTH lookups.
+      // Entries are taken lowest first. In odd rounds a null row is placed
+      // before the thirteenth code, so that the rows of each entry leave
+      // through both read ports over the rounds.
+      for (int round = 0; round < 6; round++) begin
+        fetch_counts(first_counts);
+        ofs_ready_percent = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+          push_pairs(lane, 0, 10);
+          if (round % 2 == 0) begin
+            push_pairs(lane, 16, 16);
+          end else begin
+            push_pairs(lane, 16, 6);
+            push_beat(lane, 0, 44);
+            for (int row = 45; row < 63; row += 2)
+              push_beat(lane, 32'(row), 32'(row + 1));
+            push_beat(lane, 63, 0, 2'b01);
+          end
+        end
+        cycles(400);
+        fetch_counts(last_counts);
+        for (int lane = 0; lane < 4; lane++)
+          if (last_counts[lane] - first_counts[lane] != PENDING_DEPTH)
+            fail("pending_depth", $sformatf("lane %0d issued %0d lookups with its replies held, round %0d, expected %0d",
+                 lane, last_counts[lane] - first_counts[lane], round, PENDING_DEPTH));
+        ofs_ready_percent = 30 + 10 * round;
+        cycles(60);
+        ofs_ready_percent = 100;
+        drain();
+      end
+
+      // Back at full rate: page 1 holds one code per lane, each in the
+      // lane's own cache bank, so every lane can take two rows per cycle.
+      // The prefetches of page 2 share one fill path and must end before
+      // the measurement, since their pieces take the code banks first.
+      for (int lane = 0; lane < 4; lane++)
+        push_pairs(lane, 32, 32);
+      drain();
+      cycles(200);
+      measure_rows_begin();
+      for (int pass = 0; pass < 6; pass++)
+        for (int lane = 0; lane < 4; lane++)
+          push_pairs(lane, 32, 32);
+      wait_sent();
+      measure_rows = 0;
+      drain();
+      rate = steady_rate(16);
+      if (rate < 7.9)
+        fail("pending_rate", $sformatf("%0.3f rows per cycle after the held rounds, expected 8", rate));
+      print_rate("after_held_rows_per_cycle", rate);
+
+      // One row at a time on an empty queue, so that each row reaches the
+      // head before it is classified: 64 nulls, then 64 hits, first as
+      // single rows and then as pairs.
+      for (int pass = 0; pass < 4; pass++) begin
+        for (int lane = 0; lane < 4; lane++)
+          for (int index = 0; index < 64; index++) begin
+            logic [31:0] row = pass % 2 == 0 ? 32'(index % 32) : 32'(32 + index % 32);
+            if (pass < 2)
+              push_beat(lane, row, row, index % 2 == 0 ? 2'b01 : 2'b10, 0, 14);
+            else if (index % 2 == 0)
+              push_beat(lane, row, row + 1, 2'b11, 0, 14);
+          end
+        // One more null shifts the pairs, so that the hits of the last pass
+        // take each entry from the other slot position.
+        if (pass == 2)
+          for (int lane = 0; lane < 4; lane++)
+            push_beat(lane, 1, 1, 2'b10, 0, 14);
+        drain();
+      end
+
+      push_last_all(4'hf);
+      finish_job();
+
+      // Prefetch only on a dispatch: a new job whose first rows come late
+      // reads exactly page 2 and its prefetch, page 3.
+      for (int lane = 0; lane < 4; lane++)
+        for (int row = 128; row < 132; row++)
+          set_row(lane, 32'(row), codes[lane][row - 128]);
+      start_job(4'hf);
+      for (int lane = 0; lane < 4; lane++) begin
+        push_beat(lane, 128, 129, 2'b11, 0, 60);
+        push_last(lane, 2'b11, 130, 131);
+      end
+      finish_job();
+      cycles(100);
+      for (int lane = 0; lane < 4; lane++)
+        if (column_bursts[lane] != 2)
+          fail("prefetch_count", $sformatf("lane %0d read %0d column pages, expected 2", lane, column_bursts[lane]));
     endtask
 
     // CONSECUTIVE JOBS AND REGISTERS
@@ -1320,6 +1493,7 @@ package veleta_tb_tests_pkg;
         "bytes": test_bytes();
         "bounds": test_bounds();
         "races": test_races();
+        "pending": test_pending();
         "jobs": test_jobs();
         "core_reset": test_core_reset();
         "cfg_reset": test_cfg_reset();

@@ -76,6 +76,14 @@ Results
      - not run
      - not run
      - 10,053
+   * - ``rebuild_depth21`` top, registered write response
+     - detailed placement
+     - -0.069
+     - -49.72
+     - not run
+     - not run
+     - not run
+     - 9,947
 
 Sizes
 -----

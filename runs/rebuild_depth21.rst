@@ -90,3 +90,37 @@ data-bank address and the byte slots need RTL work that has not been done.
 
 Not run: clock tree, routing, hold, IR drop. Timing is with ideal clocks and
 placement parasitics at SS; figures through SRAMs are estimates.
+
+Top with the registered write response
+--------------------------------------
+
+The top alone was then rebuilt in the same clone with the write master's
+registered B channel (commit eb4e249), using the lane views above
+(``make THREADS=8 top``). Synthesis gave 51,307 cells (46,281 without
+buffers and ties). Repair now stops at -69 ps and -49.7 ns, and the worst
+endpoints are the output stages' running offset and byte slots::
+
+   u_output1.ofs[61]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)  884.58  953.17  -68.59 (VIOLATED)
+   u_output3.g_slot[1].g_byte[11].stored[5]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  889.99  956.54  -66.55 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top, combinational write response
+     - top, registered write response
+   * - WNS (ns)
+     - -0.100
+     - -0.069
+   * - TNS (ns)
+     - -102.31
+     - -49.72
+   * - placed cells
+     - 62,489
+     - 61,336
+   * - SLVT share
+     - 12.3%
+     - 11.6%
+
+The goal of a placed top within 5% of the period (-47 ps) is still missed by
+22 ps. The output stage's offset adder and byte alignment are next.

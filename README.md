@@ -17,19 +17,19 @@ RTL, bench, models, constraints, and our own flow through detailed placement
 at both levels. Clock trees, routing, GDS and the full sign-off run have not
 been made, so no level has a SIGNOFF verdict. The partial runs that CI makes
 (lock, design, bench and mutants at both levels, and `--early` on the lane's
-placed database and the top's netlist) pass. Layout figures come from run `rebuild_depth21` (a clean clone of commit 008ac10, whose RTL differs from the head only in the write master's registered B channel); bench figures come from the head.
+placed database and the top's netlist) pass. Layout figures come from run `rebuild_depth21` (a clean clone of commit 008ac10, with the top rebuilt at eb4e249, whose RTL is the head's); bench figures come from the head.
 
 ## Targets
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane +1.5 ps (met), top -100 ps (missed); placement, ideal clocks, estimate | `runs/rebuild_depth21.rst` |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane +1.5 ps (met), top -69 ps (missed); placement, ideal clocks, estimate | `runs/rebuild_depth21.rst` |
 | hold at SS and FF | slack >= 0 | not run (no clock tree) | |
 | rows per cycle on hits | >= 8 | 8.000 | bench run `workload` |
 | string bytes per cycle | >= 32 | 32.000 | bench run `bytes` |
 | latency, row ID to first byte on a hit | <= 13 cycles | 12 | bench run `bytes` |
 | probe-path slack kept for B0 change (a) | >= 120 ps | 196 ps (placement) | `runs/rebuild_depth21.rst` |
-| SLVT share | <= 32% of cells | lane 10.9%, top 12.3% | `runs/rebuild_depth21.rst` |
+| SLVT share | <= 32% of cells | lane 10.9%, top 11.6% | `runs/rebuild_depth21.rst` |
 | lane starting utilization | 54% | 53.4% at the floorplan, 62.0% after placement | `runs/rebuild_depth21.rst` |
 | channels between partitions | <= 12 um | 10 um | top floorplan |
 | top aspect | near 1.3:1 | 1.300 | top floorplan |
@@ -37,7 +37,7 @@ placed database and the top's netlist) pass. Layout figures come from run `rebui
 | static IR drop | 3% (0.5% lane, 2.5% top) | not run | |
 | spares | >= 2% of cell area, 25 um to each type | lane 2.33%, top 2.68% of logic area; the 25 um distance is not measured yet | `runs/rebuild_depth21.rst` |
 | lane size | about 27,000 cells | 27,716 at PENDING_DEPTH 21 | `runs/rebuild_depth21.rst` |
-| top's own size | about 18,000 cells | 52,344 (47,188 without buffers), over the estimate | `runs/rebuild_depth21.rst` |
+| top's own size | about 18,000 cells | 51,307 (46,281 without buffers), over the estimate | `runs/rebuild_depth21.rst` |
 
 ## Running it
 
@@ -90,9 +90,9 @@ The full list, each item with its figure, is `signoff/pending`. In short:
 
 - Not built yet: clock trees, routing, GDS, the lane's LEF and Liberty from a
   routed lane, the full `signoff run` at either level, the B0 ECO.
-- The top misses 943 ps at placement by 100 ps (data bank address, output
-  byte slots); the write-response path that was worst is registered since.
-- The top's own logic is 52,344 cells against the estimate of 18,000 (under
+- The top misses 943 ps at placement by 69 ps (output stages' running
+  offset and byte slots), 22 ps beyond the 5% goal for this stage.
+- The top's own logic is 51,307 cells against the estimate of 18,000 (under
   the size check's bound of 54,000).
 - Mutant survivors that no test can reach: the lane's `idle` terms for
   `out_valid`, `class_valid` and `miss_valid` are always 0 when a start is

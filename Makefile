@@ -3,6 +3,7 @@
 include mk/flow.mk
 -include mk/sim.mk
 -include mk/model.mk
+-include mk/checks.mk
 
 # CI
 # Other makefiles add their own prerequisites to ci.

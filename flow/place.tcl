@@ -5,6 +5,9 @@ read_timing_views slow
 read_constraints func
 set_parasitics_model
 set_dont_use $dont_use_cells
+# Scan flops and clock gates are barred from synthesis only. Repair may size them, because the
+# x1 flops that the scan swap leaves are too weak for the long nets at the top.
+unset_dont_use [get_lib_cells {*/SDFH* */ICG*}]
 file mkdir $build/reports
 
 # REPAIR

@@ -415,6 +415,9 @@ module veleta_output_stage (
   logic [7:0]  add1;
   logic [9:0]  low_sum0;
   logic [9:0]  low_sum1;
+  logic [9:0]  save_sum;
+  logic [9:0]  save_majority;
+  logic [9:0]  save_carry;
   logic [22:0] high_next;
   logic [31:0] end0;
   logic [31:0] end1;
@@ -423,7 +426,13 @@ module veleta_output_stage (
   assign add0         = reply_source[16] ? reply_source[7:0] : 8'd0;
   assign add1         = reply_source[17] ? reply_source[15:8] : 8'd0;
   assign low_sum0     = 10'(ofs[40:32]) + 10'(add0);
-  assign low_sum1     = low_sum0 + 10'(add1);
+
+  // Both end offsets come from the running offset through one carry chain each. The second one
+  // adds its two lengths in carry-save form first, so it does not wait for the first sum.
+  assign save_sum      = 10'(ofs[40:32]) ^ 10'(add0) ^ 10'(add1);
+  assign save_majority = (10'(ofs[40:32]) & 10'(add0)) | (10'(ofs[40:32]) & 10'(add1)) | (10'(add0) & 10'(add1));
+  assign save_carry    = {save_majority[8:0], 1'b0};
+  assign low_sum1      = save_sum + save_carry;
   assign high_next    = ofs[63:41] + 23'd1;
   assign end0         = {low_sum0[9] ? high_next : ofs[63:41], low_sum0[8:0]};
   assign end1         = {low_sum1[9] ? high_next : ofs[63:41], low_sum1[8:0]};

@@ -84,6 +84,22 @@ Results
      - not run
      - not run
      - 9,947
+   * - ``top_density`` top, offsets in carry-save form, density 0.45
+     - detailed placement
+     - -0.091
+     - -72.27
+     - not run
+     - not run
+     - not run
+     - 10,040
+   * - ``top_density`` top, density 0.62
+     - detailed placement
+     - -0.011
+     - -0.04
+     - not run
+     - not run
+     - not run
+     - 9,661
 
 Sizes
 -----

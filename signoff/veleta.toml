@@ -71,35 +71,30 @@ sources.VDD = [
   ["M9", 19.660, 19.000], ["M9", 19.660, 25.000], ["M9", 19.660, 31.000], ["M9", 19.660, 119.000],
   ["M9", 19.660, 125.000], ["M9", 19.660, 131.000], ["M9", 19.660, 219.000], ["M9", 19.660, 225.000],
   ["M9", 19.660, 231.000], ["M9", 69.660, 69.000], ["M9", 69.660, 75.000], ["M9", 69.660, 81.000],
-  ["M9", 69.660, 169.000], ["M9", 69.660, 175.000], ["M9", 69.660, 181.000], ["M9", 69.660, 269.000],
-  ["M9", 69.660, 275.000], ["M9", 69.660, 281.000], ["M9", 119.660, 19.000], ["M9", 119.660, 25.000],
-  ["M9", 119.660, 31.000], ["M9", 119.660, 119.000], ["M9", 119.660, 125.000], ["M9", 119.660, 131.000],
-  ["M9", 119.660, 219.000], ["M9", 119.660, 225.000], ["M9", 119.660, 231.000], ["M9", 169.660, 69.000],
-  ["M9", 169.660, 75.000], ["M9", 169.660, 81.000], ["M9", 169.660, 169.000], ["M9", 169.660, 175.000],
-  ["M9", 169.660, 181.000], ["M9", 169.660, 269.000], ["M9", 169.660, 275.000], ["M9", 169.660, 281.000],
-  ["M9", 219.660, 19.000], ["M9", 219.660, 25.000], ["M9", 219.660, 31.000], ["M9", 219.660, 119.000],
-  ["M9", 219.660, 125.000], ["M9", 219.660, 131.000], ["M9", 219.660, 219.000], ["M9", 219.660, 225.000],
-  ["M9", 219.660, 231.000], ["M9", 269.660, 69.000], ["M9", 269.660, 75.000], ["M9", 269.660, 81.000],
-  ["M9", 269.660, 169.000], ["M9", 269.660, 175.000], ["M9", 269.660, 181.000], ["M9", 269.660, 269.000],
-  ["M9", 269.660, 275.000], ["M9", 269.660, 281.000], ["M9", 319.660, 19.000], ["M9", 319.660, 25.000],
-  ["M9", 319.660, 31.000], ["M9", 319.660, 119.000], ["M9", 319.660, 125.000], ["M9", 319.660, 131.000],
-  ["M9", 319.660, 219.000], ["M9", 319.660, 225.000], ["M9", 319.660, 231.000],
+  ["M9", 69.660, 169.000], ["M9", 69.660, 175.000], ["M9", 69.660, 181.000], ["M9", 119.660, 19.000],
+  ["M9", 119.660, 25.000], ["M9", 119.660, 31.000], ["M9", 119.660, 119.000], ["M9", 119.660, 125.000],
+  ["M9", 119.660, 131.000], ["M9", 119.660, 219.000], ["M9", 119.660, 225.000], ["M9", 119.660, 231.000],
+  ["M9", 169.660, 69.000], ["M9", 169.660, 75.000], ["M9", 169.660, 81.000], ["M9", 169.660, 169.000],
+  ["M9", 169.660, 175.000], ["M9", 169.660, 181.000], ["M9", 219.660, 19.000], ["M9", 219.660, 25.000],
+  ["M9", 219.660, 31.000], ["M9", 219.660, 119.000], ["M9", 219.660, 125.000], ["M9", 219.660, 131.000],
+  ["M9", 219.660, 219.000], ["M9", 219.660, 225.000], ["M9", 219.660, 231.000], ["M9", 269.660, 69.000],
+  ["M9", 269.660, 75.000], ["M9", 269.660, 81.000], ["M9", 269.660, 169.000], ["M9", 269.660, 175.000],
+  ["M9", 269.660, 181.000], ["M9", 319.660, 19.000], ["M9", 319.660, 25.000], ["M9", 319.660, 31.000],
+  ["M9", 319.660, 119.000], ["M9", 319.660, 125.000], ["M9", 319.660, 131.000], ["M9", 319.660, 219.000],
+  ["M9", 319.660, 225.000], ["M9", 319.660, 231.000],
 ]
 sources.VSS = [
   ["M9", 32.160, 69.000], ["M9", 32.160, 75.000], ["M9", 32.160, 81.000], ["M9", 32.160, 169.000],
-  ["M9", 32.160, 175.000], ["M9", 32.160, 181.000], ["M9", 32.160, 269.000], ["M9", 32.160, 275.000],
-  ["M9", 32.160, 281.000], ["M9", 82.160, 19.000], ["M9", 82.160, 25.000], ["M9", 82.160, 31.000],
-  ["M9", 82.160, 119.000], ["M9", 82.160, 125.000], ["M9", 82.160, 131.000], ["M9", 82.160, 219.000],
-  ["M9", 82.160, 225.000], ["M9", 82.160, 231.000], ["M9", 132.160, 69.000], ["M9", 132.160, 75.000],
-  ["M9", 132.160, 81.000], ["M9", 132.160, 169.000], ["M9", 132.160, 175.000], ["M9", 132.160, 181.000],
-  ["M9", 132.160, 269.000], ["M9", 132.160, 275.000], ["M9", 132.160, 281.000], ["M9", 182.160, 19.000],
-  ["M9", 182.160, 25.000], ["M9", 182.160, 31.000], ["M9", 182.160, 119.000], ["M9", 182.160, 125.000],
-  ["M9", 182.160, 131.000], ["M9", 182.160, 219.000], ["M9", 182.160, 225.000], ["M9", 182.160, 231.000],
-  ["M9", 232.160, 69.000], ["M9", 232.160, 75.000], ["M9", 232.160, 81.000], ["M9", 232.160, 169.000],
-  ["M9", 232.160, 175.000], ["M9", 232.160, 181.000], ["M9", 232.160, 269.000], ["M9", 232.160, 275.000],
-  ["M9", 232.160, 281.000], ["M9", 282.160, 19.000], ["M9", 282.160, 25.000], ["M9", 282.160, 31.000],
-  ["M9", 282.160, 119.000], ["M9", 282.160, 125.000], ["M9", 282.160, 131.000], ["M9", 282.160, 219.000],
-  ["M9", 282.160, 225.000], ["M9", 282.160, 231.000], ["M9", 332.160, 69.000], ["M9", 332.160, 75.000],
-  ["M9", 332.160, 81.000], ["M9", 332.160, 169.000], ["M9", 332.160, 175.000], ["M9", 332.160, 181.000],
-  ["M9", 332.160, 269.000], ["M9", 332.160, 275.000], ["M9", 332.160, 281.000],
+  ["M9", 32.160, 175.000], ["M9", 32.160, 181.000], ["M9", 82.160, 19.000], ["M9", 82.160, 25.000],
+  ["M9", 82.160, 31.000], ["M9", 82.160, 119.000], ["M9", 82.160, 125.000], ["M9", 82.160, 131.000],
+  ["M9", 82.160, 219.000], ["M9", 82.160, 225.000], ["M9", 82.160, 231.000], ["M9", 132.160, 69.000],
+  ["M9", 132.160, 75.000], ["M9", 132.160, 81.000], ["M9", 132.160, 169.000], ["M9", 132.160, 175.000],
+  ["M9", 132.160, 181.000], ["M9", 182.160, 19.000], ["M9", 182.160, 25.000], ["M9", 182.160, 31.000],
+  ["M9", 182.160, 119.000], ["M9", 182.160, 125.000], ["M9", 182.160, 131.000], ["M9", 182.160, 219.000],
+  ["M9", 182.160, 225.000], ["M9", 182.160, 231.000], ["M9", 232.160, 69.000], ["M9", 232.160, 75.000],
+  ["M9", 232.160, 81.000], ["M9", 232.160, 169.000], ["M9", 232.160, 175.000], ["M9", 232.160, 181.000],
+  ["M9", 282.160, 19.000], ["M9", 282.160, 25.000], ["M9", 282.160, 31.000], ["M9", 282.160, 119.000],
+  ["M9", 282.160, 125.000], ["M9", 282.160, 131.000], ["M9", 282.160, 219.000], ["M9", 282.160, 225.000],
+  ["M9", 282.160, 231.000], ["M9", 332.160, 69.000], ["M9", 332.160, 75.000], ["M9", 332.160, 81.000],
+  ["M9", 332.160, 169.000], ["M9", 332.160, 175.000], ["M9", 332.160, 181.000],
 ]

@@ -12,24 +12,25 @@ master. The lane holds four SRAMs and the top eight.
 
 <img src="runs/veleta_placed.png" alt="placed top" width="420">
 
-**Status: not signed off.** The design is at the trial-netlist stage: full
-RTL, bench, models, constraints, and our own flow through detailed placement
-at both levels. Clock trees, routing, GDS and the full sign-off run have not
-been made, so no level has a SIGNOFF verdict. The partial runs that CI makes
-(lock, design, bench and mutants at both levels, and `--early` on the lane's
-placed database and the top's netlist) pass. Layout figures come from run `rebuild_depth21` (a clean clone of commit 008ac10, with the top rebuilt at eb4e249, whose RTL is the head's); bench figures come from the head.
+**Status: not signed off.** Full RTL, bench, models, constraints, and our own
+flow through detailed placement at both levels, with clock tree, routing and
+GDS stages being brought up. No level has a full SIGNOFF verdict yet. The
+partial runs that CI makes (lock, design, bench and mutants at both levels,
+and `--early` on the lane's placed database and the top's netlist) pass.
+Placement figures come from runs `rebuild_depth21` (lane) and `top_density`
+(top, commit dce12f9); bench figures come from the head.
 
 ## Targets
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane +1.5 ps (met), top -69 ps (missed); placement, ideal clocks, estimate | `runs/rebuild_depth21.rst` |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane +1.5 ps, top -11 ps (within the 5% goal for placement); ideal clocks, estimate | `runs/rebuild_depth21.rst`, `runs/top_density.rst` |
 | hold at SS and FF | slack >= 0 | not run (no clock tree) | |
 | rows per cycle on hits | >= 8 | 8.000 | bench run `workload` |
 | string bytes per cycle | >= 32 | 32.000 | bench run `bytes` |
 | latency, row ID to first byte on a hit | <= 13 cycles | 12 | bench run `bytes` |
 | probe-path slack kept for B0 change (a) | >= 120 ps | 196 ps (placement) | `runs/rebuild_depth21.rst` |
-| SLVT share | <= 32% of cells | lane 10.9%, top 11.6% | `runs/rebuild_depth21.rst` |
+| SLVT share | <= 32% of cells | lane 10.9%, top 8.7% | `runs/rebuild_depth21.rst`, `runs/top_density.rst` |
 | lane starting utilization | 54% | 53.4% at the floorplan, 62.0% after placement | `runs/rebuild_depth21.rst` |
 | channels between partitions | <= 12 um | 10 um | top floorplan |
 | top aspect | near 1.3:1 | 1.300 | top floorplan |
@@ -37,7 +38,7 @@ placed database and the top's netlist) pass. Layout figures come from run `rebui
 | static IR drop | 3% (0.5% lane, 2.5% top) | not run | |
 | spares | >= 2% of cell area, 25 um to each type | lane 2.33%, top 2.68% of logic area; the 25 um distance is not measured yet | `runs/rebuild_depth21.rst` |
 | lane size | about 27,000 cells | 27,716 at PENDING_DEPTH 21 | `runs/rebuild_depth21.rst` |
-| top's own size | about 18,000 cells | 51,307 (46,281 without buffers), over the estimate | `runs/rebuild_depth21.rst` |
+| top's own size | about 18,000 cells | 51,539 synthesized, over the estimate | `runs/top_density.rst` |
 
 ## Running it
 
@@ -58,6 +59,7 @@ the 20 we aim at, mostly the two mutant runs. Other targets:
 | `make model-test` | the reference model's tests |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `make pictures` | layout pictures into `runs/` |
+| `make check-scan`, `make check-x-reset` | scan shift through every chain; four-state reset simulation |
 
 `build/` is the build folder; make it a link to a cache folder by hand if you
 want. Every stage is redone when the content of one of its inputs changes.
@@ -90,18 +92,19 @@ The full list, each item with its figure, is `signoff/pending`. In short:
 
 - Not built yet: clock trees, routing, GDS, the lane's LEF and Liberty from a
   routed lane, the full `signoff run` at either level, the B0 ECO.
-- The top misses 943 ps at placement by 69 ps (output stages' running
-  offset and byte slots), 22 ps beyond the 5% goal for this stage.
-- The top's own logic is 51,307 cells against the estimate of 18,000 (under
+- The top misses 943 ps at placement by 11 ps with ideal clocks (a lane
+  input and an output stage's byte slots), within the 5% goal for this stage.
+- The top's own logic is 51,539 cells against the estimate of 18,000 (under
   the size check's bound of 54,000).
 - Mutant survivors that no test can reach: the lane's `idle` terms for
   `out_valid`, `class_valid` and `miss_valid` are always 0 when a start is
   accepted, and the intake's `closed` flag is cleared by the same start that
   raises `run`. One survivor (an age-flop update for one filter set) needs a
   sweep over every set, which the bench does not make yet.
-- Coverage, gate-level simulation, IR drop and our own scan, four-state,
-  flat-timing, spare-distance and clock-slew scripts are not run or not
-  written yet.
+- Coverage is 100% of lines and branches at both levels. `make check-scan`
+  and `make check-x-reset` pass on the placed netlists and the RTL.
+  Gate-level simulation, IR drop, flat timing and the spare distance at the
+  top are not run yet.
 - The data cache is four identical 4 KB copies, so that four first-row reads
   never meet in one bank; its capacity is 4 KB of heap.
 - The bench's `bounds` run measures the column fill path (about two rows per

@@ -4,6 +4,8 @@ include mk/flow.mk
 -include mk/sim.mk
 -include mk/model.mk
 -include mk/checks.mk
+-include mk/physchecks.mk
+-include mk/signoff.mk
 
 # CI
 # Other makefiles add their own prerequisites to ci.

@@ -1,11 +1,11 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
 
 set corner $::env(CORNER)
-read_db $build/4_place.odb
+read_db $build/6_final.odb
 read_timing_views $corner
+set ::clock_tree_built 1
 read_constraints func
-set_parasitics_model
-estimate_parasitics -placement
+read_spef $build/6_final.spef
 
 # TIMING VIEW
 # The SDC leaves set_driving_cell out here (VELETA_NO_DRIVER), because write_timing_model would add

@@ -83,15 +83,55 @@ $(LANE)/stamps/place: $(LANE)/4_1_global.odb $(COMMON_TCL) flow/place.tcl constr
 $(LANE)/4_place.odb: $(LANE)/stamps/place
 	$(call openroad,veleta_lane,flow/place.tcl,4_place)
 
+$(LANE)/stamps/cts: $(LANE)/4_place.odb $(COMMON_TCL) flow/figures.tcl flow/cts.tcl constraints/veleta_lane.func.sdc FORCE
+	$(stamp)
+$(LANE)/5_1_cts.odb: $(LANE)/stamps/cts
+	$(call openroad,veleta_lane,flow/cts.tcl,5_1_cts)
+
+$(LANE)/stamps/route: $(LANE)/5_1_cts.odb $(COMMON_TCL) flow/figures.tcl flow/route.tcl constraints/veleta_lane.func.sdc FORCE
+	$(stamp)
+$(LANE)/5_2_route.odb: $(LANE)/stamps/route
+	$(call openroad,veleta_lane,flow/route.tcl,5_2_route)
+
+# $(call stream,LEVEL,MACRO_LEFS)
+# GDS is merged by ORFS's own def2stream.py, run as its Makefile runs it. The LEF paths in the
+# generated .lyt count from the DEF's folder, so it is written beside the DEF. The SRAM and regfile
+# views have no GDS in the platform and stay empty cells (GDS_ALLOW_EMPTY).
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+STREAM_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+define stream
+	@echo "klayout def2stream.py -> build/$(1)/logs/6_gds.log"
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output build/$(1)/klayout.lyt --lef-files $(STREAM_LEFS) $(2) --reference-dir build/$(1) \
+	  > build/$(1)/logs/6_gds.log 2>&1
+	@cd build/$(1) && GDS_ALLOW_EMPTY='fake.*' nice klayout -zz -rd design_name=$(1) -rd in_def=6_final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=6_final.gds -rd tech_file=klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> logs/6_gds.log 2>&1 || { tail -40 logs/6_gds.log; exit 1; }
+	@$(PYTHON) flow/check_gds.py build/$(1)/6_final.gds $(1) >> build/$(1)/logs/6_gds.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/6_gds.log; exit 1; }
+	@grep '^GDS' build/$(1)/logs/6_gds.log
+endef
+
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+LANE_FINAL := $(foreach type,odb def v spef gds,$(LANE)/6_final.$(type))
+$(LANE)/stamps/final: $(LANE)/5_2_route.odb $(COMMON_TCL) flow/figures.tcl flow/final.tcl flow/check_gds.py \
+    constraints/veleta_lane.func.sdc FORCE
+	$(stamp)
+$(LANE_FINAL) &: $(LANE)/stamps/final
+	$(call openroad,veleta_lane,flow/final.tcl,6_final)
+	$(call stream,veleta_lane,$(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/lef/fakeregfile_128x64.lef)
+
 # One corner per session: with several loaded, every view gets the slow clock-to-output.
 # VELETA_FLOW leaves the test ports free, so that the views also hold the scan arcs for shift mode.
 LANE_VIEWS := $(LANE)/veleta_lane.lef $(foreach corner,slow typical fast,$(LANE)/veleta_lane_$(corner).lib)
-$(LANE)/stamps/views: $(LANE)/4_place.odb $(COMMON_TCL) flow/views.tcl constraints/veleta_lane.func.sdc FORCE
+$(LANE)/stamps/views: $(LANE)/6_final.odb $(LANE)/6_final.spef $(COMMON_TCL) flow/views.tcl \
+    constraints/veleta_lane.func.sdc FORCE
 	$(stamp)
 $(LANE_VIEWS) &: $(LANE)/stamps/views
-	$(call openroad,veleta_lane,flow/views.tcl,5_views_slow,CORNER=slow VELETA_NO_DRIVER=1 VELETA_FLOW=1)
-	$(call openroad,veleta_lane,flow/views.tcl,5_views_typical,CORNER=typical VELETA_NO_DRIVER=1 VELETA_FLOW=1)
-	$(call openroad,veleta_lane,flow/views.tcl,5_views_fast,CORNER=fast VELETA_NO_DRIVER=1 VELETA_FLOW=1)
+	$(call openroad,veleta_lane,flow/views.tcl,7_views_slow,CORNER=slow VELETA_NO_DRIVER=1 VELETA_FLOW=1)
+	$(call openroad,veleta_lane,flow/views.tcl,7_views_typical,CORNER=typical VELETA_NO_DRIVER=1 VELETA_FLOW=1)
+	$(call openroad,veleta_lane,flow/views.tcl,7_views_fast,CORNER=fast VELETA_NO_DRIVER=1 VELETA_FLOW=1)
 
 # TOP
 $(TOP)/stamps/synth: SETTINGS = $(ORFS_DONT_USE)
@@ -124,13 +164,16 @@ $(TOP)/4_place.odb: $(TOP)/stamps/place
 	$(call openroad,veleta,flow/place.tcl,4_place)
 
 # STAGE TARGETS
-.PHONY: lane-synth lane-floorplan lane-pdn lane-global lane-place lane-views lane
+.PHONY: lane-synth lane-floorplan lane-pdn lane-global lane-place lane-cts lane-route lane-final lane-views lane
 .PHONY: top-synth top-floorplan top-pdn top-global top-place top
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-pdn: $(LANE)/3_pdn.odb
 lane-global: $(LANE)/4_1_global.odb
 lane-place: $(LANE)/4_place.odb
+lane-cts: $(LANE)/5_1_cts.odb
+lane-route: $(LANE)/5_2_route.odb
+lane-final: $(LANE_FINAL)
 lane-views: $(LANE_VIEWS)
 lane: lane-views
 top-synth: $(TOP)/1_synth.v

@@ -51,7 +51,6 @@ module veleta_lane_order #(
   logic             load;
   logic [6:0]       head_next;
   logic             last_next;
-  logic             output_clk;
 
   // POINTERS
   assign occupancy = tail - head;
@@ -142,28 +141,24 @@ module veleta_lane_order #(
       out_valid <= load | (out_valid & !out_ready);
   end
 
-  // The gate opens in reset, so that keep and last are known before the first row.
-  veleta_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (load | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
+  // The output register loads through a data enable, not a clock gate. Its enable depends on
+  // out_ready, which arrives late from the top, and a gate would need it before its early clock.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_keep <= '0;
       out_last <= 1'b0;
-    end else begin
+    end else if (load) begin
       out_keep <= leave;
       out_last <= last_next;
     end
   end
 
-  always_ff @(posedge output_clk) begin
-    out_length <= {head_null[1] ? 8'd0 : read_length[1], head_null[0] ? 8'd0 : read_length[0]};
-    out_offset <= {read_offset[1], read_offset[0]};
-    out_data <= {read_data[1], read_data[0]};
+  always_ff @(posedge clk) begin
+    if (load) begin
+      out_length <= {head_null[1] ? 8'd0 : read_length[1], head_null[0] ? 8'd0 : read_length[0]};
+      out_offset <= {read_offset[1], read_offset[0]};
+      out_data <= {read_data[1], read_data[0]};
+    end
   end
 
 endmodule

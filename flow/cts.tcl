@@ -1,0 +1,182 @@
+source $::env(PROJECT_ROOT)/flow/common.tcl
+source $project/flow/figures.tcl
+
+read_db $build/4_place.odb
+read_timing_views {slow fast}
+read_constraints func
+set_parasitics_model
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells {*/SDFH* */ICG*}]
+file mkdir $build/reports
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder puts macros on a tree of their own, clocked far from the flops that they talk to.
+# Their clock pins leave the net for the build and join the register tree afterwards.
+set root_clock [[$block findBTerm clk] getNet]
+set sram_clock_pins {}
+foreach inst [instances_of $sram_masters] {
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] eq $root_clock} {
+      lappend sram_clock_pins $pin
+      $pin disconnect
+    }
+  }
+}
+
+if {$level eq "veleta"} {
+  source $project/flow/veleta/lane_clock_detach.tcl
+}
+
+set root_flops {}
+foreach pin [$root_clock getITerms] {
+  set inst [$pin getInst]
+  if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+    lappend root_flops $inst
+  }
+}
+
+# CLOCK GATE SPLIT
+# A gate with a large fanout needs a deep subtree, so the tree builder clocks it early and every
+# other branch is padded to match. Each gate over 64 sinks is split by location into copies of at
+# most 32, placed at the middle of their sinks, which keeps the gated subtrees shallow.
+proc split_clock_gate {gate limit size} {
+  set block [ord::get_db_block]
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach pin [$gated getITerms] {
+    if {[$pin getInst] ne $gate} {
+      lassign [[$pin getInst] getLocation] x y
+      lappend sinks [list $x $y $pin]
+    }
+  }
+  if {[llength $sinks] <= $limit} {
+    return 0
+  }
+
+  # Sinks are cut into columns by x, and each column into runs by y.
+  set groups [expr {int(ceil(double([llength $sinks]) / $size))}]
+  set columns [expr {max(1, int(round(sqrt($groups))))}]
+  set per_column [expr {int(ceil(double([llength $sinks]) / $columns))}]
+  set sinks [lsort -integer -index 0 $sinks]
+  set chunks {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set members [lsort -integer -index 1 [lrange $sinks [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+    set runs [expr {int(ceil(double([llength $members]) / $size))}]
+    set per_run [expr {int(ceil(double([llength $members]) / max(1, $runs)))}]
+    for {set first 0} {$first < [llength $members]} {incr first $per_run} {
+      lappend chunks [lrange $members $first [expr {$first + $per_run - 1}]]
+    }
+  }
+
+  set copy 0
+  foreach chunk $chunks {
+    if {$copy == 0} {
+      set cell $gate
+    } else {
+      set cell [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split$copy]
+      set net [odb::dbNet_create $block [$gated getName]_split$copy]
+      $net setSigType CLOCK
+      foreach name {CLK ENA SE} {
+        [$cell findITerm $name] connect [[$gate findITerm $name] getNet]
+      }
+      [$cell findITerm GCLK] connect $net
+      foreach sink $chunk {
+        [lindex $sink 2] disconnect
+        [lindex $sink 2] connect $net
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach sink $chunk {
+      incr sum_x [lindex $sink 0]
+      incr sum_y [lindex $sink 1]
+    }
+    $cell setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
+    $cell setPlacementStatus PLACED
+    incr copy
+  }
+  return [expr {$copy - 1}]
+}
+
+set copies 0
+# Repair may have sized a gate, so every ICG master counts.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  incr copies [split_clock_gate $gate 64 32]
+}
+puts "SPLIT $copies clock gate copies"
+connect_supplies
+
+# The enables now reach several copies each, so their nets are repaired before the tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+
+# CLOCK TREE
+# With two corners loaded the builder takes its dummy loads from the fast library, whose cells it
+# cannot map to masters (CTS-0118), so it builds without them.
+clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Each SRAM clock pin takes the leaf net of the nearest flop that hung on the root clock.
+foreach pin $sram_clock_pins {
+  lassign [$pin getAvgXY] found x y
+  set nearest [lindex [lsort -integer -index 0 [lmap flop $root_flops {
+    lassign [$flop getLocation] flop_x flop_y
+    list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $flop
+  }]] 0 1]
+  set leaf [[$nearest findITerm CLK] getNet]
+  $pin connect $leaf
+  puts "SRAM [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$leaf getName] by [$nearest getName]"
+}
+
+if {$level eq "veleta"} {
+  set ::clock_tree_built 1
+  read_constraints func
+  source $project/flow/veleta/lane_clock_attach.tcl
+}
+
+# PROPAGATED CLOCK
+# The SDC is read again with the tree in place, so that the port budgets count from the mean
+# arrival at the registers.
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+write_timing_reports 5_1_cts_before_repair {slow fast}
+
+# TIMING REPAIR
+# Setup repair is bounded, because each move costs seconds with both corners loaded, and the
+# enable of the u_order output gate is too long to close by repair alone.
+repair_timing -setup -setup_margin 5 -repair_tns 0 -max_iterations 60
+
+# Hold is repaired once in each mode, so that the shift paths through SI and the lockup latches
+# are covered too. scan_en and test_mode are constant in both modes, so their own paths are never
+# timed. The margin leaves 6 ps at FF for flat timing, with some kept for routing.
+repair_timing -hold -hold_margin 10
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+write_timing_reports 5_1_cts {slow fast}
+write_clock_reports 5_1_cts {slow fast}
+
+write_json $build/5_1_cts.json [concat [list level $level] \
+  [timing_figures {slow fast}] [clock_figures clk] [layout_figures] \
+  [list seconds [expr {[clock seconds] - $::stage_start}]]]
+
+write_db $build/5_1_cts.odb
+stage_done cts

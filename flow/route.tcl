@@ -1,0 +1,75 @@
+source $::env(PROJECT_ROOT)/flow/common.tcl
+source $project/flow/figures.tcl
+
+read_db $build/5_1_cts.odb
+read_timing_views {slow fast}
+set ::clock_tree_built 1
+read_constraints func
+set_parasitics_model
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells {*/SDFH* */ICG*}]
+file mkdir $build/reports
+set reports $build/reports
+
+# GLOBAL ROUTE
+# M2 is kept the most free, because it carries the pin access to the M1 pins of every row.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.1
+set_global_routing_layer_adjustment M5 0.1
+
+if {[catch {global_route -congestion_report_file $reports/5_2_congestion.rpt -verbose} message]} {
+  write_db $build/5_2_route_overflow.odb
+  error "global route overflows, see $reports/5_2_congestion.rpt and 5_2_route_overflow.odb: $message"
+}
+
+estimate_parasitics -global_routing
+write_timing_reports 5_2_global {slow fast}
+
+# REPAIR AFTER GLOBAL ROUTE
+# Repair runs only for a miss, with the hold passes of the tree stage.
+set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
+set hold_slack [sta::worst_slack_scene [sta::find_scene fast] min]
+puts [format "GLOBAL setup %.1f ps at slow, hold %.1f ps at fast" [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
+if {$setup_slack < 0 || $hold_slack < 6e-12} {
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 0 -max_iterations 30
+  repair_timing -hold -hold_margin 8
+  set_case_analysis 1 [get_ports scan_en]
+  repair_timing -hold -hold_margin 8
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  write_timing_reports 5_2_global_repair {slow fast}
+}
+
+# ANTENNAS
+# The ASAP7 LEFs have no antenna rules and no diode, so both commands find nothing on this kit.
+repair_antennas
+check_antennas -report_file $reports/5_2_antennas_global.rpt
+
+# DETAILED ROUTE
+# The router stops after eight passes. The lane's first passes took 25 minutes each, and a routed
+# database with its remaining violations counted is worth more to the later stages than none.
+detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1 -drc_report_iter_step 4 -droute_end_iter 8
+check_antennas -report_file $reports/5_2_antennas.rpt
+
+set violations 0
+set file [open $reports/5_2_route_drc.rpt]
+foreach line [split [read $file] \n] {
+  if {[string match "*violation type:*" $line]} {
+    incr violations
+  }
+}
+close $file
+
+write_json $build/5_2_route.json [concat [list level $level drc_violations $violations] \
+  [timing_figures {slow fast}] [layout_figures] \
+  [list seconds [expr {[clock seconds] - $::stage_start}]]]
+
+# Violations that remain are carried on to the GDS, where sign-off counts them.
+puts "ROUTE $violations routing violations remain, see $reports/5_2_route_drc.rpt"
+write_db $build/5_2_route.odb
+stage_done route

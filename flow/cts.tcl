@@ -108,6 +108,10 @@ foreach inst [$block getInsts] {
   }
 }
 foreach gate $gates {
+  # The cfg_clk gate stays whole, because the SDC defines cfg_clk on its output pin.
+  if {[string match u_cfg_clock_gate.* [$gate getName]]} {
+    continue
+  }
   incr copies [split_clock_gate $gate 64 32]
 }
 puts "SPLIT $copies clock gate copies"
@@ -123,8 +127,17 @@ detailed_placement
 # CLOCK TREE
 # With two corners loaded the builder takes its dummy loads from the fast library, whose cells it
 # cannot map to masters (CTS-0118), so it builds without them.
+# At the top the builder balanced the register tree against its estimate of the gated branches and
+# padded it with 400 to 700 delay buffers, to 900 ps of latency. It builds without that estimate.
+# It also crashed on cfg_clk, which is defined on a gate's output, so that clock is made again
+# from the SDC once the tree stands.
+set tree_options {}
+if {$level eq "veleta"} {
+  delete_generated_clock [get_clocks cfg_clk]
+  lappend tree_options -no_insertion_delay
+}
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$tree_options
 
 # Each SRAM clock pin takes the leaf net of the nearest flop that hung on the root clock.
 foreach pin $sram_clock_pins {
@@ -153,8 +166,7 @@ estimate_parasitics -placement
 write_timing_reports 5_1_cts_before_repair {slow fast}
 
 # TIMING REPAIR
-# Setup repair is bounded, because each move costs seconds with both corners loaded, and the
-# enable of the u_order output gate is too long to close by repair alone.
+# Setup repair is bounded, because each move costs seconds with both corners loaded.
 repair_timing -setup -setup_margin 5 -repair_tns 0 -max_iterations 60
 
 # Hold is repaired once in each mode, so that the shift paths through SI and the lockup latches

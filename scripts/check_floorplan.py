@@ -22,6 +22,7 @@ class Check:
     def __init__(self, level, path):
         self.level = level
         self.misses = []
+        self.figures = []
         self.passes = 0
         database = odb.read_db(odb.dbDatabase.create(), str(path))
         self.tech = database.getTech()
@@ -42,6 +43,9 @@ class Check:
             self.passes += 1
         else:
             self.misses.append(what)
+
+    def figure(self, text):
+        self.figures.append(text)
 
     def macros(self):
         return sorted((inst for inst in self.block.getInsts() if inst.getMaster().isBlock()), key=lambda inst: inst.getName())
@@ -123,6 +127,7 @@ class Check:
     # TOP ONLY
     def top_outline(self):
         width, height = self.die[2] - self.die[0], self.die[3] - self.die[1]
+        self.figure(f"die {width:.2f} x {height:.2f} um, aspect {width / height:.3f}")
         self.expect(abs(width / height - TOP_ASPECT) <= 0.03, f"the die is {width / height:.3f}:1, not {TOP_ASPECT}:1 within 0.03")
         lanes = {name: self.block.findInst(name) for name in ("u_lane0", "u_lane1", "u_lane2", "u_lane3")}
         for name, inst in lanes.items():
@@ -136,6 +141,7 @@ class Check:
             self.expect((right <= middle) == west, f"lane {name} is not on the {'west' if west else 'east'} side")
         for upper, lower in (("u_lane0", "u_lane2"), ("u_lane1", "u_lane3")):
             gap = self.box(lanes[upper].getBBox())[1] - self.box(lanes[lower].getBBox())[3]
+            self.figure(f"channel {upper} to {lower}: {gap:.2f} um")
             self.expect(0 < gap <= MAX_CHANNEL_UM, f"the channel between {upper} and {lower} is {gap:.2f} um, not within (0, {MAX_CHANNEL_UM}]")
 
     def keepout(self):
@@ -220,7 +226,8 @@ class Check:
         spare_area, cell_area, points = 0.0, 0.0, []
         for inst in self.block.getInsts():
             master = inst.getMaster()
-            if master.isBlock() or master.getType() in ("CORE_WELLTAP", "ENDCAP") or master.isEndCap():
+            # Fill and decap cells come in at the final stage and are no logic.
+            if master.isBlock() or master.getType() in ("CORE_WELLTAP", "ENDCAP") or master.isEndCap() or master.isFiller():
                 continue
             area = self.um(master.getWidth()) * self.um(master.getHeight())
             x, y = (self.um(value) for value in inst.getLocation())
@@ -231,6 +238,7 @@ class Check:
             else:
                 cell_area += area
                 points.append((x, y))
+        self.figure(f"spares {100 * spare_area / max(cell_area, 1):.2f}% of {cell_area:.0f} um2 of cell area")
         self.expect(spare_area >= SPARE_SHARE * cell_area,
                     f"spares are {100 * spare_area / max(cell_area, 1):.2f}% of cell area, under {100 * SPARE_SHARE:.0f}%")
         for kind in SPARE_TYPES:
@@ -239,6 +247,7 @@ class Check:
                 self.expect(False, f"there is no spare {kind}")
                 continue
             worst = max(min(math.hypot(x - sx, y - sy) for sx, sy in places) for x, y in points)
+            self.figure(f"spare {kind}: {len(places)} placed, farthest cell {worst:.1f} um")
             self.expect(worst <= SPARE_REACH_UM, f"a cell lies {worst:.1f} um from the nearest spare {kind}, over {SPARE_REACH_UM}")
 
     def run(self):
@@ -255,6 +264,8 @@ class Check:
             channel = (self.box(self.block.findInst("u_lane3").getBBox())[3],
                        self.box(self.block.findInst("u_lane1").getBBox())[1])
             self.pin_sides([(r"row_.*", "west"), (r"mem_.*", "south"), (r"cfg_.*", ("east", *channel))])
+        for text in self.figures:
+            print(f"FLOORPLAN {text}")
         for miss in self.misses:
             print(f"FLOORPLAN MISS {miss}")
         print(f"{self.passes} passed, {len(self.misses)} failed")

@@ -100,6 +100,30 @@ Results
      - not run
      - not run
      - 9,661
+   * - ``lane_clock_tree`` lane, output register on a clock gate
+     - clock tree, repaired
+     - -0.145
+     - -3.52
+     - +6.7 ps at FF
+     - 0 at global route
+     - 19,827 after the first pass (stopped)
+     - 5,340
+   * - ``lane_clock_tree`` lane, output register on a data enable
+     - clock tree, repaired
+     - -0.003
+     - -0.005
+     - -1.0 ps at FF
+     - not run
+     - not run
+     - 5,436
+   * - ``top_clock_tree`` top, placed lane views
+     - clock tree, repaired
+     - -0.799
+     - -2,531.66
+     - -223 ps at SS
+     - not run
+     - not run
+     - 11,089
 
 Sizes
 -----

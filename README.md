@@ -12,20 +12,23 @@ master. The lane holds four SRAMs and the top eight.
 
 <img src="runs/veleta_placed.png" alt="placed top" width="420">
 
-**Status: not signed off.** Full RTL, bench, models, constraints, and our own
-flow through detailed placement at both levels, with clock tree, routing and
-GDS stages being brought up. No level has a full SIGNOFF verdict yet. The
-partial runs that CI makes (lock, design, bench and mutants at both levels,
-and `--early` on the lane's placed database and the top's netlist) pass.
-Placement figures come from runs `rebuild_depth21` (lane) and `top_density`
-(top, commit dce12f9); bench figures come from the head.
+**Status: not signed off.** Full RTL, bench, models, constraints and our own
+flow at both levels. The lane has been through its clock tree and into
+detailed routing; the top has been placed and through a first clock tree.
+No level has reached a full `signoff run` yet, so no level has a SIGNOFF
+verdict, and the RTL is not frozen. The partial runs that CI makes (lock,
+design, bench and mutants at both levels, and `--early` on the lane's placed
+database and the top's netlist) pass. Placement figures come from runs
+`rebuild_depth21` (lane) and `top_density` (top, commit dce12f9), clock-tree
+figures from `lane_clock_tree` (commit 629c615) and `top_clock_tree`; bench
+figures come from the head.
 
 ## Targets
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane +1.5 ps, top -11 ps (within the 5% goal for placement); ideal clocks, estimate | `runs/rebuild_depth21.rst`, `runs/top_density.rst` |
-| hold at SS and FF | slack >= 0 | not run (no clock tree) | |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane -2.6 ps after its clock tree; top -11 ps at placement with ideal clocks (within the 5% goal for placement); placement parasitics, estimates | `runs/lane_clock_tree.rst`, `runs/top_density.rst` |
+| hold at SS and FF | slack >= 0 | lane -1.0 ps at FF after its tree (placement parasitics); top not closed | `runs/lane_clock_tree.rst`, `runs/top_clock_tree.rst` |
 | rows per cycle on hits | >= 8 | 8.000 | bench run `workload` |
 | string bytes per cycle | >= 32 | 32.000 | bench run `bytes` |
 | latency, row ID to first byte on a hit | <= 13 cycles | 12 | bench run `bytes` |
@@ -36,7 +39,7 @@ Placement figures come from runs `rebuild_depth21` (lane) and `top_density`
 | top aspect | near 1.3:1 | 1.300 | top floorplan |
 | monitor keep-out | 25 x 25 um, no cells, no routing below M7 | placement and M1 to M6 routing blockages placed | `scripts/check_floorplan.py` |
 | static IR drop | 3% (0.5% lane, 2.5% top) | not run | |
-| spares | >= 2% of cell area, 25 um to each type | lane 2.33%, top 2.68% of logic area; the 25 um distance is not measured yet | `runs/rebuild_depth21.rst` |
+| spares | >= 2% of cell area, 25 um to each type | lane 2.00% at global placement, top 2.66%; farthest top cell 24.0 um from a spare of its type | `make check-floorplan`, `make check-floorplan-top` |
 | lane size | about 27,000 cells | 27,716 at PENDING_DEPTH 21 | `runs/rebuild_depth21.rst` |
 | top's own size | about 18,000 cells | 51,539 synthesized, over the estimate | `runs/top_density.rst` |
 
@@ -54,12 +57,15 @@ the 20 we aim at, mostly the two mutant runs. Other targets:
 
 | target | what it does |
 |---|---|
-| `make lane`, `make top` | synthesis, floorplan, power grid, placement (and the lane's views) |
+| `make lane` | the lane from synthesis through clock tree, routing, GDS and its routed views |
+| `make top` | the top from synthesis to detailed placement (its later stages have no targets yet) |
+| `make signoff` | every level built and `signoff run` on each, then our own checks (use `make -k`) |
 | `make sim TEST=workload`, `make sim-all` | the bench in Verilator |
 | `make model-test` | the reference model's tests |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `make pictures` | layout pictures into `runs/` |
 | `make check-scan`, `make check-x-reset` | scan shift through every chain; four-state reset simulation |
+| `make check-flat-timing`, `make check-ir-split` | flat timing over both levels and the IR-drop sum, from full sign-off runs |
 
 `build/` is the build folder; make it a link to a cache folder by hand if you
 want. Every stage is redone when the content of one of its inputs changes.
@@ -90,8 +96,15 @@ with pytest, and rumur for `make model`.
 
 The full list, each item with its figure, is `signoff/pending`. In short:
 
-- Not built yet: clock trees, routing, GDS, the lane's LEF and Liberty from a
-  routed lane, the full `signoff run` at either level, the B0 ECO.
+- Not done yet: the top's routing and GDS, the lane's views from a routed
+  lane, the full `signoff run` at either level, RTL freeze, the B0 ECO.
+- The lane's first detailed route stops after eight passes with violations
+  left (`flow/route.tcl` bounds it so that the later stages can run).
+- At the top the tree builder padded the register tree to 900 ps of latency
+  with delay buffers and crashed on `cfg_clk`. Without the insertion-delay
+  estimate the registers sit at 416 ps, but the gated branches and the
+  `cfg_clk` registers come late, and hold repair has to make up the
+  difference (run `top_clock_tree`).
 - The top misses 943 ps at placement by 11 ps with ideal clocks (a lane
   input and an output stage's byte slots), within the 5% goal for this stage.
 - The top's own logic is 51,539 cells against the estimate of 18,000 (under
@@ -103,8 +116,9 @@ The full list, each item with its figure, is `signoff/pending`. In short:
   sweep over every set, which the bench does not make yet.
 - Coverage is 100% of lines and branches at both levels. `make check-scan`
   and `make check-x-reset` pass on the placed netlists and the RTL.
-  Gate-level simulation, IR drop, flat timing and the spare distance at the
-  top are not run yet.
+  Gate-level simulation, IR drop and flat timing are not run yet; the SDC
+  sets no clock-path slew limit, so sign-off's own clock-slew check is the
+  only one due.
 - The data cache is four identical 4 KB copies, so that four first-row reads
   never meet in one bank; its capacity is 4 KB of heap.
 - The bench's `bounds` run measures the column fill path (about two rows per

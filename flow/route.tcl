@@ -51,9 +51,11 @@ repair_antennas
 check_antennas -report_file $reports/5_2_antennas_global.rpt
 
 # DETAILED ROUTE
-# The router stops after eight passes. The lane's first passes took 25 minutes each, and a routed
-# database with its remaining violations counted is worth more to the later stages than none.
-detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1 -drc_report_iter_step 4 -droute_end_iter 8
+# The router stops after ROUTE_PASSES passes (8 from make). The lane's first passes took 25 minutes
+# each, and a routed database with its remaining violations counted is worth more to the later
+# stages than none.
+detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1 -drc_report_iter_step 4 \
+  -droute_end_iter $::env(ROUTE_PASSES)
 check_antennas -report_file $reports/5_2_antennas.rpt
 
 set violations 0

@@ -88,6 +88,11 @@ $(LANE)/stamps/cts: $(LANE)/4_place.odb $(COMMON_TCL) flow/figures.tcl flow/cts.
 $(LANE)/5_1_cts.odb: $(LANE)/stamps/cts
 	$(call openroad,veleta_lane,flow/cts.tcl,5_1_cts)
 
+# The router's pass limit is a setting of the stage, so a run with fewer passes is never taken for
+# a full one.
+ROUTE_PASSES ?= 8
+export ROUTE_PASSES
+$(LANE)/stamps/route: private SETTINGS = route_passes=$(ROUTE_PASSES)
 $(LANE)/stamps/route: $(LANE)/5_1_cts.odb $(COMMON_TCL) flow/figures.tcl flow/route.tcl constraints/veleta_lane.func.sdc FORCE
 	$(stamp)
 $(LANE)/5_2_route.odb: $(LANE)/stamps/route

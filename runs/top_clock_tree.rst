@@ -57,5 +57,11 @@ and every path out of a lane starts 850 ps late::
 
 The views from the routed lane carry only the lane's root buffer on that pin,
 so the top's tree must be built again on them before its figures mean
-anything. Which gated branch drives the padding is not known yet; the next
-step is to report the builder's insertion-delay estimate for each gate.
+anything.
+
+The builder treats the 619 clock gates as macro sinks and clustered them in
+groups of four over up to 220 um. Limiting that to groups of eight within
+40 um (``-macro_clustering_size 8 -macro_clustering_max_diameter 40``) still
+gave 596 delay buffers and 900 ps, so the clustering is not the cause either.
+Which gated branch drives the padding is not known yet; the next step is to
+report the builder's insertion-delay estimate for each gate.

@@ -116,6 +116,14 @@ Results
      - not run
      - not run
      - 5,436
+   * - ``lane_route`` lane
+     - detailed route, first pass
+     - -0.017 (global route)
+     - -0.65 (global route)
+     - +7.7 ps at FF (global route)
+     - 0
+     - 18,871 after the first pass
+     - not kept
    * - ``top_clock_tree`` top, placed lane views
      - clock tree, repaired
      - -0.799

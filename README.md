@@ -13,8 +13,9 @@ master. The lane holds four SRAMs and the top eight.
 <img src="runs/veleta_placed.png" alt="placed top" width="420">
 
 **Status: not signed off.** Full RTL, bench, models, constraints and our own
-flow at both levels. The lane has been through its clock tree and into
-detailed routing; the top has been placed and through a first clock tree.
+flow at both levels. The lane has been through its clock tree and global
+routing (no overflow, -17 ps) and into detailed routing, which has not
+converged; the top has been placed and through a first clock tree.
 No level has reached a full `signoff run` yet, so no level has a SIGNOFF
 verdict, and the RTL is not frozen. The partial runs that CI makes (lock,
 design, bench and mutants at both levels, and `--early` on the lane's placed
@@ -27,8 +28,8 @@ figures come from the head.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane -2.6 ps after its clock tree; top -11 ps at placement with ideal clocks (within the 5% goal for placement); placement parasitics, estimates | `runs/lane_clock_tree.rst`, `runs/top_density.rst` |
-| hold at SS and FF | slack >= 0 | lane -1.0 ps at FF after its tree (placement parasitics); top not closed | `runs/lane_clock_tree.rst`, `runs/top_clock_tree.rst` |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane -17 ps at global route after its tree and repair; top -11 ps at placement with ideal clocks (within the 5% goal for placement); estimates | `runs/lane_route.rst`, `runs/top_density.rst` |
+| hold at SS and FF | slack >= 0 | lane +7.7 ps at FF at global route; top not closed | `runs/lane_clock_tree.rst`, `runs/top_clock_tree.rst` |
 | rows per cycle on hits | >= 8 | 8.000 | bench run `workload` |
 | string bytes per cycle | >= 32 | 32.000 | bench run `bytes` |
 | latency, row ID to first byte on a hit | <= 13 cycles | 12 | bench run `bytes` |
@@ -57,7 +58,7 @@ the 20 we aim at, mostly the two mutant runs. Other targets:
 
 | target | what it does |
 |---|---|
-| `make lane` | the lane from synthesis through clock tree, routing, GDS and its routed views |
+| `make lane` | the lane from synthesis through clock tree, routing, GDS and its routed views (`ROUTE_PASSES` bounds the router, 8 by default; not yet run to its end) |
 | `make top` | the top from synthesis to detailed placement (its later stages have no targets yet) |
 | `make signoff` | every level built and `signoff run` on each, then our own checks (use `make -k`) |
 | `make sim TEST=workload`, `make sim-all` | the bench in Verilator |
@@ -98,8 +99,9 @@ The full list, each item with its figure, is `signoff/pending`. In short:
 
 - Not done yet: the top's routing and GDS, the lane's views from a routed
   lane, the full `signoff run` at either level, RTL freeze, the B0 ECO.
-- The lane's first detailed route stops after eight passes with violations
-  left (`flow/route.tcl` bounds it so that the later stages can run).
+- The lane routes globally without overflow, but its first detailed pass
+  left 18,871 violations, mostly on M2 and M3, at 66.8% utilization after
+  the tree (run `lane_route`). It has no routed database or GDS yet.
 - At the top the tree builder padded the register tree to 900 ps of latency
   with delay buffers and crashed on `cfg_clk`. Without the insertion-delay
   estimate the registers sit at 416 ps, but the gated branches and the

@@ -53,7 +53,7 @@ The test command, which CI runs, is
 It runs `signoff run` with the lock, design, bench and mutants checks at both
 levels, the lane's flow through global placement with its checks,
 `signoff run --early` on both levels, and `scripts/check_floorplan.py` with
-its planted failure. A clean CI run took 27 minutes on this machine, above
+its planted failure. A clean CI run of commit 6171b03 took 28 minutes on this machine (with a flow run beside it), above
 the 20 we aim at, mostly the two mutant runs. Other targets:
 
 | target | what it does |

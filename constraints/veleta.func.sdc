@@ -1,8 +1,9 @@
 # CLOCKS
 create_clock -name clk -period 943 [get_ports clk]
 
-# cfg_clk is the output of the clk_phase clock gate, which passes every second clk pulse.
-create_generated_clock -name cfg_clk -source [get_ports clk] -edges {1 2 5} [get_pins u_cfg_clock_gate.u_cell/GCLK]
+# cfg_clk is the output of the clk_phase clock gate, which passes every second clk pulse. The tree
+# stage splits the gate by location, so the clock is defined on the output of every copy.
+create_generated_clock -name cfg_clk -source [get_ports clk] -edges {1 2 5} [get_pins u_cfg_clock_gate.u_cell*/GCLK]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

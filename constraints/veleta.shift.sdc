@@ -1,8 +1,9 @@
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
 
-# In shift mode test_mode holds the gate open, so cfg_clk follows clk.
-create_generated_clock -name cfg_clk -source [get_ports clk] -divide_by 1 [get_pins u_cfg_clock_gate.u_cell/GCLK]
+# In shift mode test_mode holds the gate open, so cfg_clk follows clk. The tree stage splits the
+# gate by location, so the clock is defined on the output of every copy.
+create_generated_clock -name cfg_clk -source [get_ports clk] -divide_by 1 [get_pins u_cfg_clock_gate.u_cell*/GCLK]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -27,8 +27,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The inputs change no earlier than 50 ps after the registers' clock, as in the functional mode.
 set lane_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 2500 $lane_inputs
-set_input_delay {*}$outside -min 0 $lane_inputs
+set_input_delay {*}$outside -min 50 $lane_inputs
 set_output_delay {*}$outside -max 2500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

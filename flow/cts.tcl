@@ -107,11 +107,10 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
+# The cfg_clk gate is split too: at the top its 119 registers spread over 150 by 175 um, and one gate
+# there clocked them 400 ps after the rest of the tree. The SDC defines cfg_clk on the output of
+# every copy (u_cfg_clock_gate.u_cell*).
 foreach gate $gates {
-  # The cfg_clk gate stays whole, because the SDC defines cfg_clk on its output pin.
-  if {[string match u_cfg_clock_gate.* [$gate getName]]} {
-    continue
-  }
   incr copies [split_clock_gate $gate 64 32]
 }
 puts "SPLIT $copies clock gate copies"
@@ -172,9 +171,12 @@ repair_timing -setup -setup_margin 5 -repair_tns 0 -max_iterations 60
 # Hold is repaired once in each mode, so that the shift paths through SI and the lockup latches
 # are covered too. scan_en and test_mode are constant in both modes, so their own paths are never
 # timed. The margin leaves 6 ps at FF for flat timing, with some kept for routing.
-repair_timing -hold -hold_margin 10
+# The SRAM inputs need about 50 ps of hold each. With the stock buffer limit repair stopped after
+# 40 buffers at -31 ps on 64 SRAM data pins (RSZ-0064); with a limit of 50% it met the margin with
+# 225 more. With the delay cells (HB*) freed it stopped likewise, so they stay barred.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED PLACEMENT

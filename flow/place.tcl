@@ -17,8 +17,14 @@ report_tns >> $build/reports/4_place_before_repair.rpt
 
 # repair_design leaves nets under case analysis alone, so the test ports are freed while it buffers
 # the scan enable, which reaches every flop, and held again for timing repair.
+# The libraries set no fanout limit. With the lane placed at 0.60, an unbuffered compare operand
+# (u_filter.probe_set, 61 sinks over half the lane) took 220 ps of wire and 666 ps of slew to its far
+# sink once global routing had laid it on M2 and M3, and the lane fell from +3 ps after its tree to
+# -661 ps at global route. Nets are split at 24 sinks and 60 um here, where the placer can still
+# make room for the buffers.
+set_max_fanout 24 [current_design]
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -max_wire_length 60
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 

@@ -12,13 +12,19 @@ file mkdir $build/reports
 set reports $build/reports
 
 # GLOBAL ROUTE
-# M2 is kept the most free, because it carries the pin access to the M1 pins of every row.
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M4 0.1
-set_global_routing_layer_adjustment M5 0.1
+# M2 is kept the most free, because it carries the pin access to the M1 pins of every row. At the
+# top, adjustments of 0.45, 0.3 and 0.2 overflowed by 1,731 around the spine's SRAMs; 0.35, 0.2 and
+# 0.1 left 97 after five extra passes, in scattered single gcells, so the router gets more passes.
+set adjustments [dict get {
+  veleta_lane {M2 0.3 M3 0.15 M4 0.1 M5 0.1}
+  veleta {M2 0.35 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+} $level]
+dict for {layer adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
-if {[catch {global_route -congestion_report_file $reports/5_2_congestion.rpt -verbose} message]} {
+if {[catch {global_route -congestion_iterations 30 -congestion_report_file $reports/5_2_congestion.rpt \
+               -verbose} message]} {
   write_db $build/5_2_route_overflow.odb
   error "global route overflows, see $reports/5_2_congestion.rpt and 5_2_route_overflow.odb: $message"
 }
@@ -33,10 +39,10 @@ set hold_slack [sta::worst_slack_scene [sta::find_scene fast] min]
 puts [format "GLOBAL setup %.1f ps at slow, hold %.1f ps at fast" [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
 if {$setup_slack < 0 || $hold_slack < 6e-12} {
   global_route -start_incremental
-  repair_timing -setup -repair_tns 0 -max_iterations 30
-  repair_timing -hold -hold_margin 8
+  repair_timing -setup -repair_tns 10 -max_iterations 100
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 50
   set_case_analysis 1 [get_ports scan_en]
-  repair_timing -hold -hold_margin 8
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 50
   set_case_analysis 0 [get_ports scan_en]
   detailed_placement
   check_placement -verbose
@@ -51,9 +57,9 @@ repair_antennas
 check_antennas -report_file $reports/5_2_antennas_global.rpt
 
 # DETAILED ROUTE
-# The router stops after ROUTE_PASSES passes (8 from make). The lane's first passes took 25 minutes
-# each, and a routed database with its remaining violations counted is worth more to the later
-# stages than none.
+# The router stops after ROUTE_PASSES passes (20 from make). The lane's first passes took 25 to 32
+# minutes each at 67% and 10 um bins of up to 88%, and a routed database with its remaining
+# violations counted is worth more to the later stages than none.
 detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1 -drc_report_iter_step 4 \
   -droute_end_iter $::env(ROUTE_PASSES)
 check_antennas -report_file $reports/5_2_antennas.rpt

@@ -90,7 +90,7 @@ $(LANE)/5_1_cts.odb: $(LANE)/stamps/cts
 
 # The router's pass limit is a setting of the stage, so a run with fewer passes is never taken for
 # a full one.
-ROUTE_PASSES ?= 8
+ROUTE_PASSES ?= 20
 export ROUTE_PASSES
 $(LANE)/stamps/route: private SETTINGS = route_passes=$(ROUTE_PASSES)
 $(LANE)/stamps/route: $(LANE)/5_1_cts.odb $(COMMON_TCL) flow/figures.tcl flow/route.tcl constraints/veleta_lane.func.sdc FORCE
@@ -98,7 +98,7 @@ $(LANE)/stamps/route: $(LANE)/5_1_cts.odb $(COMMON_TCL) flow/figures.tcl flow/ro
 $(LANE)/5_2_route.odb: $(LANE)/stamps/route
 	$(call openroad,veleta_lane,flow/route.tcl,5_2_route)
 
-# $(call stream,LEVEL,MACRO_LEFS)
+# $(call stream,LEVEL,MACRO_LEFS,MACRO_GDS)
 # GDS is merged by ORFS's own def2stream.py, run as its Makefile runs it. The LEF paths in the
 # generated .lyt count from the DEF's folder, so it is written beside the DEF. The SRAM and regfile
 # views have no GDS in the platform and stay empty cells (GDS_ALLOW_EMPTY).
@@ -111,7 +111,7 @@ define stream
 	  --output build/$(1)/klayout.lyt --lef-files $(STREAM_LEFS) $(2) --reference-dir build/$(1) \
 	  > build/$(1)/logs/6_gds.log 2>&1
 	@cd build/$(1) && GDS_ALLOW_EMPTY='fake.*' nice klayout -zz -rd design_name=$(1) -rd in_def=6_final.def \
-	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=6_final.gds -rd tech_file=klayout.lyt \
+	  -rd in_files="$(STREAM_GDS) $(3)" -rd seal_file= -rd out_file=6_final.gds -rd tech_file=klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> logs/6_gds.log 2>&1 || { tail -40 logs/6_gds.log; exit 1; }
 	@$(PYTHON) flow/check_gds.py build/$(1)/6_final.gds $(1) >> build/$(1)/logs/6_gds.log 2>&1 \
 	  || { tail -20 build/$(1)/logs/6_gds.log; exit 1; }
@@ -168,9 +168,34 @@ $(TOP)/stamps/place: $(TOP)/4_1_global.odb $(LANE_VIEWS) $(COMMON_TCL) flow/plac
 $(TOP)/4_place.odb: $(TOP)/stamps/place
 	$(call openroad,veleta,flow/place.tcl,4_place)
 
+# The top's tree hangs each lane's clock pin on a tap chosen from the lane's slow view.
+TOP_CTS_TCL := flow/cts.tcl flow/veleta/lane_clock_detach.tcl flow/veleta/lane_clock_attach.tcl \
+  scripts/lane_clock_latency.py
+$(TOP)/stamps/cts: $(TOP)/4_place.odb $(LANE_VIEWS) $(COMMON_TCL) flow/figures.tcl $(TOP_CTS_TCL) \
+    constraints/veleta.func.sdc FORCE
+	$(stamp)
+$(TOP)/5_1_cts.odb: $(TOP)/stamps/cts
+	$(call openroad,veleta,flow/cts.tcl,5_1_cts)
+
+$(TOP)/stamps/route: private SETTINGS = route_passes=$(ROUTE_PASSES)
+$(TOP)/stamps/route: $(TOP)/5_1_cts.odb $(LANE_VIEWS) $(COMMON_TCL) flow/figures.tcl flow/route.tcl \
+    constraints/veleta.func.sdc FORCE
+	$(stamp)
+$(TOP)/5_2_route.odb: $(TOP)/stamps/route
+	$(call openroad,veleta,flow/route.tcl,5_2_route)
+
+# The top's GDS takes the lane's own GDS for the four lane instances.
+TOP_FINAL := $(foreach type,odb def v spef gds,$(TOP)/6_final.$(type))
+$(TOP)/stamps/final: $(TOP)/5_2_route.odb $(LANE_VIEWS) $(LANE)/6_final.gds $(COMMON_TCL) flow/figures.tcl \
+    flow/final.tcl flow/check_gds.py constraints/veleta.func.sdc FORCE
+	$(stamp)
+$(TOP_FINAL) &: $(TOP)/stamps/final
+	$(call openroad,veleta,flow/final.tcl,6_final)
+	$(call stream,veleta,$(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/lef/fakeram_256x128.lef $(LANE)/veleta_lane.lef,$(PROJECT_ROOT)/$(LANE)/6_final.gds)
+
 # STAGE TARGETS
 .PHONY: lane-synth lane-floorplan lane-pdn lane-global lane-place lane-cts lane-route lane-final lane-views lane
-.PHONY: top-synth top-floorplan top-pdn top-global top-place top
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-final top
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-pdn: $(LANE)/3_pdn.odb
@@ -186,7 +211,10 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-global: $(TOP)/4_1_global.odb
 top-place: $(TOP)/4_place.odb
-top: top-place
+top-cts: $(TOP)/5_1_cts.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP_FINAL)
+top: top-final
 
 # PICTURES
 runs/%_placed.png: build/%/4_place.odb flow/picture.tcl

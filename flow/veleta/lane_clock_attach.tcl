@@ -2,13 +2,12 @@
 # A lane's registers see its clock pin plus the lane's own insertion delay, so the pin is fed from
 # the point of the top's tree whose arrival is the top's register latency less that delay. Each lane
 # gets its own buffer beside its clock pin, driven from that point.
-set lane_json $lane_build/6_final.json
-if {![file exists $lane_json]} {
-  set lane_json $lane_build/5_1_cts.json
-}
-set file [open $lane_json]
-set lane_latency [expr {[regsub {.*"clock_latency_slow_ns": *([-0-9.]+).*} [read $file] {\1}] * 1e-9}]
-close $file
+# The lane's delay is taken from its slow timing view, as scripts/lane_clock_latency.py reads it (the
+# mean of the earliest and latest rising clock tree paths that write_timing_model gave the clock
+# pin). The lane's own figure (its JSON) counts the port's driving cell of the lane's SDC, which the
+# top's own buffer replaces.
+set lane_latency [expr {[exec python3 $project/scripts/lane_clock_latency.py \
+  $lane_build/veleta_lane_slow.lib] * 1e-12}]
 
 estimate_parasitics -placement
 # The mean comes in the session's unit, ps.

@@ -8,6 +8,15 @@ create_generated_clock -name cfg_clk -source [get_ports clk] -edges {1 2 5} [get
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# FLOW ONLY: with the slow and fast corners loaded in one session, OpenSTA gives cfg_clk the slow
+# corner's latency up to its gate at the fast corner too, so hold into cfg_clk reads 230 to 270 ps
+# worse at FF than it is, and the first top tree took 10,845 hold buffers for it. The flow's
+# two-corner stages (VELETA_TWO_CORNERS) leave those hold checks to sign-off, which times one corner
+# at a time. Sign-off never sets the variable.
+if {[info exists ::env(VELETA_TWO_CORNERS)] && $::env(VELETA_TWO_CORNERS) eq "1"} {
+  set_false_path -hold -to [get_clocks cfg_clk]
+}
+
 # MODE
 # Functional mode: scan shift is off.
 set_case_analysis 0 [get_ports scan_en]
@@ -57,7 +66,13 @@ set_output_delay {*}$core_clock -max 500 $mem_outputs
 set_output_delay {*}$core_clock -min 0 $mem_outputs
 
 # AXI4-Lite slave (east)
-set cfg_inputs [get_ports -filter "direction == input" cfg_*]
+# cfg_rst_n is asynchronous like rst_n: it keeps only the bound under RESETS, no clocked budget.
+set cfg_inputs {}
+foreach port [get_ports -filter "direction == input" cfg_*] {
+  if {[get_property $port name] ne "cfg_rst_n"} {
+    lappend cfg_inputs $port
+  }
+}
 set cfg_outputs [get_ports -filter "direction == output" cfg_*]
 set_input_delay {*}$cfg_clock -max 850 $cfg_inputs
 set_input_delay {*}$cfg_clock -min 0 $cfg_inputs

@@ -168,21 +168,22 @@ $(TOP)/stamps/place: $(TOP)/4_1_global.odb $(LANE_VIEWS) $(COMMON_TCL) flow/plac
 $(TOP)/4_place.odb: $(TOP)/stamps/place
 	$(call openroad,veleta,flow/place.tcl,4_place)
 
-# The top's tree hangs each lane's clock pin on a tap chosen from the lane's slow view.
+# The top's tree hangs each lane's clock pin on a tap chosen from the lane's slow view. The stages
+# that load both corners set VELETA_TWO_CORNERS, see constraints/veleta.func.sdc.
 TOP_CTS_TCL := flow/cts.tcl flow/veleta/lane_clock_detach.tcl flow/veleta/lane_clock_attach.tcl \
   scripts/lane_clock_latency.py
 $(TOP)/stamps/cts: $(TOP)/4_place.odb $(LANE_VIEWS) $(COMMON_TCL) flow/figures.tcl $(TOP_CTS_TCL) \
     constraints/veleta.func.sdc FORCE
 	$(stamp)
 $(TOP)/5_1_cts.odb: $(TOP)/stamps/cts
-	$(call openroad,veleta,flow/cts.tcl,5_1_cts)
+	$(call openroad,veleta,flow/cts.tcl,5_1_cts,VELETA_TWO_CORNERS=1)
 
 $(TOP)/stamps/route: private SETTINGS = route_passes=$(ROUTE_PASSES)
 $(TOP)/stamps/route: $(TOP)/5_1_cts.odb $(LANE_VIEWS) $(COMMON_TCL) flow/figures.tcl flow/route.tcl \
     constraints/veleta.func.sdc FORCE
 	$(stamp)
 $(TOP)/5_2_route.odb: $(TOP)/stamps/route
-	$(call openroad,veleta,flow/route.tcl,5_2_route)
+	$(call openroad,veleta,flow/route.tcl,5_2_route,VELETA_TWO_CORNERS=1)
 
 # The top's GDS takes the lane's own GDS for the four lane instances.
 TOP_FINAL := $(foreach type,odb def v spef gds,$(TOP)/6_final.$(type))
@@ -190,7 +191,7 @@ $(TOP)/stamps/final: $(TOP)/5_2_route.odb $(LANE_VIEWS) $(LANE)/6_final.gds $(CO
     flow/final.tcl flow/check_gds.py constraints/veleta.func.sdc FORCE
 	$(stamp)
 $(TOP_FINAL) &: $(TOP)/stamps/final
-	$(call openroad,veleta,flow/final.tcl,6_final)
+	$(call openroad,veleta,flow/final.tcl,6_final,VELETA_TWO_CORNERS=1)
 	$(call stream,veleta,$(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/lef/fakeram_256x128.lef $(LANE)/veleta_lane.lef,$(PROJECT_ROOT)/$(LANE)/6_final.gds)
 
 # STAGE TARGETS

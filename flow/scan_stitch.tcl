@@ -1,3 +1,42 @@
+# Removes a net that drives nothing any more, with the cells that only drove it, back to the ties.
+proc remove_dead_driver {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+  }
+  # Only cells whose other outputs are all unconnected go with the net.
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set alone 1
+    foreach other [$inst getITerms] {
+      if {$other ne $iterm && [$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        set alone 0
+      }
+    }
+    if {$alone} {
+      lappend drivers $inst
+    }
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_driver $input
+    }
+  }
+}
+
 set block [ord::get_db_block]
 
 # SCAN ELEMENTS
@@ -96,14 +135,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr length
   }
 
-  # The port net is given to the chain alone, away from any tie cell that drove it.
+  # The port net is given to the chain alone. The tie cell (and any buffer after it) that drove the
+  # port in the synthesized netlist is removed with its net: left behind, the net kept the port's
+  # name, and the written netlist drove the port from both the tie and the chain.
   set port [$block findBTerm scan_out\[$chain\]]
   set old [$port getNet]
   if {$old ne "NULL"} {
     $port disconnect
-  }
-  if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-    odb::dbNet_destroy $old
+    remove_dead_driver $old
   }
   if {[llength [$source getBTerms]] > 0} {
     # The last flop already drives a functional port, so the chain leaves through a buffer.

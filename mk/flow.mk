@@ -221,8 +221,13 @@ top: top-final
 runs/%_placed.png: build/%/4_place.odb flow/picture.tcl
 	$(call openroad,$*,flow/picture.tcl,picture,PICTURE=$(PROJECT_ROOT)/$@ QT_QPA_PLATFORM=offscreen)
 
+runs/%_routed.png: build/%/6_final.odb flow/picture.tcl
+	$(call openroad,$*,flow/picture.tcl,picture_routed,PICTURE=$(PROJECT_ROOT)/$@ PICTURE_DB=$(PROJECT_ROOT)/$< QT_QPA_PLATFORM=offscreen)
+	@# The routed picture is 7 MB at full size; ImageMagick shrinks it for the repository.
+	convert $@ -resize 1000x -colors 64 $@
+
 .PHONY: pictures
-pictures: runs/veleta_lane_placed.png runs/veleta_placed.png
+pictures: runs/veleta_lane_placed.png runs/veleta_placed.png runs/veleta_lane_routed.png runs/veleta_routed.png
 
 # CHECKS
 # The CI flow takes the lane through global placement and stops on an unconstrained endpoint, a

@@ -14,6 +14,12 @@ sdc = ["constraints/veleta.func.sdc"]
 name = "shift"
 sdc = ["constraints/veleta.shift.sdc"]
 
+# Scan stitching puts a lockup latch (DLLx1) where a chain passes from one clock branch to another.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, transparent while the clock is low, between chain segments on different clock branches"
+
 [[macro]]
 name = "fakeram7_256x32"
 

@@ -16,10 +16,12 @@ sdc = ["constraints/veleta_lane.shift.sdc"]
 
 # The lane's own port budgets. The row-ID link reaches the lane unregistered from the west ports,
 # so it gets 380 ps at the top plus 220 ps for the port buffer and the wire over a lane and the spine.
+# Every input changes no earlier than 50 ps after the registers' clock: the top drives each one
+# from a register, an SRAM or a port buffer (constraints/veleta_lane.func.sdc).
 [[timing.port]]
 name = "row_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.05, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -27,7 +29,7 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.38]
+input_ns = [0.05, 0.38]
 output_ns = [0.0, 0.38]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -35,7 +37,7 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.5]
+input_ns = [0.05, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -50,6 +52,19 @@ model = ["views/fakeregfile_128x64.v"]
 # The lane is tested where it stands, in the top's bench, which also holds the data banks.
 [[macro]]
 name = "fakeram_256x128"
+
+# Scan stitching puts a lockup latch (DLLx1) where a chain passes from one clock branch to another.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, transparent while the clock is low, between chain segments on different clock branches"
+
+# Every clock gate in the lane opens on scan_en. test_mode is on the lane's port list, as the
+# interface fixes it, but only the top's cfg_clk gate reads it.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's clock gates open on scan_en; test_mode is read only by the top's cfg_clk gate"
 
 [[inserted]]
 hold = { scan_en = 0 }

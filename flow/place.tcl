@@ -26,7 +26,10 @@ set_max_fanout 24 [current_design]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length 60
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -repair_tns 100
+# No pin swaps: the first routed lane failed sign-off's equivalence on two registers
+# (u_order.out_data[40] and [168]) and its gate-level bench, and pin swapping is the repair move that
+# has changed cell functions in OpenROAD before. The stage that changed them is not located yet.
+repair_timing -setup -repair_tns 100 -skip_pin_swap
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -58,7 +58,10 @@ puts [format "GLOBAL setup %.1f ps at slow, hold %.1f ps at fast" [expr {$setup_
 if {$setup_slack < 0 || $hold_slack < 6e-12} {
   global_route -start_incremental
   if {$level eq "veleta_lane"} {
-    repair_timing -setup -repair_tns 10 -max_iterations 100
+    # No pin swaps: the first routed lane failed sign-off's equivalence on two registers
+    # (u_order.out_data[40] and [168]) and its gate-level bench, and pin swapping is the repair move that
+    # has changed cell functions in OpenROAD before. The stage that changed them is not located yet.
+    repair_timing -setup -repair_tns 10 -max_iterations 100 -skip_pin_swap
   }
   repair_timing -hold -hold_margin 8 -max_buffer_percent 50
   set_case_analysis 1 [get_ports scan_en]

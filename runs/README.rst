@@ -8,11 +8,14 @@ ORFS at the slow corner and then goes through our own OpenROAD stages:
 floorplan, power grid, global placement with spares and scan chains, and
 repair with detailed placement.
 
-Timing below is setup at SS (0.63 V, 100 C) with ideal clocks and placement
-parasitics, 5% OCV, 10% on the SRAM views and 30 ps of uncertainty. Every
-figure through an SRAM is an estimate, because the SRAM views are typical
-only. Hold, global-route overflow and DRC come after the clock tree and
-routing, which these runs do not reach.
+Timing below is setup at SS (0.63 V, 100 C), 5% OCV, 10% on the SRAM views
+and 30 ps of uncertainty: with ideal clocks and placement parasitics up to
+placement, propagated clocks after the tree, global-route parasitics at
+global route, and extracted parasitics where a row says so. Every figure
+through an SRAM is an estimate, because the SRAM views are typical only.
+Figures of the top rest on the lane's abstract and Liberty views, which are
+estimates of the lane too. The full sign-off run of the lane is recorded in
+``signoff_lane.rst``.
 
 Results
 -------
@@ -132,6 +135,30 @@ Results
      - not run
      - not run
      - 11,089
+   * - ``lane_density`` lane, density 0.60
+     - global route, repaired
+     - -0.137
+     - -2.23
+     - +8.6 ps at SS
+     - 0
+     - not run
+     - 5,328 (after the tree)
+   * - ``lane_route2`` lane
+     - GDS and views, two router passes
+     - -0.152 (extracted)
+     - -6.98
+     - +3.7 ps at FF
+     - 0
+     - 5,366 (router); 141 in the deck's windows
+     - 5,350
+   * - ``top_tree_views`` top, lane views after the lane's tree
+     - clock tree, repaired
+     - -0.116
+     - -212.63
+     - +9.5 ps at FF
+     - not run
+     - not run
+     - 11,838 (first tree); 73,322 cells
 
 Sizes
 -----
@@ -167,8 +194,8 @@ and that wire.
 Commands
 --------
 
-``make lane`` builds the lane to its views and ``make top`` the top to
-detailed placement. Each stage also has its own target (``lane-synth``,
+``make lane`` builds the lane to its views and ``make top`` the top to its
+GDS. Each stage also has its own target (``lane-synth``,
 ``lane-floorplan``, ``lane-pdn``, ``lane-global``, ``lane-place``,
 ``lane-views``, and ``top-`` likewise), and runs again only when the content
 of one of its inputs changes. ``make pictures`` draws the placed levels into

@@ -10,38 +10,38 @@ into output offsets, returns them on the row links, and writes the strings
 through a 256-bit AXI4 write master; page fills use a 256-bit AXI4 read
 master. The lane holds four SRAMs and the top eight.
 
-<img src="runs/veleta_placed.png" alt="placed top" width="420">
+<img src="runs/veleta_lane_routed.png" alt="routed lane" width="300"> <img src="runs/veleta_placed.png" alt="placed top" width="420">
 
 **Status: not signed off.** Full RTL, bench, models, constraints and our own
-flow at both levels. The lane has been through its clock tree and global
-routing (no overflow, -17 ps) and into detailed routing, which has not
-converged; the top has been placed and through a first clock tree.
-No level has reached a full `signoff run` yet, so no level has a SIGNOFF
-verdict, and the RTL is not frozen. The partial runs that CI makes (lock,
-design, bench and mutants at both levels, and `--early` on the lane's placed
-database and the top's netlist) pass. Placement figures come from runs
-`rebuild_depth21` (lane) and `top_density` (top, commit dce12f9), clock-tree
-figures from `lane_clock_tree` (commit 629c615) and `top_clock_tree`; bench
-figures come from the head.
+flow at both levels. The lane has been routed to GDS (two router passes,
+violations left) and through its first full `signoff run`, which ends
+SIGNOFF FAIL (run `signoff_lane`): its final netlist differs from the
+synthesized one in two registers, it misses setup by 152 ps, and its routing
+is not clean. The top has been placed and through its clock tree against the
+lane's post-tree views (run `top_tree_views`) and is being routed (run
+`top_route`); it has no GDS or sign-off run yet. The RTL is not frozen. The
+partial runs that CI makes (lock, design, bench and mutants at both levels,
+and `--early` on the lane's placed database and the top's netlist) pass.
+Bench figures come from the head.
 
 ## Targets
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane -17 ps at global route after its tree and repair; top -11 ps at placement with ideal clocks (within the 5% goal for placement); estimates | `runs/lane_route.rst`, `runs/top_density.rst` |
-| hold at SS and FF | slack >= 0 | lane +7.7 ps at FF at global route; top not closed | `runs/lane_clock_tree.rst`, `runs/top_clock_tree.rst` |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane -151.7 ps extracted (463 of 13,245 endpoints); top -116 ps after its tree, -220 ps at global route; estimates (typical-only SRAM views) | `runs/signoff_lane.rst`, `runs/top_tree_views.rst` |
+| hold at SS and FF | slack >= 0 | lane +3.7 ps at FF extracted; top +9.5 ps at FF after its tree, -78 ps at global route | `runs/signoff_lane.rst`, `runs/top_tree_views.rst` |
 | rows per cycle on hits | >= 8 | 8.000 | bench run `workload` |
 | string bytes per cycle | >= 32 | 32.000 | bench run `bytes` |
 | latency, row ID to first byte on a hit | <= 13 cycles | 12 | bench run `bytes` |
-| probe-path slack kept for B0 change (a) | >= 120 ps | 196 ps (placement) | `runs/rebuild_depth21.rst` |
-| SLVT share | <= 32% of cells | lane 10.9%, top 8.7% | `runs/rebuild_depth21.rst`, `runs/top_density.rst` |
-| lane starting utilization | 54% | 53.4% at the floorplan, 62.0% after placement | `runs/rebuild_depth21.rst` |
+| probe-path slack kept for B0 change (a) | >= 120 ps | -151.7 ps extracted, from the probe register through the compares to the classify register (196 ps at placement in `rebuild_depth21`) | `runs/signoff_lane.rst` |
+| SLVT share | <= 32% of cells | lane 15.8% at placement, top 12.4% at placement | `runs/lane_density.rst`, `runs/top_tree_views.rst` |
+| lane starting utilization | 54% | 53.97% at the floorplan, 66.0% routed | `runs/lane_route2.rst` |
 | channels between partitions | <= 12 um | 10 um | top floorplan |
 | top aspect | near 1.3:1 | 1.300 | top floorplan |
 | monitor keep-out | 25 x 25 um, no cells, no routing below M7 | placement and M1 to M6 routing blockages placed | `scripts/check_floorplan.py` |
-| static IR drop | 3% (0.5% lane, 2.5% top) | not run | |
-| spares | >= 2% of cell area, 25 um to each type | lane 2.00% at global placement, top 2.66%; farthest top cell 24.0 um from a spare of its type | `make check-floorplan`, `make check-floorplan-top` |
-| lane size | about 27,000 cells | 27,716 at PENDING_DEPTH 21 | `runs/rebuild_depth21.rst` |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.47%; top not run | `runs/signoff_lane.rst` |
+| spares | >= 2% of cell area, 25 um to each type | lane 2.06% on its final database, farthest cell 18.1 um; top 2.66% at placement, farthest cell 24.0 um | `runs/signoff_lane.rst`, `make check-floorplan-top` |
+| lane size | about 27,000 cells | 26,095 logic cells in sign-off's count (28,418 with buffers and ties) at PENDING_DEPTH 21 | `runs/signoff_lane.rst` |
 | top's own size | about 18,000 cells | 51,539 synthesized, over the estimate | `runs/top_density.rst` |
 
 ## Running it
@@ -58,13 +58,13 @@ the 20 we aim at, mostly the two mutant runs. Other targets:
 
 | target | what it does |
 |---|---|
-| `make lane` | the lane from synthesis through clock tree, routing, GDS and its routed views (`ROUTE_PASSES` bounds the router, 8 by default; not yet run to its end) |
-| `make top` | the top from synthesis to detailed placement (its later stages have no targets yet) |
+| `make lane` | the lane from synthesis through clock tree, routing, GDS and its routed views (`ROUTE_PASSES` bounds the router's repair passes, 20 by default; run `lane_route2` used 1) |
+| `make top` | the top from synthesis through clock tree, routing and GDS, on the lane's routed views (not yet run to its end in one command; see `runs/top_tree_views.rst`) |
 | `make signoff` | every level built and `signoff run` on each, then our own checks (use `make -k`) |
 | `make sim TEST=workload`, `make sim-all` | the bench in Verilator |
 | `make model-test` | the reference model's tests |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
-| `make pictures` | layout pictures into `runs/` |
+| `make pictures` | layout pictures into `runs/` (the routed ones need ImageMagick's `convert`) |
 | `make check-scan`, `make check-x-reset` | scan shift through every chain; four-state reset simulation |
 | `make check-flat-timing`, `make check-ir-split` | flat timing over both levels and the IR-drop sum, from full sign-off runs |
 
@@ -76,7 +76,7 @@ want. Every stage is redone when the content of one of its inputs changes.
 The project needs the machine's `signoff` command (the project's sign-off:
 only SIGNOFF PASS is signed off), OpenROAD, OpenROAD-flow-scripts with its
 ASAP7 platform in `$FLOW_HOME`, Yosys with read_slang, Verilator 5, Python 3
-with pytest, and rumur for `make model`.
+with pytest, rumur for `make model`, and ImageMagick for the routed pictures.
 
 ## Layout of the repository
 
@@ -97,18 +97,32 @@ with pytest, and rumur for `make model`.
 
 The full list, each item with its figure, is `signoff/pending`. In short:
 
-- Not done yet: the top's routing and GDS, the lane's views from a routed
-  lane, the full `signoff run` at either level, RTL freeze, the B0 ECO.
-- The lane routes globally without overflow, but its first detailed pass
-  left 18,871 violations, mostly on M2 and M3, at 66.8% utilization after
-  the tree (run `lane_route`). It has no routed database or GDS yet.
-- At the top the tree builder padded the register tree to 900 ps of latency
-  with delay buffers and crashed on `cfg_clk`. Without the insertion-delay
-  estimate the registers sit at 416 ps, but the gated branches and the
-  `cfg_clk` registers come late, and hold repair has to make up the
-  difference (run `top_clock_tree`).
-- The top misses 943 ps at placement by 11 ps with ideal clocks (a lane
-  input and an output stage's byte slots), within the 5% goal for this stage.
+- Not done yet: the top's GDS and its full `signoff run`, the top's flat
+  timing and IR-drop split, RTL freeze, the B0 ECO.
+- The lane's final netlist differs from its synthesized netlist in two
+  registers (`u_order.out_data[40]` and `[168]`), and its gate-level bench
+  fails on those bits. The stage that changed them is not located. Repair
+  has run without pin swaps since commit 0e7898c, which the lane has not
+  been rebuilt with yet.
+- The lane misses setup by 152 ps on the path from the filter's probe
+  register through both regfile copies' compares to the classify register.
+  At global route its long nets and the gated probe clock cost some 400 ps
+  that placement did not show (run `lane_density`); the path also holds the
+  margin that B0 change (a) needs.
+- The lane routes on M2 to M5 at 66% utilization after its tree. Its router
+  left 19,322 violations after the first pass and 5,366 after the second, at
+  about 30 minutes a pass on 8 threads; the run stopped there.
+- At the top, the lanes' clock pins are tapped early by the lane view's
+  insertion delay. The top missed 116 ps after its tree; global routing left
+  5,152 overflow on M6 and M4 over the lanes, and the top was routed without
+  repair after global routing (run `top_route`).
+- With both corners loaded, OpenSTA times `cfg_clk` at FF with the slow
+  corner's delays up to its gate, so the flow leaves hold into `cfg_clk` to
+  sign-off (`VELETA_TWO_CORNERS` in `constraints/veleta.func.sdc`).
+- The known constraint gap: `lkup_tag[5]` is tied low in the lane, so 32 top
+  flops have no timing arc and the lane has a constant output.
+- The lane's scan-out ports kept the tie that drove them before stitching;
+  `flow/scan_stitch.tcl` removes it now, after the lane was built.
 - The top's own logic is 51,539 cells against the estimate of 18,000 (under
   the size check's bound of 54,000).
 - Mutant survivors that no test can reach: the lane's `idle` terms for
@@ -117,10 +131,9 @@ The full list, each item with its figure, is `signoff/pending`. In short:
   raises `run`. One survivor (an age-flop update for one filter set) needs a
   sweep over every set, which the bench does not make yet.
 - Coverage is 100% of lines and branches at both levels. `make check-scan`
-  and `make check-x-reset` pass on the placed netlists and the RTL.
-  Gate-level simulation, IR drop and flat timing are not run yet; the SDC
-  sets no clock-path slew limit, so sign-off's own clock-slew check is the
-  only one due.
+  passes on the lane's final netlist and the top's placed netlist, and
+  `make check-x-reset` on the RTL. The SDC sets no clock-path slew limit, so
+  sign-off's own clock-slew check is the only one due; the lane misses it.
 - The data cache is four identical 4 KB copies, so that four first-row reads
   never meet in one bank; its capacity is 4 KB of heap.
 - The bench's `bounds` run measures the column fill path (about two rows per

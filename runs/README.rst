@@ -159,6 +159,14 @@ Results
      - not run
      - not run
      - 11,838 (first tree); 73,322 cells
+   * - ``top_route`` top, lane views after the lane's tree
+     - detailed route, initial pass
+     - -0.220 (global route)
+     - -360.64 (global route)
+     - -78 ps at FF (global route)
+     - 5,152
+     - 60,900 (router)
+     - 11,838
 
 Sizes
 -----

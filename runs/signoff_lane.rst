@@ -55,8 +55,12 @@ What failed, in the run's own words (shortened to the first items):
   gate-level bench on the final netlist fails with the same bits: ``write_data:
   lane 0 byte 60000140 is 85, expected 84`` (7 of the runs). The
   synthesized netlist passes every run. The stage that changed the two
-  registers' logic is not located; repair has run without pin swaps since
-  commit 0e7898c.
+  registers' logic is not located. A random simulation of the two
+  registers' D-input cones, from the synthesized netlist and from the
+  netlists of every later stage (400 vectors each, 5,000 for the final
+  netlist's ``out_data[168]``), with a scratch script outside the
+  repository, found no difference, so the cause may lie outside those cones.
+  Repair has run without pin swaps since commit 0e7898c.
 - ``structure``: ``constant_output: lkup_tag[5]`` (the known tag-width gap)
   and ``drivers: scan_out[0] ... scan_out[3]``: the tie that drove each
   scan-out port before stitching stayed on the port's old net, which kept the

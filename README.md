@@ -18,8 +18,9 @@ violations left) and through its first full `signoff run`, which ends
 SIGNOFF FAIL (run `signoff_lane`): its final netlist differs from the
 synthesized one in two registers, it misses setup by 152 ps, and its routing
 is not clean. The top has been placed and through its clock tree against the
-lane's post-tree views (run `top_tree_views`) and is being routed (run
-`top_route`); it has no GDS or sign-off run yet. The RTL is not frozen. The
+lane's post-tree views (run `top_tree_views`) and routed with one router
+pass, which left 60,900 violations over a global route with 5,152 overflow
+(run `top_route`); it has no full sign-off run yet. The RTL is not frozen. The
 partial runs that CI makes (lock, design, bench and mutants at both levels,
 and `--early` on the lane's placed database and the top's netlist) pass.
 Bench figures come from the head.
@@ -53,8 +54,8 @@ The test command, which CI runs, is
 It runs `signoff run` with the lock, design, bench and mutants checks at both
 levels, the lane's flow through global placement with its checks,
 `signoff run --early` on both levels, and `scripts/check_floorplan.py` with
-its planted failure. A clean CI run of commit 6171b03 took 28 minutes on this machine (with a flow run beside it), above
-the 20 we aim at, mostly the two mutant runs. Other targets:
+its planted failure. A clean CI run of commit 0e7898c took 1,538 s (26 minutes) on this machine, with a top
+routing run beside it, above the 20 minutes we aim at, mostly the two mutant runs. Other targets:
 
 | target | what it does |
 |---|---|

@@ -166,7 +166,7 @@ Results
      - -78 ps at FF (global route)
      - 5,152
      - 60,900 (router)
-     - 11,838
+     - 11,343
 
 Sizes
 -----

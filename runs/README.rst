@@ -158,7 +158,7 @@ Results
      - +9.5 ps at FF
      - not run
      - not run
-     - 11,838 (first tree); 73,322 cells
+     - 11,343 (73,322 cells)
    * - ``top_route`` top, lane views after the lane's tree
      - detailed route, initial pass
      - -0.220 (global route)

@@ -160,10 +160,10 @@ Results
      - not run
      - 11,343 (73,322 cells)
    * - ``top_route`` top, lane views after the lane's tree
-     - detailed route, initial pass
-     - -0.220 (global route)
-     - -360.64 (global route)
-     - -78 ps at FF (global route)
+     - GDS, one router pass
+     - -0.422 (extracted)
+     - -1,136.40
+     - -115 ps at FF
      - 5,152
      - 60,900 (router)
      - 11,343

@@ -59,5 +59,41 @@ first (a wider band between the lane rows, or more of the links on M7), and
 the spine's M2 end-of-line keep-outs point to the same cell crowding as in
 the lane.
 
-The final stage's figures and the GDS check are in ``top_final`` below, if
-they were reached before this session ended.
+Final stage and GDS
+-------------------
+
+``make -o ... top-final`` filled, extracted (74,661 nets) and timed the
+routed top against the routed lane's views, and merged the lane's GDS into
+the top's. Its figures, from ``build/veleta/6_final.json``, with the router's
+violations still in the wiring:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS / TNS at SS
+     - -421.5 ps / -1,136.4 ns
+   * - hold WNS at FF
+     - -114.8 ps (hold into ``cfg_clk`` left to sign-off, see ``top_tree_views``)
+   * - setup WNS at FF
+     - +14.5 ps
+   * - register clock latency / skew at SS
+     - 524.3 / 349.2 ps
+   * - cells
+     - 73,322 (24,510 buffers)
+   * - utilization
+     - 73.9% of the core, SRAMs and lanes included
+
+The tree's latency rose from 421 ps after the tree to 524 ps routed, and its
+skew from 250 to 349 ps, with the clock nets routed without their
+double-spaced rule through the overflowing routes. The GDS check::
+
+   GDS vias V1 449820, V2 1024856, V3 368804, V4 152286
+   GDS empty cells fakeram7_256x32 fakeram_256x128 fakeregfile_128x64
+
+The top has no full sign-off run yet; a partial one is in
+``signoff_top_partial``.
+
+.. image:: veleta_routed.png
+   :width: 600

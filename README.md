@@ -19,8 +19,10 @@ SIGNOFF FAIL (run `signoff_lane`): its final netlist differs from the
 synthesized one in two registers, it misses setup by 152 ps, and its routing
 is not clean. The top has been placed and through its clock tree against the
 lane's post-tree views (run `top_tree_views`) and routed with one router
-pass, which left 60,900 violations over a global route with 5,152 overflow
-(run `top_route`); it has no full sign-off run yet. The RTL is not frozen. The
+pass, which left 60,900 violations over a global route with 5,152 overflow,
+and streamed to GDS with the lane's GDS; extracted, it misses setup by
+422 ps and hold by 115 ps (run `top_route`). It has no full sign-off run
+yet. The RTL is not frozen. The
 partial runs that CI makes (lock, design, bench and mutants at both levels,
 and `--early` on the lane's placed database and the top's netlist) pass.
 Bench figures come from the head.
@@ -29,8 +31,8 @@ Bench figures come from the head.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane -151.7 ps extracted (463 of 13,245 endpoints); top -116 ps after its tree, -220 ps at global route; estimates (typical-only SRAM views) | `runs/signoff_lane.rst`, `runs/top_tree_views.rst` |
-| hold at SS and FF | slack >= 0 | lane +3.7 ps at FF extracted; top +9.5 ps at FF after its tree, -78 ps at global route | `runs/signoff_lane.rst`, `runs/top_tree_views.rst` |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane -151.7 ps extracted (463 of 13,245 endpoints); top -421.5 ps extracted after one router pass (-116 ps after its tree); estimates (typical-only SRAM views, lane views) | `runs/signoff_lane.rst`, `runs/top_route.rst` |
+| hold at SS and FF | slack >= 0 | lane +3.7 ps at FF extracted; top -114.8 ps at FF extracted (+9.5 ps after its tree) | `runs/signoff_lane.rst`, `runs/top_route.rst` |
 | rows per cycle on hits | >= 8 | 8.000 | bench run `workload` |
 | string bytes per cycle | >= 32 | 32.000 | bench run `bytes` |
 | latency, row ID to first byte on a hit | <= 13 cycles | 12 | bench run `bytes` |
@@ -98,7 +100,7 @@ with pytest, rumur for `make model`, and ImageMagick for the routed pictures.
 
 The full list, each item with its figure, is `signoff/pending`. In short:
 
-- Not done yet: the top's GDS and its full `signoff run`, the top's flat
+- Not done yet: the top's full `signoff run`, the top's flat
   timing and IR-drop split, RTL freeze, the B0 ECO.
 - The lane's final netlist differs from its synthesized netlist in two
   registers (`u_order.out_data[40]` and `[168]`), and its gate-level bench

@@ -10,7 +10,7 @@ into output offsets, returns them on the row links, and writes the strings
 through a 256-bit AXI4 write master; page fills use a 256-bit AXI4 read
 master. The lane holds four SRAMs and the top eight.
 
-<img src="runs/veleta_lane_routed.png" alt="routed lane" width="300"> <img src="runs/veleta_placed.png" alt="placed top" width="420">
+<img src="runs/veleta_routed.png" alt="routed top, first pass (run top_route)" width="420">
 
 **Status: not signed off.** Full RTL, bench, models, constraints and our own
 flow at both levels. The lane has been routed to GDS (two router passes,

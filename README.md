@@ -22,7 +22,8 @@ lane's post-tree views (run `top_tree_views`) and routed with one router
 pass, which left 60,900 violations over a global route with 5,152 overflow,
 and streamed to GDS with the lane's GDS; extracted, it misses setup by
 422 ps and hold by 115 ps (run `top_route`). It has no full sign-off run
-yet. The RTL is not frozen. The
+yet; a partial one (lock, size, structure, placement, grid, macros, slack)
+ends SIGNOFF FAIL (run `signoff_top_partial`). The RTL is not frozen. The
 partial runs that CI makes (lock, design, bench and mutants at both levels,
 and `--early` on the lane's placed database and the top's netlist) pass.
 Bench figures come from the head.

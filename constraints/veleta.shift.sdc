@@ -57,7 +57,13 @@ set_output_delay {*}$core_clock -max 2500 $mem_outputs
 set_output_delay {*}$core_clock -min 0 $mem_outputs
 
 # AXI4-Lite slave (east)
-set cfg_inputs [get_ports -filter "direction == input" cfg_*]
+# cfg_rst_n is asynchronous like rst_n: it keeps only the bound under RESETS, no clocked budget.
+set cfg_inputs {}
+foreach port [get_ports -filter "direction == input" cfg_*] {
+  if {[get_property $port name] ne "cfg_rst_n"} {
+    lappend cfg_inputs $port
+  }
+}
 set cfg_outputs [get_ports -filter "direction == output" cfg_*]
 set_input_delay {*}$cfg_clock -max 2500 $cfg_inputs
 set_input_delay {*}$cfg_clock -min 0 $cfg_inputs

@@ -121,7 +121,10 @@ Filter
    from the classify stage (an insert that lands at the next edge) and from
    the insert that lands at the read edge itself, since the regfile returns
    old data on a read during a write. The two codes in the compare stage are
-   also compared with each other.
+   also compared with each other. The in-flight and age flops of each row's
+   set are copied at the read edge into flops beside the probe register,
+   from their next state, and these copies follow inserts and returns while
+   the stage holds, so the compare does not start with a 128-way selection.
 
 Classify
    A row that hits a way whose in-flight flop is set (or a forwarded insert)

@@ -39,6 +39,8 @@ module veleta_lane_filter (
   logic [1:0][63:0] filter_data;
   logic [1:0][127:0] in_flight;        // way, set
   logic [127:0]     age;
+  logic [1:0][1:0]  probe_in_flight;  // slot, way
+  logic [1:0]       probe_age;
   logic             probe_clk;
 
   // SET INDEX
@@ -112,6 +114,38 @@ module veleta_lane_filter (
     end
   end
 
+  // SET FLOPS AT THE PROBE EDGE
+  // The in-flight and age flops of the probe's set are read at the probe
+  // edge from their next state, and kept current while the stage holds, so
+  // the compare starts from flops and not from a 128-way selection.
+  for (genvar s = 0; s < 2; s++) begin : g_set_flops
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        probe_in_flight[s] <= 2'b00;
+        probe_age[s] <= 1'b0;
+      end else if (advance) begin
+        for (int w = 0; w < 2; w++) begin
+          if (insert_fire & (insert_set == code_set[s]) & (insert_way == 1'(w)))
+            probe_in_flight[s][w] <= 1'b1;
+          else if (clear_valid & (clear_set == code_set[s]) & (clear_way == 1'(w)))
+            probe_in_flight[s][w] <= 1'b0;
+          else
+            probe_in_flight[s][w] <= in_flight[w][code_set[s]];
+        end
+        probe_age[s] <= (insert_fire & (insert_set == code_set[s])) ? insert_way : age[code_set[s]];
+      end else begin
+        for (int w = 0; w < 2; w++) begin
+          if (insert_fire & (insert_set == probe_set[s]) & (insert_way == 1'(w)))
+            probe_in_flight[s][w] <= 1'b1;
+          else if (clear_valid & (clear_set == probe_set[s]) & (clear_way == 1'(w)))
+            probe_in_flight[s][w] <= 1'b0;
+        end
+        if (insert_fire & (insert_set == probe_set[s]))
+          probe_age[s] <= insert_way;
+      end
+    end
+  end
+
   // COMPARE AND WAY SELECT
   // The insert landing at the next edge comes straight from the classify
   // stage. The insert that landed at the read edge is taken from its
@@ -138,10 +172,10 @@ module veleta_lane_filter (
       assign last_on[w] = last_valid & (last_set == probe_set[s]) & (last_way == 1'(w));
       assign way_hit[w] = insert_on[w] ? insert_equal : last_on[w] ? last_equal : stored_hit[w];
       assign way_valid[w] = insert_on[w] | last_on[w] | stored_valid[w];
-      assign way_in_flight[w] = insert_on[w] | in_flight[w][probe_set[s]];
+      assign way_in_flight[w] = insert_on[w] | probe_in_flight[s][w];
     end
 
-    assign set_age = (insert_fire & (insert_set == probe_set[s])) ? insert_way : age[probe_set[s]];
+    assign set_age = (insert_fire & (insert_set == probe_set[s])) ? insert_way : probe_age[s];
     assign probe_duplicate[s] = |(way_hit & way_in_flight);
 
     veleta_lane_victim u_victim (

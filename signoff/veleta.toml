@@ -20,6 +20,32 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches, transparent while the clock is low, between chain segments on different clock branches"
 
+# Fixed fields of the AXI4 interfaces, as the interface specification defines them
+[[allow]]
+what = "constant_output"
+names = ["mem_arlen*", "mem_arsize*", "mem_arburst*", "mem_awlen*", "mem_awsize*", "mem_awburst*", "mem_wlast"]
+reason = "fills are 8-beat INCR bursts of 32 bytes, writes single 32-byte INCR beats, so length, size, burst and wlast are fixed"
+
+[[allow]]
+what = "constant_output"
+names = ["mem_araddr[0]", "mem_araddr[1]", "mem_araddr[2]", "mem_araddr[3]", "mem_araddr[4]", "mem_araddr[5]", "mem_araddr[6]", "mem_araddr[7]"]
+reason = "every fill reads one 256-byte page or heap line, and HEAP_BASE and DICT_BASE hold address bits 31:8 only"
+
+[[allow]]
+what = "constant_output"
+names = ["mem_awaddr[0]", "mem_awaddr[1]", "mem_awaddr[2]", "mem_awaddr[3]", "mem_awaddr[4]"]
+reason = "the write master writes whole 32-byte beats at aligned addresses; byte positions go on mem_wstrb"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp*", "cfg_rresp*"]
+reason = "the register slave answers every access OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "registers are 32-bit words; the byte offset within a word is not decoded"
+
 [[macro]]
 name = "fakeram7_256x32"
 

@@ -9,6 +9,21 @@ set_parasitics_model
 file mkdir $build/reports
 set reports $build/reports
 
+# LANE ABSTRACT
+# The top may have been placed and routed on the lane's early views (make lane-views-early). Each lane
+# instance is moved to the routed lane's abstract here, so that the database and GDS carry the LEF
+# that sign-off compares. The pins and the blocked layers are the same in both.
+if {$level eq "veleta"} {
+  file copy -force $lane_build/veleta_lane.lef $build/routed_lane.lef
+  read_lef $build/routed_lane.lef
+  set routed_lane [[[ord::get_db] findLib routed_lane] findMaster veleta_lane]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "veleta_lane" && ![$inst swapMaster $routed_lane]} {
+      error "[$inst getName] does not take the routed lane's abstract"
+    }
+  }
+}
+
 # FILL
 # Plain fillers only: decaps carry M1 shapes, which could break spacing to the routed pin access.
 set fillers {}

@@ -24,6 +24,8 @@ report_tns >> $build/reports/4_place_before_repair.rpt
 # make room for the buffers.
 set_max_fanout 24 [current_design]
 unset_case_analysis [get_ports {scan_en test_mode}]
+# Every signal port gets its own buffer, so that a port drives one pin of known size.
+buffer_ports -inputs -outputs
 repair_design -max_wire_length 60
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 # No pin swaps: the first routed lane failed sign-off's equivalence on two registers

@@ -138,6 +138,13 @@ $(LANE_VIEWS) &: $(LANE)/stamps/views
 	$(call openroad,veleta_lane,flow/views.tcl,7_views_typical,CORNER=typical VELETA_NO_DRIVER=1 VELETA_FLOW=1)
 	$(call openroad,veleta_lane,flow/views.tcl,7_views_fast,CORNER=fast VELETA_NO_DRIVER=1 VELETA_FLOW=1)
 
+# Early views from the lane's tree, for a top that starts before the lane is routed. They overwrite
+# the view files and leave the views' stamp alone, so make writes the routed views once 6_final exists.
+lane-views-early: $(LANE)/5_1_cts.odb
+	$(call openroad,veleta_lane,flow/views.tcl,7_views_early_slow,CORNER=slow VIEWS_SOURCE=5_1_cts VELETA_NO_DRIVER=1 VELETA_FLOW=1)
+	$(call openroad,veleta_lane,flow/views.tcl,7_views_early_typical,CORNER=typical VIEWS_SOURCE=5_1_cts VELETA_NO_DRIVER=1 VELETA_FLOW=1)
+	$(call openroad,veleta_lane,flow/views.tcl,7_views_early_fast,CORNER=fast VIEWS_SOURCE=5_1_cts VELETA_NO_DRIVER=1 VELETA_FLOW=1)
+
 # TOP
 $(TOP)/stamps/synth: SETTINGS = $(ORFS_DONT_USE)
 $(TOP)/stamps/synth: $(TOP_RTL) rtl/top_files.txt rtl/cache_files.txt rtl/lane_files.txt flow/veleta/config.mk \
@@ -195,7 +202,7 @@ $(TOP_FINAL) &: $(TOP)/stamps/final
 	$(call stream,veleta,$(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/lef/fakeram_256x128.lef $(LANE)/veleta_lane.lef,$(PROJECT_ROOT)/$(LANE)/6_final.gds)
 
 # STAGE TARGETS
-.PHONY: lane-synth lane-floorplan lane-pdn lane-global lane-place lane-cts lane-route lane-final lane-views lane
+.PHONY: lane-synth lane-floorplan lane-pdn lane-global lane-place lane-cts lane-route lane-final lane-views lane-views-early lane
 .PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-final top
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb

@@ -408,7 +408,12 @@ first synthesis:
 - lane core area = (lane cell area + lane macro area) / 0.54, aspect near
   0.9;
 - die width = 2 x lane width + spine + 2 x 8 um, die height = 2 x lane height
-  + 10 um channel + 20 um south band + 8 um.
+  + 10 um channel + 40 um south band + 8 um.
+
+The south band was first 20 um, planned for 18,000 top cells. The top
+synthesized to 51,500 cells, placed at 72.6% of its free area and
+overflowed global routing by 5,152 in the spine, so the band was doubled,
+which also widens the spine through the aspect ratio.
 
 The channel between L0 and L2 and between L1 and L3 is 10 um, below the
 12 um limit. The spine holds the registers, the crossbar, the four offset

@@ -12,7 +12,7 @@ set lane_height [microns [$lane_master getHeight]]
 
 set inset 8.0
 set channel 10.0
-set south_band 20.0
+set south_band 40.0
 set aspect 1.3
 
 # The die is 1.3 times as wide as it is high, and the spine takes what the lanes leave of the width.

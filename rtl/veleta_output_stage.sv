@@ -98,7 +98,7 @@ module veleta_output_stage (
   assign room = full_beats != 2'd2;
 
   // TAIL AND REPLY STATE
-  logic         row0_packed;               // row 0 packed, row 1 still in the lane register
+  logic         row0_packed;               // row 0 packed, row 1 still in the input register
   logic         tail_active;
   logic [3:0]   tail_rows_left;            // tail rows not yet packed
   logic [3:0]   request_rows_left;         // tail rows not yet requested
@@ -110,7 +110,89 @@ module veleta_output_stage (
   logic         reply_skid_valid;
   logic         last_taken;
 
-  // LANE ROWS
+  // INPUT REGISTER
+  // The lane's beat is registered before any packing logic, with one skid
+  // entry (the queued beat) behind it.
+  logic         pair_valid;
+  logic         pair_ready;
+  logic         take_pair;
+  logic         pair_load;
+  logic         pair_clk;
+  logic [1:0]   pair_keep;
+  logic         pair_last;
+  logic [15:0]  pair_length;
+  logic [47:0]  pair_offset;
+  logic [255:0] pair_data;
+  logic         queue_valid;
+  logic         queue_load;
+  logic         queue_clk;
+  logic [1:0]   queued_keep;
+  logic         queued_last;
+  logic [15:0]  queued_length;
+  logic [47:0]  queued_offset;
+  logic [255:0] queued_data;
+
+  assign pair_load  = (!pair_valid || take_pair) && (queue_valid || lane_valid);
+  assign queue_load = lane_valid && !queue_valid && pair_valid && !take_pair;
+
+  // lane_ready is always the inverse of queue_valid. It is kept as a flop of
+  // its own that drives only the lane's port, because the lane uses it
+  // combinationally and the select fanout of queue_valid would delay it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_valid  <= 1'b0;
+      queue_valid <= 1'b0;
+      lane_ready  <= 1'b1;
+    end else begin
+      if (!pair_valid || take_pair) begin
+        pair_valid <= queue_valid || lane_valid;
+      end
+      queue_valid <= queue_valid ? !take_pair : queue_load;
+      lane_ready  <= lane_ready ? !queue_load : take_pair;
+    end
+  end
+
+  // Keep and last are reset as in the lane, because the pair hold reads them
+  // whether or not the register is valid.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_keep <= '0;
+      pair_last <= 1'b0;
+    end else if (pair_load) begin
+      pair_keep <= queue_valid ? queued_keep : lane_keep;
+      pair_last <= queue_valid ? queued_last : lane_last;
+    end
+  end
+
+  veleta_clock_gate u_pair_clock_gate (
+    .clk         (clk),
+    .enable      (pair_load),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_length <= queue_valid ? queued_length : lane_length;
+    pair_offset <= queue_valid ? queued_offset : lane_offset;
+    pair_data   <= queue_valid ? queued_data : lane_data;
+  end
+
+  veleta_clock_gate u_queue_clock_gate (
+    .clk         (clk),
+    .enable      (queue_load),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queued_keep   <= lane_keep;
+    queued_last   <= lane_last;
+    queued_length <= lane_length;
+    queued_offset <= lane_offset;
+    queued_data   <= lane_data;
+  end
+
+  // PAIR ROWS
   logic [7:0]   length0;
   logic [7:0]   length1;
   logic [23:0]  offset0;
@@ -118,24 +200,22 @@ module veleta_output_stage (
   logic         long0;
   logic         long1;
   logic         hold_pair;
-  logic         lane_pack;
-  logic         take_lane;
+  logic         pair_pack;
 
-  assign length0 = lane_length[7:0];
-  assign length1 = lane_length[15:8];
-  assign offset0 = lane_offset[23:0];
-  assign offset1 = lane_offset[47:24];
-  assign long0   = lane_keep[0] && length0 > 8'd16;
-  assign long1   = lane_keep[1] && length1 > 8'd16;
+  assign length0 = pair_length[7:0];
+  assign length1 = pair_length[15:8];
+  assign offset0 = pair_offset[23:0];
+  assign offset1 = pair_offset[47:24];
+  assign long0   = pair_keep[0] && length0 > 8'd16;
+  assign long1   = pair_keep[1] && length1 > 8'd16;
 
   // When row 0 is long, only its first chunk is packed and the pair is left
-  // in the lane's output register, which the lane holds until the handshake.
-  // Row 1 is packed from there once the tail of row 0 is done, so the
-  // decision looks at the lane's keep and length flops.
-  assign hold_pair  = !row0_packed && long0 && lane_keep[1];
-  assign lane_pack  = lane_valid && !tail_active && room && !reply_skid_valid;
-  assign lane_ready = !tail_active && room && !reply_skid_valid && !hold_pair;
-  assign take_lane  = lane_valid && lane_ready;
+  // in the input register until the handshake. Row 1 is packed from there
+  // once the tail of row 0 is done.
+  assign hold_pair  = !row0_packed && long0 && pair_keep[1];
+  assign pair_pack  = pair_valid && !tail_active && room && !reply_skid_valid;
+  assign pair_ready = !tail_active && room && !reply_skid_valid && !hold_pair;
+  assign take_pair  = pair_valid && pair_ready;
 
   // TAIL RESPONSE
   logic         response_live;
@@ -160,7 +240,7 @@ module veleta_output_stage (
   // Chunk A (row 0) and chunk B (row 1) are packed in this order at the fill
   // position. The counts do not depend on the handshakes, which only gate the
   // writes.
-  logic         pick_lane;
+  logic         pick_pair;
   logic [127:0] chunk_a_data;
   logic [3:0]   chunk_a_start;
   logic [4:0]   chunk_a_count;
@@ -170,9 +250,9 @@ module veleta_output_stage (
   logic [4:0]   chunk_b_count;
   logic         chunk_b_taken;
 
-  assign pick_lane    = !tail_active && lane_valid;
-  assign chunk_a_data = ({128{tail_active}} & tail_rsp_data[127:0]) | ({128{pick_lane}} & lane_data[127:0]);
-  assign chunk_b_data = ({128{tail_active}} & tail_rsp_data[255:128]) | ({128{pick_lane}} & lane_data[255:128]);
+  assign pick_pair    = !tail_active && pair_valid;
+  assign chunk_a_data = ({128{tail_active}} & tail_rsp_data[127:0]) | ({128{pick_pair}} & pair_data[127:0]);
+  assign chunk_b_data = ({128{tail_active}} & tail_rsp_data[255:128]) | ({128{pick_pair}} & pair_data[255:128]);
 
   always_comb begin
     if (tail_active) begin
@@ -184,11 +264,11 @@ module veleta_output_stage (
       chunk_b_taken = accept_row1;
     end else begin
       chunk_a_start = offset0[3:0];
-      chunk_a_count = row0_packed ? 5'd0 : chunk_count(lane_keep[0], length0);
-      chunk_a_taken = lane_pack;
+      chunk_a_count = row0_packed ? 5'd0 : chunk_count(pair_keep[0], length0);
+      chunk_a_taken = pair_pack;
       chunk_b_start = offset1[3:0];
-      chunk_b_count = !row0_packed && long0 ? 5'd0 : chunk_count(lane_keep[1], length1);
-      chunk_b_taken = lane_pack;
+      chunk_b_count = !row0_packed && long0 ? 5'd0 : chunk_count(pair_keep[1], length1);
+      chunk_b_taken = pair_pack;
     end
   end
 
@@ -215,9 +295,9 @@ module veleta_output_stage (
   assign below_end      = ~at_or_above(end_position[4:0]);
   assign from_a         = split_position[5] ? above_fill | below_split : above_fill & below_split;
   assign from_b         = (end_position[5] ? above_fill | below_end : above_fill & below_end) & ~from_a;
-  assign aligned_a      = rotate_row(chunk_a_data, fill_position[3:0] - chunk_a_start, tail_active || lane_valid);
+  assign aligned_a      = rotate_row(chunk_a_data, fill_position[3:0] - chunk_a_start, tail_active || pair_valid);
   assign aligned_b      = rotate_row(chunk_b_data, fill_position[3:0] + chunk_a_count[3:0] - chunk_b_start,
-                                     tail_active || lane_valid);
+                                     tail_active || pair_valid);
 
   for (genvar position = 0; position < 32; position++) begin : g_pack
     assign packed_data[8*position +: 8] = ({8{from_a[position]}} & aligned_a[8*(position % 16) +: 8])
@@ -284,7 +364,7 @@ module veleta_output_stage (
 
   assign head_open       = full_beats == 2'd0;
   assign head_written    = !head_open || head_low < fill_position;
-  assign nothing_to_pack = !lane_pack && !tail_active && !row0_packed;
+  assign nothing_to_pack = !pair_pack && !tail_active && !row0_packed;
   assign beat_valid      = !head_open || (head_written && nothing_to_pack);
   assign beat_address    = head_address;
   assign beat_strobe     = at_or_above(head_low) & (head_open ? ~above_fill : '1);
@@ -328,9 +408,9 @@ module veleta_output_stage (
   always_ff @(posedge clk) begin
     if (!rst_n || job_start) begin
       row0_packed <= 1'b0;
-    end else if (take_lane) begin
+    end else if (take_pair) begin
       row0_packed <= 1'b0;
-    end else if (lane_pack && hold_pair) begin
+    end else if (pair_pack && hold_pair) begin
       row0_packed <= 1'b1;
     end
   end
@@ -348,11 +428,11 @@ module veleta_output_stage (
     tail_begin        = 1'b0;
     tail_begin_length = length1;
     tail_begin_row    = offset1[23:4];
-    if (lane_pack && !row0_packed && long0) begin
+    if (pair_pack && !row0_packed && long0) begin
       tail_begin        = 1'b1;
       tail_begin_length = length0;
       tail_begin_row    = offset0[23:4];
-    end else if (lane_pack && long1) begin
+    end else if (pair_pack && long1) begin
       tail_begin = 1'b1;
     end
   end
@@ -422,7 +502,7 @@ module veleta_output_stage (
   logic [31:0] end0;
   logic [31:0] end1;
 
-  assign reply_source = reply_skid_valid ? reply_skid : {lane_last, lane_keep, lane_length};
+  assign reply_source = reply_skid_valid ? reply_skid : {pair_last, pair_keep, pair_length};
   assign add0         = reply_source[16] ? reply_source[7:0] : 8'd0;
   assign add1         = reply_source[17] ? reply_source[15:8] : 8'd0;
   assign low_sum0     = 10'(ofs[40:32]) + 10'(add0);
@@ -436,8 +516,8 @@ module veleta_output_stage (
   assign high_next    = ofs[63:41] + 23'd1;
   assign end0         = {low_sum0[9] ? high_next : ofs[63:41], low_sum0[8:0]};
   assign end1         = {low_sum1[9] ? high_next : ofs[63:41], low_sum1[8:0]};
-  assign reply_load   = (!ofs_valid || ofs_ready) && (reply_skid_valid || take_lane);
-  assign skid_load    = ofs_valid && !ofs_ready && take_lane;
+  assign reply_load   = (!ofs_valid || ofs_ready) && (reply_skid_valid || take_pair);
+  assign skid_load    = ofs_valid && !ofs_ready && take_pair;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -446,15 +526,15 @@ module veleta_output_stage (
       last_taken       <= 1'b0;
     end else begin
       if (!ofs_valid || ofs_ready) begin
-        ofs_valid        <= reply_skid_valid || take_lane;
+        ofs_valid        <= reply_skid_valid || take_pair;
         reply_skid_valid <= 1'b0;
       end else begin
-        reply_skid_valid <= reply_skid_valid || take_lane;
+        reply_skid_valid <= reply_skid_valid || take_pair;
       end
       if (job_start) begin
         last_taken <= 1'b0;
-      end else if (take_lane) begin
-        last_taken <= last_taken || lane_last;
+      end else if (take_pair) begin
+        last_taken <= last_taken || pair_last;
       end
     end
   end
@@ -486,7 +566,7 @@ module veleta_output_stage (
   end
 
   always_ff @(posedge reply_skid_clk) begin
-    reply_skid <= {lane_last, lane_keep, lane_length};
+    reply_skid <= {pair_last, pair_keep, pair_length};
   end
 
   // DRAIN

@@ -54,7 +54,7 @@ here because it held for the plan.
      - The latency sum left out the return to the lane and the in-order
        release, and full-beat writes add cycles.
      - high
-     - Twelve-edge budget with same-cycle head release and partial beats.
+     - Thirteen-edge budget with same-cycle head release and partial beats.
      - Figure ``latency_cycles``.
    * - R7
      - Four random lookups meet in the banks; a plain crossbar saturates near

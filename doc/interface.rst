@@ -492,7 +492,8 @@ the top.
      - out, in, out, out
      - 1, 1, 2, 1
      - Rows leaving in order, up to two per cycle. ``out_last`` marks the
-       job's last row (or an empty last beat with keep 00).
+       job's last row (or an empty last beat with keep 00). The lane uses
+       ``out_ready`` combinationally, so the top drives it from a flop.
    * - ``out_length``, ``out_offset``, ``out_data``
      - out
      - 16, 48, 256

@@ -247,7 +247,9 @@ Output stages
    rest (its tail rows) are read from the data cache, up to two rows per
    cycle. A beat is passed on when it is full, or as a partial beat with
    strobes when the lane has no next row ready, so an isolated row is not
-   held back.
+   held back. A stage takes the lane's beat into an input register with one
+   skid entry behind it, so its logic starts from top flops and
+   ``out_ready`` is a flop output at the lane's port.
 
 Write master
    Round robin over the lanes' beats, each beat a one-beat burst with the
@@ -301,12 +303,16 @@ next cycle.
    * - 10
      - Lane output register; the row leaves the lane.
    * - 11
-     - Output stage register (offset sum, byte alignment).
+     - Output stage input register; the lane's beat is held at the top.
    * - 12
+     - Output stage register (offset sum, byte alignment).
+   * - 13
      - Write data register; the first byte is valid on ``mem_wdata``.
 
-The total is 12 edges against the limit of 13. A register that the floorplan
-adds must come out of the remaining edge. The bench measures the figure
+The total is 13 edges, which is the limit. Edge 11 took the one edge of
+margin, because the lane's beat reaches the top about 285 ps after the clock
+and the alignment logic behind it needs about 800 ps. No register can be
+added on this path without breaking the limit. The bench measures the figure
 ``latency_cycles`` per lane.
 
 Rate on hits

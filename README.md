@@ -36,7 +36,7 @@ Bench figures come from the head.
 | hold at SS and FF | slack >= 0 | lane +3.7 ps at FF extracted; top -114.8 ps at FF extracted (+9.5 ps after its tree) | `runs/signoff_lane.rst`, `runs/top_route.rst` |
 | rows per cycle on hits | >= 8 | 8.000 | bench run `workload` |
 | string bytes per cycle | >= 32 | 32.000 | bench run `bytes` |
-| latency, row ID to first byte on a hit | <= 13 cycles | 12 | bench run `bytes` |
+| latency, row ID to first byte on a hit | <= 13 cycles | 13 | bench run `bytes` |
 | probe-path slack kept for B0 change (a) | >= 120 ps | -151.7 ps extracted, from the probe register through the compares to the classify register (196 ps at placement in `rebuild_depth21`) | `runs/signoff_lane.rst` |
 | SLVT share | <= 32% of cells | lane 15.8% at placement, top 12.4% at placement | `runs/lane_density.rst`, `runs/top_tree_views.rst` |
 | lane starting utilization | 54% | 53.97% at the floorplan, 66.0% routed | `runs/lane_route2.rst` |

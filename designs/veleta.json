@@ -1,6 +1,7 @@
 {
   "top": "veleta",
   "files": [
+    "rtl/veleta_pkg.sv",
     "rtl/veleta_reset_sync.sv",
     "rtl/veleta_regs.sv",
     "rtl/veleta_control.sv",

@@ -1,6 +1,7 @@
 {
   "top": "veleta_lane",
   "files": [
+    "rtl/veleta_pkg.sv",
     "rtl/veleta_clock_gate.sv",
     "rtl/veleta_sram_256x32.sv",
     "rtl/veleta_sram_128x64.sv",

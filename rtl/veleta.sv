@@ -1,5 +1,7 @@
 // Top of the dictionary gather engine: four lanes, the dictionary cache and the output path.
-module veleta (
+module veleta
+  import veleta_pkg::TAG_WIDTH;
+(
   input  logic          clk,
   input  logic          clk_phase,
   input  logic          rst_n,
@@ -128,9 +130,9 @@ module veleta (
   logic [3:0]    lkup_valid;
   logic [3:0]    lkup_ready;
   logic [119:0]  lkup_code;
-  logic [23:0]   lkup_tag;
+  logic [4*TAG_WIDTH-1:0] lkup_tag;
   logic [3:0]    ret_valid;
-  logic [23:0]   ret_tag;
+  logic [4*TAG_WIDTH-1:0] ret_tag;
   logic [31:0]   ret_length;
   logic [95:0]   ret_offset;
   logic [511:0]  ret_data;
@@ -208,9 +210,9 @@ module veleta (
     .lkup_valid     (lkup_valid[0]),
     .lkup_ready     (lkup_ready[0]),
     .lkup_code      (lkup_code[29:0]),
-    .lkup_tag       (lkup_tag[5:0]),
+    .lkup_tag       (lkup_tag[0*TAG_WIDTH +: TAG_WIDTH]),
     .ret_valid      (ret_valid[0]),
-    .ret_tag        (ret_tag[5:0]),
+    .ret_tag        (ret_tag[0*TAG_WIDTH +: TAG_WIDTH]),
     .ret_length     (ret_length[7:0]),
     .ret_offset     (ret_offset[23:0]),
     .ret_data       (ret_data[127:0]),
@@ -249,9 +251,9 @@ module veleta (
     .lkup_valid     (lkup_valid[1]),
     .lkup_ready     (lkup_ready[1]),
     .lkup_code      (lkup_code[59:30]),
-    .lkup_tag       (lkup_tag[11:6]),
+    .lkup_tag       (lkup_tag[1*TAG_WIDTH +: TAG_WIDTH]),
     .ret_valid      (ret_valid[1]),
-    .ret_tag        (ret_tag[11:6]),
+    .ret_tag        (ret_tag[1*TAG_WIDTH +: TAG_WIDTH]),
     .ret_length     (ret_length[15:8]),
     .ret_offset     (ret_offset[47:24]),
     .ret_data       (ret_data[255:128]),
@@ -290,9 +292,9 @@ module veleta (
     .lkup_valid     (lkup_valid[2]),
     .lkup_ready     (lkup_ready[2]),
     .lkup_code      (lkup_code[89:60]),
-    .lkup_tag       (lkup_tag[17:12]),
+    .lkup_tag       (lkup_tag[2*TAG_WIDTH +: TAG_WIDTH]),
     .ret_valid      (ret_valid[2]),
-    .ret_tag        (ret_tag[17:12]),
+    .ret_tag        (ret_tag[2*TAG_WIDTH +: TAG_WIDTH]),
     .ret_length     (ret_length[23:16]),
     .ret_offset     (ret_offset[71:48]),
     .ret_data       (ret_data[383:256]),
@@ -331,9 +333,9 @@ module veleta (
     .lkup_valid     (lkup_valid[3]),
     .lkup_ready     (lkup_ready[3]),
     .lkup_code      (lkup_code[119:90]),
-    .lkup_tag       (lkup_tag[23:18]),
+    .lkup_tag       (lkup_tag[3*TAG_WIDTH +: TAG_WIDTH]),
     .ret_valid      (ret_valid[3]),
-    .ret_tag        (ret_tag[23:18]),
+    .ret_tag        (ret_tag[3*TAG_WIDTH +: TAG_WIDTH]),
     .ret_length     (ret_length[31:24]),
     .ret_offset     (ret_offset[95:72]),
     .ret_data       (ret_data[511:384]),

@@ -1,5 +1,7 @@
 // Shared dictionary cache: lookup crossbar, offset banks, heap line cache, returns and fills.
-module veleta_cache (
+module veleta_cache
+  import veleta_pkg::TAG_WIDTH;
+(
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
@@ -8,9 +10,9 @@ module veleta_cache (
   input  logic [3:0]    lkup_valid,
   output logic [3:0]    lkup_ready,
   input  logic [119:0]  lkup_code,
-  input  logic [23:0]   lkup_tag,
+  input  logic [4*TAG_WIDTH-1:0] lkup_tag,
   output logic [3:0]    ret_valid,
-  output logic [23:0]   ret_tag,
+  output logic [4*TAG_WIDTH-1:0] ret_tag,
   output logic [31:0]   ret_length,
   output logic [95:0]   ret_offset,
   output logic [511:0]  ret_data,
@@ -59,7 +61,7 @@ module veleta_cache (
   logic [3:0]   lookup_valid;
   logic [3:0]   lookup_accept;
   logic [119:0] lookup_code;
-  logic [23:0]  lookup_tag;
+  logic [4*TAG_WIDTH-1:0] lookup_tag;
   logic [7:0]   lookup_lane;
   logic         xbar_idle;
 
@@ -76,7 +78,7 @@ module veleta_cache (
   // BANKS TO RETURN CROSSBAR
   logic [3:0]   return_valid;
   logic [7:0]   return_lane;
-  logic [23:0]  return_tag;
+  logic [4*TAG_WIDTH-1:0] return_tag;
   logic [31:0]  return_length;
   logic [95:0]  return_offset;
   logic [511:0] return_data;
@@ -127,7 +129,7 @@ module veleta_cache (
     .len_limit     (len_limit),
     .lookup_valid  (lookup_valid[0]),
     .lookup_code   (lookup_code[29:0]),
-    .lookup_tag    (lookup_tag[5:0]),
+    .lookup_tag    (lookup_tag[0*TAG_WIDTH +: TAG_WIDTH]),
     .lookup_lane   (lookup_lane[1:0]),
     .lookup_accept (lookup_accept[0]),
     .read_valid    (bank_read_valid[0]),
@@ -139,7 +141,7 @@ module veleta_cache (
     .line_filled   (line_filled),
     .return_valid  (return_valid[0]),
     .return_lane   (return_lane[1:0]),
-    .return_tag    (return_tag[5:0]),
+    .return_tag    (return_tag[0*TAG_WIDTH +: TAG_WIDTH]),
     .return_length (return_length[7:0]),
     .return_offset (return_offset[23:0]),
     .return_data   (return_data[127:0]),
@@ -163,7 +165,7 @@ module veleta_cache (
     .len_limit     (len_limit),
     .lookup_valid  (lookup_valid[1]),
     .lookup_code   (lookup_code[59:30]),
-    .lookup_tag    (lookup_tag[11:6]),
+    .lookup_tag    (lookup_tag[1*TAG_WIDTH +: TAG_WIDTH]),
     .lookup_lane   (lookup_lane[3:2]),
     .lookup_accept (lookup_accept[1]),
     .read_valid    (bank_read_valid[1]),
@@ -175,7 +177,7 @@ module veleta_cache (
     .line_filled   (line_filled),
     .return_valid  (return_valid[1]),
     .return_lane   (return_lane[3:2]),
-    .return_tag    (return_tag[11:6]),
+    .return_tag    (return_tag[1*TAG_WIDTH +: TAG_WIDTH]),
     .return_length (return_length[15:8]),
     .return_offset (return_offset[47:24]),
     .return_data   (return_data[255:128]),
@@ -199,7 +201,7 @@ module veleta_cache (
     .len_limit     (len_limit),
     .lookup_valid  (lookup_valid[2]),
     .lookup_code   (lookup_code[89:60]),
-    .lookup_tag    (lookup_tag[17:12]),
+    .lookup_tag    (lookup_tag[2*TAG_WIDTH +: TAG_WIDTH]),
     .lookup_lane   (lookup_lane[5:4]),
     .lookup_accept (lookup_accept[2]),
     .read_valid    (bank_read_valid[2]),
@@ -211,7 +213,7 @@ module veleta_cache (
     .line_filled   (line_filled),
     .return_valid  (return_valid[2]),
     .return_lane   (return_lane[5:4]),
-    .return_tag    (return_tag[17:12]),
+    .return_tag    (return_tag[2*TAG_WIDTH +: TAG_WIDTH]),
     .return_length (return_length[23:16]),
     .return_offset (return_offset[71:48]),
     .return_data   (return_data[383:256]),
@@ -235,7 +237,7 @@ module veleta_cache (
     .len_limit     (len_limit),
     .lookup_valid  (lookup_valid[3]),
     .lookup_code   (lookup_code[119:90]),
-    .lookup_tag    (lookup_tag[23:18]),
+    .lookup_tag    (lookup_tag[3*TAG_WIDTH +: TAG_WIDTH]),
     .lookup_lane   (lookup_lane[7:6]),
     .lookup_accept (lookup_accept[3]),
     .read_valid    (bank_read_valid[3]),
@@ -247,7 +249,7 @@ module veleta_cache (
     .line_filled   (line_filled),
     .return_valid  (return_valid[3]),
     .return_lane   (return_lane[7:6]),
-    .return_tag    (return_tag[23:18]),
+    .return_tag    (return_tag[3*TAG_WIDTH +: TAG_WIDTH]),
     .return_length (return_length[31:24]),
     .return_offset (return_offset[95:72]),
     .return_data   (return_data[511:384]),

@@ -1,5 +1,7 @@
 // Cache bank: offset page lookup, first-row read and the two-entry return buffer.
-module veleta_cache_bank (
+module veleta_cache_bank
+  import veleta_pkg::TAG_WIDTH;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -8,7 +10,7 @@ module veleta_cache_bank (
 
   input  logic         lookup_valid,
   input  logic [29:0]  lookup_code,
-  input  logic [5:0]   lookup_tag,
+  input  logic [TAG_WIDTH-1:0] lookup_tag,
   input  logic [1:0]   lookup_lane,
   output logic         lookup_accept,
 
@@ -22,7 +24,7 @@ module veleta_cache_bank (
 
   output logic         return_valid,
   output logic [1:0]   return_lane,
-  output logic [5:0]   return_tag,
+  output logic [TAG_WIDTH-1:0] return_tag,
   output logic [7:0]   return_length,
   output logic [23:0]  return_offset,
   output logic [127:0] return_data,
@@ -43,7 +45,7 @@ module veleta_cache_bank (
   // CROSSBAR REGISTER
   logic        xbar_valid;
   logic [29:0] xbar_code;
-  logic [5:0]  xbar_tag;
+  logic [TAG_WIDTH-1:0] xbar_tag;
   logic [1:0]  xbar_lane;
   logic        xbar_fresh;          // offset word was read at the last edge
   logic        xbar_held;           // offset word is in the hold register
@@ -78,7 +80,7 @@ module veleta_cache_bank (
   logic        first_issued;        // data bank read granted, data arrives in this cycle
   logic        first_waiting;
   logic [1:0]  first_lane;
-  logic [5:0]  first_tag;
+  logic [TAG_WIDTH-1:0] first_tag;
   logic [7:0]  first_length;
   logic [23:0] first_offset;
   logic        first_clk;
@@ -88,11 +90,13 @@ module veleta_cache_bank (
   logic [19:0] early_row;
 
   // RETURN BUFFER
+  localparam int INFO = 34 + TAG_WIDTH;
+
   logic [1:0]   buffer_count;
   logic         buffer_write;
   logic         write_pointer;
   logic         read_pointer;
-  logic [39:0]  buffer_info [2];    // lane, tag, length, offset
+  logic [INFO-1:0] buffer_info [2]; // lane, tag, length, offset
   logic [127:0] buffer_data [2];
   logic [1:0]   buffer_hit;
   logic [1:0]   info_clk;
@@ -291,7 +295,7 @@ module veleta_cache_bank (
   for (genvar i = 0; i < 2; i++) begin : g_entry
     logic         info_write;
     logic         data_write;
-    logic [39:0]  stored_info;
+    logic [INFO-1:0] stored_info;
     logic [127:0] stored_data;
 
     assign info_write = buffer_write & (write_pointer == 1'(i));
@@ -333,8 +337,8 @@ module veleta_cache_bank (
 
   // RETURN
   assign return_valid = head_valid & buffer_hit[read_pointer];
-  assign return_lane = buffer_info[read_pointer][39:38];
-  assign return_tag = buffer_info[read_pointer][37:32];
+  assign return_lane = buffer_info[read_pointer][INFO-1 -: 2];
+  assign return_tag = buffer_info[read_pointer][32 +: TAG_WIDTH];
   assign return_length = buffer_info[read_pointer][31:24];
   assign return_offset = head_offset;
   assign return_data = buffer_data[read_pointer];

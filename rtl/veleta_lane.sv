@@ -1,6 +1,6 @@
 // Gather lane: takes row IDs, reads their codes, drops codes already in flight and returns rows in order.
 module veleta_lane #(
-  parameter int PENDING_DEPTH = 21
+  parameter int PENDING_DEPTH = veleta_pkg::PENDING_DEPTH
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -29,10 +29,10 @@ module veleta_lane #(
   output logic         lkup_valid,
   input  logic         lkup_ready,
   output logic [29:0]  lkup_code,
-  output logic [5:0]   lkup_tag,
+  output logic [$clog2(PENDING_DEPTH)-1:0] lkup_tag,
 
   input  logic         ret_valid,
-  input  logic [5:0]   ret_tag,
+  input  logic [$clog2(PENDING_DEPTH)-1:0] ret_tag,
   input  logic [7:0]   ret_length,
   input  logic [23:0]  ret_offset,
   input  logic [127:0] ret_data,
@@ -109,8 +109,8 @@ module veleta_lane #(
   logic [1:0]       write_null;
 
   logic             free_any;
-  logic [5:0]       free_index;
-  logic [1:0][5:0]  join_index;
+  logic [$clog2(PENDING_DEPTH)-1:0] free_index;
+  logic [1:0][$clog2(PENDING_DEPTH)-1:0] join_index;
   logic [PENDING_DEPTH-1:0] entry_done;
   logic             clear_valid;
   logic [6:0]       clear_set;
@@ -235,7 +235,9 @@ module veleta_lane #(
   );
 
   // CLASSIFY
-  veleta_lane_classify u_classify (
+  veleta_lane_classify #(
+    .PENDING_DEPTH (PENDING_DEPTH)
+  ) u_classify (
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),

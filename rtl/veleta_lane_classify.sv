@@ -1,5 +1,7 @@
 // Classify stage of a lane: classify register, unique and duplicate rows, the insert and the lookup register.
-module veleta_lane_classify (
+module veleta_lane_classify #(
+  parameter int PENDING_DEPTH = 32
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -15,8 +17,8 @@ module veleta_lane_classify (
   input  logic             probe_pair_equal,
 
   input  logic             free_any,
-  input  logic [5:0]       free_index,
-  input  logic [1:0][5:0]  join_index,
+  input  logic [$clog2(PENDING_DEPTH)-1:0] free_index,
+  input  logic [1:0][$clog2(PENDING_DEPTH)-1:0] join_index,
 
   output logic             advance,
   output logic [1:0]       class_valid,
@@ -46,7 +48,7 @@ module veleta_lane_classify (
   output logic             lkup_valid,
   input  logic             lkup_ready,
   output logic [29:0]      lkup_code,
-  output logic [5:0]       lkup_tag,
+  output logic [$clog2(PENDING_DEPTH)-1:0] lkup_tag,
   output logic             stat_fetch,
   output logic [1:0]       stat_dup
 );
@@ -66,7 +68,7 @@ module veleta_lane_classify (
   logic [1:0]       fire;
   logic             lookup_skid_valid;
   logic [29:0]      lookup_skid_code;
-  logic [5:0]       lookup_skid_tag;
+  logic [$clog2(PENDING_DEPTH)-1:0] lookup_skid_tag;
 
   // CLASSIFY REGISTER
   always_ff @(posedge clk) begin
@@ -154,8 +156,9 @@ module veleta_lane_classify (
   assign write_valid = fire;
   assign write_queue_index = class_queue_index;
   assign write_null = class_null;
-  assign write_entry[0] = unique_first ? free_index : join_index[0];
-  assign write_entry[1] = (pair | unique_second) ? free_index : join_index[1];
+  // The row-order queue keeps 6-bit entry numbers whatever the depth.
+  assign write_entry[0] = 6'(unique_first ? free_index : join_index[0]);
+  assign write_entry[1] = 6'((pair | unique_second) ? free_index : join_index[1]);
 
   // LOOKUP REGISTER
   // A skid entry behind the lookup register keeps lkup_ready off the

@@ -15,13 +15,13 @@ module veleta_lane_pending #(
   input  logic [6:0]        alloc_set,
   input  logic              alloc_way,
   output logic              free_any,
-  output logic [5:0]        free_index,
+  output logic [$clog2(PENDING_DEPTH)-1:0] free_index,
 
   input  logic [1:0]        join_valid,
-  output logic [1:0][5:0]   join_index,
+  output logic [1:0][$clog2(PENDING_DEPTH)-1:0] join_index,
 
   input  logic              ret_valid,
-  input  logic [5:0]        ret_tag,
+  input  logic [$clog2(PENDING_DEPTH)-1:0] ret_tag,
   input  logic [7:0]        ret_length,
   input  logic [23:0]       ret_offset,
   input  logic [127:0]      ret_data,
@@ -38,6 +38,7 @@ module veleta_lane_pending #(
 );
 
   localparam int D = PENDING_DEPTH;
+  localparam int TAG_WIDTH = $clog2(PENDING_DEPTH);
 
   logic [D-1:0]        entry_valid;
   logic [D-1:0]        entry_owns;
@@ -58,17 +59,17 @@ module veleta_lane_pending #(
   logic [1:0]          decrement_valid;
   logic [1:0][5:0]     decrement_entry;
   logic                returned_valid;
-  logic [5:0]          returned_tag;
+  logic [TAG_WIDTH-1:0] returned_tag;
 
   // FREE ENTRY
   always_comb begin
     first_free = '0;
-    free_index = 6'd0;
+    free_index = '0;
     for (int e = D - 1; e >= 0; e--) begin
       if (!entry_valid[e]) begin
         first_free = '0;
         first_free[e] = 1'b1;
-        free_index = 6'(e);
+        free_index = TAG_WIDTH'(e);
       end
     end
   end
@@ -82,16 +83,16 @@ module veleta_lane_pending #(
     assign code_equal[1][e] = (entry_code[e] == match_code[1][29:7]) & (entry_set[e] == match_set[1]);
     assign join_hit[0][e] = join_valid[0] & entry_valid[e] & entry_current[e] & code_equal[0][e];
     assign join_hit[1][e] = join_valid[1] & entry_valid[e] & entry_current[e] & code_equal[1][e];
-    assign return_hit[e] = ret_valid & (ret_tag == 6'(e));
+    assign return_hit[e] = ret_valid & (ret_tag == TAG_WIDTH'(e));
     assign owns_clear[e] = alloc_fire & alloc_owns & entry_owns[e] & (entry_set[e] == alloc_set) & (entry_way[e] == alloc_way);
     assign current_clear[e] = alloc_fire & entry_valid[e] & (alloc_slot ? code_equal[1][e] : code_equal[0][e]);
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_join
     always_comb begin
-      join_index[s] = 6'd0;
+      join_index[s] = '0;
       for (int e = 0; e < D; e++)
-        join_index[s] = join_index[s] | (join_hit[s][e] ? 6'(e) : 6'd0);
+        join_index[s] = join_index[s] | (join_hit[s][e] ? TAG_WIDTH'(e) : '0);
     end
   end
 

@@ -1,5 +1,7 @@
 // Lookup crossbar from the four lanes to the four cache banks.
-module veleta_lookup_xbar (
+module veleta_lookup_xbar
+  import veleta_pkg::TAG_WIDTH;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -7,19 +9,19 @@ module veleta_lookup_xbar (
   input  logic [3:0]   lkup_valid,
   output logic [3:0]   lkup_ready,
   input  logic [119:0] lkup_code,
-  input  logic [23:0]  lkup_tag,
+  input  logic [4*TAG_WIDTH-1:0] lkup_tag,
 
   output logic [3:0]   bank_valid,
   input  logic [3:0]   bank_accept,
   output logic [119:0] bank_code,
-  output logic [23:0]  bank_tag,
+  output logic [4*TAG_WIDTH-1:0] bank_tag,
   output logic [7:0]   bank_lane,
 
   output logic         idle
 );
 
   // A queue entry drops code bits [7:6], which name the bank.
-  localparam int ENTRY = 34;
+  localparam int ENTRY = 28 + TAG_WIDTH;
 
   logic [15:0]    arriving;       // [4*lane + bank]
   logic [15:0]    queue_empty;
@@ -42,7 +44,7 @@ module veleta_lookup_xbar (
     assign bank_select = lkup_code[30*lane+6 +: 2];
     assign room = ~queue_full[4*lane +: 4];
     assign lkup_ready[lane] = bank_select[1] ? (bank_select[0] ? room[3] : room[2]) : (bank_select[0] ? room[1] : room[0]);
-    assign lane_entry[lane] = {lkup_code[30*lane+8 +: 22], lkup_code[30*lane +: 6], lkup_tag[6*lane +: 6]};
+    assign lane_entry[lane] = {lkup_code[30*lane+8 +: 22], lkup_code[30*lane +: 6], lkup_tag[TAG_WIDTH*lane +: TAG_WIDTH]};
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_queue
       localparam int Q = 4*lane + bank;
@@ -97,8 +99,8 @@ module veleta_lookup_xbar (
       end
     end
 
-    assign bank_code[30*bank +: 30] = {entry[33:12], 2'(bank), entry[11:6]};
-    assign bank_tag[6*bank +: 6] = entry[5:0];
+    assign bank_code[30*bank +: 30] = {entry[TAG_WIDTH+6 +: 22], 2'(bank), entry[TAG_WIDTH +: 6]};
+    assign bank_tag[TAG_WIDTH*bank +: TAG_WIDTH] = entry[TAG_WIDTH-1:0];
     assign bank_lane[2*bank +: 2] = {lane_grant[3] | lane_grant[2], lane_grant[3] | lane_grant[1]};
   end
 

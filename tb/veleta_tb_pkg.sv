@@ -31,7 +31,7 @@ package veleta_tb_pkg;
   localparam logic [7:0] DUP_COUNT = 8'h50;
   localparam logic [7:0] OVER_LIMIT_COUNT = 8'h60;
 
-  localparam int PENDING_DEPTH = 21;    // veleta_lane default, used by the top
+  localparam int PENDING_DEPTH = veleta_pkg::PENDING_DEPTH;
 
   // BENCH CONTROL
 

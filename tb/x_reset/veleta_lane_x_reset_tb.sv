@@ -49,7 +49,7 @@ module veleta_lane_x_reset_tb;
     .lkup_code      (),
     .lkup_tag       (),
     .ret_valid      (1'b0),
-    .ret_tag        (6'd0),
+    .ret_tag        ('0),
     .ret_length     (8'd0),
     .ret_offset     (24'd0),
     .ret_data       (128'd0),

@@ -436,8 +436,11 @@ Lane partition
 ``veleta_lane`` is placed four times. Its ports face the spine on one edge.
 Every port is synchronous to ``clk``; ``rst_n`` here is the top's
 synchronized core reset, taken as a synchronous input. ``PENDING_DEPTH``
-(default 21, allowed 16 to 48) is its only parameter, and it is never overridden at
-the top.
+(allowed 16 to 48) is its only parameter. Its default of 21 is set in the
+package ``veleta_pkg``, and the top never overrides it but sizes its own tag
+paths from the same package. A tag carries a pending-table entry number, so
+the tag ports are ceil(log2(``PENDING_DEPTH``)) bits wide (TAG_WIDTH), which
+is 4 at a depth of 16, 5 from 17 to 32 and 6 from 33 to 48.
 
 .. list-table::
    :header-rows: 1
@@ -481,11 +484,12 @@ the top.
        row, [63:32] the odd row.
    * - ``lkup_valid``, ``lkup_ready``, ``lkup_code``, ``lkup_tag``
      - out, in, out, out
-     - 1, 1, 30, 6
-     - Lookup of a unique code; the tag is the pending-table entry.
+     - 1, 1, 30, 5
+     - Lookup of a unique code; the tag is the pending-table entry
+       (TAG_WIDTH bits).
    * - ``ret_valid``, ``ret_tag``, ``ret_length``, ``ret_offset``, ``ret_data``
      - in
-     - 1, 6, 8, 24, 128
+     - 1, 5, 8, 24, 128
      - Lookup return, always taken: the entry, the string's length and heap
        offset, and the 16-byte heap row that holds the string's first byte.
    * - ``out_valid``, ``out_ready``, ``out_keep``, ``out_last``

@@ -43,7 +43,10 @@ size, about 700 cells an entry. Synthesis gave 23,550 cells at 16, 28,950 at
 24 and 34,600 at 32, so we set it to 21, the depth nearest the planned
 27,000. Hits need far fewer entries: a unique code holds its entry from the
 classify stage until its rows leave, about seven cycles. The other figures
-from synthesis are in ``runs/``.
+from synthesis are in ``runs/``. The depth is set once, in the package
+``veleta_pkg``, which both levels read. The lookup tag that names an entry is
+ceil(log2(``PENDING_DEPTH``)) bits wide in the lane and on every tag path of
+the top, so no tag bit is constant.
 
 Every SRAM sits behind a wrapper (``veleta_sram_*``), every clock gate behind
 ``veleta_clock_gate`` and every reset synchronizer behind

@@ -123,8 +123,10 @@ The full list, each item with its figure, is `signoff/pending`. In short:
 - With both corners loaded, OpenSTA times `cfg_clk` at FF with the slow
   corner's delays up to its gate, so the flow leaves hold into `cfg_clk` to
   sign-off (`VELETA_TWO_CORNERS` in `constraints/veleta.func.sdc`).
-- The known constraint gap: `lkup_tag[5]` is tied low in the lane, so 32 top
-  flops have no timing arc and the lane has a constant output.
+- The built lane ties `lkup_tag[5]` low, so 32 top flops have no timing arc
+  and the lane has a constant output. The tag is now sized from
+  `PENDING_DEPTH` (5 bits at 21) at both levels, which neither level has been
+  rebuilt with yet.
 - The lane's scan-out ports kept the tie that drove them before stitching;
   `flow/scan_stitch.tcl` removes it now, after the lane was built.
 - The top's own logic is 51,539 cells against the estimate of 18,000 (under

@@ -35,36 +35,47 @@ module veleta_lane_order #(
   output logic [255:0]      out_data
 );
 
-  logic [6:0]       head;
-  logic [6:0]       tail;
-  logic [6:0]       occupancy;
+  logic [5:0]       head;
+  logic [5:0]       tail;
+  logic [6:0]       occupancy;        // tail - head
   logic [63:0][5:0] queue_entry;
   logic [63:0]      queue_null;
   logic [63:0]      queue_classified;
   logic [63:0]      done;             // entry_done widened to the entry number
-  logic [1:0][5:0]  head_index;
+  logic [3:0][5:0]  row_index;
+  logic [3:0][5:0]  row_entry;
+  logic [3:0]       row_null;
+  logic [3:0]       row_classified;
+  logic [3:0][5:0]  row_entry_next;
+  logic [3:0]       row_null_next;
+  logic [3:0]       row_classified_next;
+  logic [1:0][5:0]  head_entry;       // copies of rows head and head + 1
   logic [1:0]       head_null;
+  logic [1:0]       head_classified;
   logic [1:0]       head_ready;
   logic             output_free;
   logic [1:0]       leave;
+  logic             shift_one;
+  logic             shift_two;
   logic             emit_empty;
   logic             load;
-  logic [6:0]       head_next;
+  logic [5:0]       head_next;
   logic             last_next;
 
   // POINTERS
-  assign occupancy = tail - head;
-  assign queue_tail = tail[5:0];
+  assign queue_tail = tail;
   assign queue_room = occupancy <= 7'd62;
   assign queue_empty = occupancy == 7'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= 7'd0;
-      tail <= 7'd0;
+      head <= 6'd0;
+      tail <= 6'd0;
+      occupancy <= 7'd0;
     end else begin
       head <= head_next;
-      tail <= tail + {6'd0, queue_allocate[0]} + {6'd0, queue_allocate[1]};
+      tail <= tail + {5'd0, queue_allocate[0]} + {5'd0, queue_allocate[1]};
+      occupancy <= occupancy + {6'd0, queue_allocate[0]} + {6'd0, queue_allocate[1]} - {6'd0, leave[0]} - {6'd0, leave[1]};
     end
   end
 
@@ -74,7 +85,7 @@ module veleta_lane_order #(
     logic [1:0] write_hit;
     logic entry_clk;
 
-    assign allocate_hit = (queue_allocate[0] & (tail[5:0] == 6'(i))) | (queue_allocate[1] & (tail[5:0] + 6'd1 == 6'(i)));
+    assign allocate_hit = (queue_allocate[0] & (tail == 6'(i))) | (queue_allocate[1] & (tail + 6'd1 == 6'(i)));
     assign write_hit[0] = write_valid[0] & (write_queue_index[0] == 6'(i));
     assign write_hit[1] = write_valid[1] & (write_queue_index[1] == 6'(i));
 
@@ -98,29 +109,78 @@ module veleta_lane_order #(
     end
   end
 
+  // HEAD ROW COPIES
+  // Rows head and head + 1 are held in registers, so the release logic does not wait for
+  // a 64:1 selection. Rows head + 2 and head + 3 are read from the queue to refill them.
+  // Every row takes this cycle's writes and allocation exactly as the queue does.
+  for (genvar c = 0; c < 4; c++) begin : g_row
+    logic allocate_hit;
+    logic [1:0] write_hit;
+
+    if (c < 2) begin : g_copy
+      assign row_index[c] = head + 6'(c);
+      assign row_entry[c] = head_entry[c];
+      assign row_null[c] = head_null[c];
+      assign row_classified[c] = head_classified[c];
+    end else begin : g_read
+      assign row_index[c] = rst_n ? head + 6'(c) : 6'(c - 2);
+      assign row_entry[c] = queue_entry[row_index[c]];
+      assign row_null[c] = queue_null[row_index[c]];
+      assign row_classified[c] = queue_classified[row_index[c]];
+    end
+
+    assign allocate_hit = (queue_allocate[0] & (tail == row_index[c])) | (queue_allocate[1] & (tail + 6'd1 == row_index[c]));
+    assign write_hit[0] = write_valid[0] & (write_queue_index[0] == row_index[c]);
+    assign write_hit[1] = write_valid[1] & (write_queue_index[1] == row_index[c]);
+    assign row_entry_next[c] = write_hit[0] ? write_entry[0] : write_hit[1] ? write_entry[1] : row_entry[c];
+    assign row_null_next[c] = write_hit[0] ? write_null[0] : write_hit[1] ? write_null[1] : row_null[c];
+    assign row_classified_next[c] = !allocate_hit & (|write_hit | row_classified[c]);
+  end
+
+  // The queue rows have no reset, so during reset the copies load rows 0 and 1,
+  // where head restarts, to keep them equal to the queue.
+  assign shift_two = !rst_n | leave[1];
+  assign shift_one = rst_n & leave[0] & !leave[1];
+
+  for (genvar r = 0; r < 2; r++) begin : g_head
+    always_ff @(posedge clk) begin
+      if (shift_two) begin
+        head_entry[r] <= row_entry_next[r + 2];
+        head_null[r] <= row_null_next[r + 2];
+        head_classified[r] <= row_classified_next[r + 2];
+      end else if (shift_one) begin
+        head_entry[r] <= row_entry_next[r + 1];
+        head_null[r] <= row_null_next[r + 1];
+        head_classified[r] <= row_classified_next[r + 1];
+      end else begin
+        head_entry[r] <= row_entry_next[r];
+        head_null[r] <= row_null_next[r];
+        head_classified[r] <= row_classified_next[r];
+      end
+    end
+  end
+
   // HEAD RELEASE
   // A row leaves when it is classified and its entry is done, or when it is
   // null. The second row leaves only together with the first. An entry
   // keeps its done bit until its last row has left.
   assign done = 64'(entry_done);
+  assign leave_entry = head_entry;
 
-  for (genvar r = 0; r < 2; r++) begin : g_head
-    assign head_index[r] = head[5:0] + 6'(r);
-    assign head_null[r] = queue_null[head_index[r]];
-    assign leave_entry[r] = queue_entry[head_index[r]];
-    assign head_ready[r] = queue_classified[head_index[r]] & (head_null[r] | done[leave_entry[r]]) & (occupancy > 7'(r));
+  for (genvar r = 0; r < 2; r++) begin : g_ready
+    assign head_ready[r] = head_classified[r] & (head_null[r] | done[head_entry[r]]) & (occupancy > 7'(r));
   end
 
   assign output_free = !out_valid | out_ready;
   assign leave[0] = output_free & head_ready[0];
   assign leave[1] = leave[0] & head_ready[1];
   assign leave_valid = leave & ~head_null;
-  assign head_next = head + {6'd0, leave[0]} + {6'd0, leave[1]};
+  assign head_next = head + {5'd0, leave[0]} + {5'd0, leave[1]};
 
   // An empty beat with row_last is sent as keep 00 once every earlier row has left.
   assign emit_empty = output_free & ending & queue_empty;
   assign load = leave[0] | emit_empty;
-  assign last_next = ending & (head_next == tail);
+  assign last_next = ending & (occupancy == {5'd0, leave[1], leave[0] & !leave[1]});
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -167,8 +167,8 @@ write_timing_reports 5_1_cts_before_repair {slow fast}
 # TIMING REPAIR
 # Setup repair is bounded, because each move costs seconds with both corners loaded.
 # No pin swaps: the first routed lane failed sign-off's equivalence on two registers
-# (u_order.out_data[40] and [168]) and its gate-level bench, and pin swapping is the repair move that
-# has changed cell functions in OpenROAD before. The stage that changed them is not located yet.
+# (u_order.out_data[40] and [168]) and its gate-level bench. A SAT check of their D cones over
+# every pair of stage netlists found no change, so the cause is open; swaps stay off meanwhile.
 repair_timing -setup -setup_margin 5 -repair_tns 0 -max_iterations 60 -skip_pin_swap
 
 # Hold is repaired once in each mode, so that the shift paths through SI and the lockup latches

@@ -29,8 +29,8 @@ buffer_ports -inputs -outputs
 repair_design -max_wire_length 60
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 # No pin swaps: the first routed lane failed sign-off's equivalence on two registers
-# (u_order.out_data[40] and [168]) and its gate-level bench, and pin swapping is the repair move that
-# has changed cell functions in OpenROAD before. The stage that changed them is not located yet.
+# (u_order.out_data[40] and [168]) and its gate-level bench. A SAT check of their D cones over
+# every pair of stage netlists found no change, so the cause is open; swaps stay off meanwhile.
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 
 # DETAILED PLACEMENT

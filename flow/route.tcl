@@ -49,23 +49,28 @@ estimate_parasitics -global_routing
 write_timing_reports 5_2_global {slow fast}
 
 # REPAIR AFTER GLOBAL ROUTE
-# Repair runs only for a miss, with the hold passes of the tree stage.
+# Timing repair runs only for a miss, with the hold passes of the tree stage.
 set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
 set hold_slack [sta::worst_slack_scene [sta::find_scene fast] min]
 puts [format "GLOBAL setup %.1f ps at slow, hold %.1f ps at fast" [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
 # At the top, repair is left out of this pass: after the tree setup stood at -116 ps over 4,332
 # endpoints, and after global routing a single hold repair (475 endpoints at -106 ps) ran for
 # 45 minutes on one thread without finishing its first iteration against the overflowing routes.
-if {$level eq "veleta_lane" && ($setup_slack < 0 || $hold_slack < 6e-12)} {
+# Slew and capacitance are repaired from the global routes as well: the first routed lane carried 403
+# pins over the 320 ps slew limit into sign-off, where the routes ran longer than placement estimated.
+if {$level eq "veleta_lane"} {
   global_route -start_incremental
+  repair_design
   # No pin swaps: the first routed lane failed sign-off's equivalence on two registers
-  # (u_order.out_data[40] and [168]) and its gate-level bench, and pin swapping is the repair move that
-  # has changed cell functions in OpenROAD before. The stage that changed them is not located yet.
-  repair_timing -setup -repair_tns 10 -max_iterations 100 -skip_pin_swap
-  repair_timing -hold -hold_margin 8 -max_buffer_percent 50
-  set_case_analysis 1 [get_ports scan_en]
-  repair_timing -hold -hold_margin 8 -max_buffer_percent 50
-  set_case_analysis 0 [get_ports scan_en]
+  # (u_order.out_data[40] and [168]) and its gate-level bench. A SAT check of their D cones over
+  # every pair of stage netlists found no change, so the cause is open; swaps stay off meanwhile.
+  if {$setup_slack < 0 || $hold_slack < 6e-12} {
+    repair_timing -setup -repair_tns 10 -max_iterations 100 -skip_pin_swap
+    repair_timing -hold -hold_margin 8 -max_buffer_percent 50
+    set_case_analysis 1 [get_ports scan_en]
+    repair_timing -hold -hold_margin 8 -max_buffer_percent 50
+    set_case_analysis 0 [get_ports scan_en]
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair.rpt

@@ -42,13 +42,13 @@ module veleta_lane_order #(
   logic [63:0]      queue_null;
   logic [63:0]      queue_classified;
   logic [63:0]      done;             // entry_done widened to the entry number
-  logic [3:0][5:0]  row_index;
-  logic [3:0][5:0]  row_entry;
-  logic [3:0]       row_null;
-  logic [3:0]       row_classified;
-  logic [3:0][5:0]  row_entry_next;
-  logic [3:0]       row_null_next;
-  logic [3:0]       row_classified_next;
+  logic [5:0][5:0]  row_index;
+  logic [5:0][5:0]  row_entry;
+  logic [5:0]       row_null;
+  logic [5:0]       row_classified;
+  logic [5:0][5:0]  row_entry_next;
+  logic [5:0]       row_null_next;
+  logic [5:0]       row_classified_next;
   logic [1:0][5:0]  head_entry;       // copies of rows head and head + 1
   logic [1:0]       head_null;
   logic [1:0]       head_classified;
@@ -111,9 +111,10 @@ module veleta_lane_order #(
 
   // HEAD ROW COPIES
   // Rows head and head + 1 are held in registers, so the release logic does not wait for
-  // a 64:1 selection. Rows head + 2 and head + 3 are read from the queue to refill them.
-  // Every row takes this cycle's writes and allocation exactly as the queue does.
-  for (genvar c = 0; c < 4; c++) begin : g_row
+  // a 64:1 selection. Rows head + 2 and head + 3 are read from the queue to refill them,
+  // and rows 0 and 1, where head restarts, are read for a reset. Every row takes this
+  // cycle's writes and allocation exactly as the queue does.
+  for (genvar c = 0; c < 6; c++) begin : g_row
     logic allocate_hit;
     logic [1:0] write_hit;
 
@@ -122,11 +123,16 @@ module veleta_lane_order #(
       assign row_entry[c] = head_entry[c];
       assign row_null[c] = head_null[c];
       assign row_classified[c] = head_classified[c];
-    end else begin : g_read
-      assign row_index[c] = rst_n ? head + 6'(c) : 6'(c - 2);
+    end else if (c < 4) begin : g_read
+      assign row_index[c] = head + 6'(c);
       assign row_entry[c] = queue_entry[row_index[c]];
       assign row_null[c] = queue_null[row_index[c]];
       assign row_classified[c] = queue_classified[row_index[c]];
+    end else begin : g_restart
+      assign row_index[c] = 6'(c - 4);
+      assign row_entry[c] = queue_entry[c - 4];
+      assign row_null[c] = queue_null[c - 4];
+      assign row_classified[c] = queue_classified[c - 4];
     end
 
     assign allocate_hit = (queue_allocate[0] & (tail == row_index[c])) | (queue_allocate[1] & (tail + 6'd1 == row_index[c]));
@@ -138,13 +144,18 @@ module veleta_lane_order #(
   end
 
   // The queue rows have no reset, so during reset the copies load rows 0 and 1,
-  // where head restarts, to keep them equal to the queue.
-  assign shift_two = !rst_n | leave[1];
-  assign shift_one = rst_n & leave[0] & !leave[1];
+  // where head restarts, to keep them equal to the queue. The reset selects only at
+  // the end, since rst_n arrives late at the lane's port.
+  assign shift_two = leave[1];
+  assign shift_one = leave[0] & !leave[1];
 
   for (genvar r = 0; r < 2; r++) begin : g_head
     always_ff @(posedge clk) begin
-      if (shift_two) begin
+      if (!rst_n) begin
+        head_entry[r] <= row_entry_next[r + 4];
+        head_null[r] <= row_null_next[r + 4];
+        head_classified[r] <= row_classified_next[r + 4];
+      end else if (shift_two) begin
         head_entry[r] <= row_entry_next[r + 2];
         head_null[r] <= row_null_next[r + 2];
         head_classified[r] <= row_classified_next[r + 2];

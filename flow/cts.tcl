@@ -138,7 +138,11 @@ if {$level eq "veleta"} {
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$tree_options
 
-# Each SRAM clock pin takes the leaf net of the nearest flop that hung on the root clock.
+# Each SRAM clock pin gets a buffer of its own, fed from the net that feeds the leaf buffer of the
+# nearest flop that hung on the root clock. Hung on that leaf itself, a code bank's clock pin loaded
+# it to 86 fF and 108 ps of slew and was clocked 100 ps after the flops that capture its data.
+set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_count 0
 foreach pin $sram_clock_pins {
   lassign [$pin getAvgXY] found x y
   set nearest [lindex [lsort -integer -index 0 [lmap flop $root_flops {
@@ -146,9 +150,24 @@ foreach pin $sram_clock_pins {
     list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $flop
   }]] 0 1]
   set leaf [[$nearest findITerm CLK] getNet]
-  $pin connect $leaf
-  puts "SRAM [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$leaf getName] by [$nearest getName]"
+  set feed $leaf
+  foreach term [$leaf getITerms] {
+    if {[$term isOutputSignal] && [[$term getInst] findITerm A] ne "NULL"} {
+      set feed [[[$term getInst] findITerm A] getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$sram_count]
+  set net [odb::dbNet_create $block sram_clock_$sram_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "SRAM [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$buffer getName] from [$feed getName], beside [$nearest getName]"
+  incr sram_count
 }
+connect_supplies
 
 if {$level eq "veleta"} {
   set ::clock_tree_built 1

@@ -58,8 +58,10 @@ puts [format "GLOBAL setup %.1f ps at slow, hold %.1f ps at fast" [expr {$setup_
 # 45 minutes on one thread without finishing its first iteration against the overflowing routes.
 # Slew and capacitance are repaired from the global routes as well: the first routed lane carried 403
 # pins over the 320 ps slew limit into sign-off, where the routes ran longer than placement estimated.
+# Repair runs on the global routes' parasitics outside incremental routing, and the global route is
+# then made again in full (27 s at the lane): in incremental routing, repair_timing stopped with
+# GRT-0228 (an edge usage of 65535).
 if {$level eq "veleta_lane"} {
-  global_route -start_incremental
   repair_design
   # No pin swaps: the first routed lane failed sign-off's equivalence on two registers
   # (u_order.out_data[40] and [168]) and its gate-level bench. A SAT check of their D cones over
@@ -73,7 +75,7 @@ if {$level eq "veleta_lane"} {
   }
   detailed_placement
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair.rpt
+  global_route {*}$grt_options -congestion_report_file $reports/5_2_congestion_repair.rpt -verbose
   estimate_parasitics -global_routing
   write_timing_reports 5_2_global_repair {slow fast}
 }

@@ -14,8 +14,10 @@ set reports $build/reports
 # instance is moved to the routed lane's abstract here, so that the database and GDS carry the LEF
 # that sign-off compares. The pins and the blocked layers are the same in both.
 if {$level eq "veleta"} {
-  file copy -force $lane_build/veleta_lane.lef $build/routed_lane.lef
-  read_lef $build/routed_lane.lef
+  # The copy stays out of the DEF's folder, where KLayout would read it as a second veleta_lane.
+  file mkdir $build/lane_abstract
+  file copy -force $lane_build/veleta_lane.lef $build/lane_abstract/routed_lane.lef
+  read_lef $build/lane_abstract/routed_lane.lef
   set routed_lane [[[ord::get_db] findLib routed_lane] findMaster veleta_lane]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "veleta_lane" && ![$inst swapMaster $routed_lane]} {

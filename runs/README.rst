@@ -167,6 +167,22 @@ Results
      - 5,152
      - 60,900 (router)
      - 11,343
+   * - ``lane_freeze`` lane, frozen RTL
+     - GDS, two router passes
+     - -0.075 (extracted)
+     - -2.55
+     - -8.5 ps at FF
+     - 0
+     - 3,861 (router)
+     - 5,300
+   * - ``top_freeze`` top, frozen RTL, 40 um south band
+     - GDS, one router pass
+     - -0.555 (extracted)
+     - -1,013.37
+     - -139 ps at FF
+     - 2,047
+     - 42,828 (router)
+     - 12,425
 
 Sizes
 -----
@@ -192,6 +208,11 @@ The figures above are from the first synthesis at PENDING_DEPTH 32. The
 same rule at depth 21 (run ``rebuild_depth21``) gives 4,107.6 um2 of cells,
 a core of 95.040 x 105.840 um, a lane die of 99.360 x 110.160 um and a top of
 336.960 x 259.200 um with a 122.240 um spine.
+
+At RTL freeze the lane's die is 99.792 x 110.160 um (core 95.472 x
+105.840 um, run ``lane_freeze``). The top's south band went from 20 to
+40 um, since its logic is three times the planned size, which gives a top of
+362.448 x 278.640 um with a 146.864 um spine (run ``top_freeze``).
 
 The lane's port budgets are its own. Ports that meet a register at the top
 get 380 ps, as at the top's ports. The row-ID link reaches the lane

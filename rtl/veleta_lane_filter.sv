@@ -119,30 +119,33 @@ module veleta_lane_filter (
   // edge from their next state, and kept current while the stage holds, so
   // the compare starts from flops and not from a 128-way selection.
   for (genvar s = 0; s < 2; s++) begin : g_set_flops
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        probe_in_flight[s] <= 2'b00;
-        probe_age[s] <= 1'b0;
-      end else if (advance) begin
-        for (int w = 0; w < 2; w++) begin
+    for (genvar w = 0; w < 2; w++) begin : g_way
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          probe_in_flight[s][w] <= 1'b0;
+        else if (advance) begin
           if (insert_fire & (insert_set == code_set[s]) & (insert_way == 1'(w)))
             probe_in_flight[s][w] <= 1'b1;
           else if (clear_valid & (clear_set == code_set[s]) & (clear_way == 1'(w)))
             probe_in_flight[s][w] <= 1'b0;
           else
             probe_in_flight[s][w] <= in_flight[w][code_set[s]];
-        end
-        probe_age[s] <= (insert_fire & (insert_set == code_set[s])) ? insert_way : age[code_set[s]];
-      end else begin
-        for (int w = 0; w < 2; w++) begin
+        end else begin
           if (insert_fire & (insert_set == probe_set[s]) & (insert_way == 1'(w)))
             probe_in_flight[s][w] <= 1'b1;
           else if (clear_valid & (clear_set == probe_set[s]) & (clear_way == 1'(w)))
             probe_in_flight[s][w] <= 1'b0;
         end
-        if (insert_fire & (insert_set == probe_set[s]))
-          probe_age[s] <= insert_way;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        probe_age[s] <= 1'b0;
+      else if (advance)
+        probe_age[s] <= (insert_fire & (insert_set == code_set[s])) ? insert_way : age[code_set[s]];
+      else if (insert_fire & (insert_set == probe_set[s]))
+        probe_age[s] <= insert_way;
     end
   end
 

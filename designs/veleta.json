@@ -67,6 +67,7 @@
       "+test=bytes",
       "+test=bounds",
       "+test=races",
+      "+test=evictions",
       "+test=pending",
       "+test=jobs",
       "+test=core_reset",

@@ -11,7 +11,7 @@ SIM_MACROS := $(SIM_DIR)/models/fakeram7_256x32.v $(SIM_DIR)/models/fakeram_256x
 SIM_MODELS := $(SIM_MACROS) views/fakeregfile_128x64.v $(wildcard tb/cells/*.v)
 SIM_BENCH := $(SIM_DIR)/obj/Vveleta_tb
 
-SIM_RUNS := workload bytes bounds races pending jobs core_reset cfg_reset reset_phase random:1 random:2
+SIM_RUNS := workload bytes bounds races evictions pending jobs core_reset cfg_reset reset_phase random:1 random:2
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \

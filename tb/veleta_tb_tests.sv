@@ -922,6 +922,158 @@ package veleta_tb_tests_pkg;
       finish_job(30000);
     endtask
 
+    // FILTER REPLACEMENT AND WAY OWNERSHIP
+
+    // A code of the shared tag in the given set, in bank 2 or 3. Bit 6 of a
+    // code in a set follows from its tag, so only bit 7 of the bank is chosen.
+    static function automatic logic [29:0] tagged_code_in_set(logic [6:0] set_index, int length);
+      logic [29:0] code;
+      do begin
+        code = {code_tag, 10'($urandom)};
+        code[7] = 1'b1;
+        code[6:0] = set_index ^ code[13:7] ^ code[20:14] ^ code[27:21];
+      end while (!code_usable(code));
+      define_code(code, length);
+      return code;
+    endfunction
+
+    static function automatic int tagged_bank(logic [6:0] set_index);
+      logic [29:0] code = {code_tag, 10'h080};
+      code[6:0] = set_index ^ code[13:7] ^ code[20:14] ^ code[27:21];
+      return int'(code[7:6]);
+    endfunction
+
+    // Lane 0 row of the k-th code, skipping the last row of each column page,
+    // which is null and warms the page.
+    static function automatic logic [31:0] sweep_row(int k);
+      return 32'(k + k / 63);
+    endfunction
+
+    static function automatic void push_row(int lane, logic [31:0] row, int gap);
+      push_beat(lane, row, row, row[0] ? 2'b10 : 2'b01, 0, gap);
+    endfunction
+
+    static task automatic test_evictions();
+      logic [29:0] first [128];
+      logic [29:0] second [128];
+      logic [29:0] third [128];
+      logic [29:0] filler [$];
+      logic [29:0] blocker [2];
+      logic [29:0] owner [2];
+      logic [29:0] middle;
+      logic [6:0] owned_set;
+      int k = 0;
+      int row;
+      memory_fixed(10);
+
+      // Codes of the sweep. The first code of each set takes a page of its
+      // own in bank 0 or 1, so its lookup waits for a page fill and stays in
+      // flight over the five rows of its set. The others share the tag of
+      // the pages that lane 1 loads into banks 2 and 3.
+      for (int set_index = 0; set_index < 128; set_index++) begin
+        first[set_index] = new_code_in_set(7'(set_index), set_index % 2, $urandom_range(4, 1));
+        second[set_index] = tagged_code_in_set(7'(set_index), $urandom_range(4, 1));
+        third[set_index] = tagged_code_in_set(7'(set_index), $urandom_range(4, 1));
+      end
+
+      // Codes of the ownership rounds: per round a blocker in bank 3 and an
+      // owner in bank 0, each on a page of its own, then 17 fillers and the
+      // middle code in bank 2.
+      do
+        owned_set = 7'($urandom);
+      while (tagged_bank(owned_set) != 2);
+      for (int round = 0; round < 2; round++) begin
+        blocker[round] = new_code_in_set(owned_set + 7'd1, 3, 2);
+        owner[round] = new_code_in_set(owned_set, 0, 3);
+      end
+      for (int set_index = 0; filler.size() < 17; set_index++)
+        if (7'(set_index) != owned_set && tagged_bank(7'(set_index)) == 2)
+          filler.push_back(tagged_code_in_set(7'(set_index), $urandom_range(4, 1)));
+      middle = tagged_code_in_set(owned_set, 3);
+
+      // Lane 0 rows, and lane 1 rows with every code of banks 2 and 3
+      for (int set_index = 0; set_index < 128; set_index++) begin
+        set_row(0, sweep_row(k++), first[set_index]);
+        set_row(0, sweep_row(k++), second[set_index]);
+        set_row(0, sweep_row(k++), third[set_index]);
+      end
+      for (int round = 0; round < 2; round++) begin
+        set_row(0, sweep_row(k++), blocker[round]);
+        set_row(0, sweep_row(k++), owner[round]);
+      end
+      foreach (filler[index])
+        set_row(0, sweep_row(k++), filler[index]);
+      set_row(0, sweep_row(k++), middle);
+      for (int page = 0; page < 7; page++)
+        set_null(0, 32'(64 * page + 63));
+      row = 0;
+      for (int set_index = 0; set_index < 128; set_index++) begin
+        set_row(1, 32'(row++), second[set_index]);
+        set_row(1, 32'(row++), third[set_index]);
+      end
+      foreach (filler[index])
+        set_row(1, 32'(row++), filler[index]);
+      set_row(1, 32'(row++), middle);
+
+      write_job_registers(8'hff);
+      start_job(4'b0011);
+
+      // Warm-up: column pages 0 to 6 of lane 0 through their null rows, and
+      // the offset pages and heap lines through lane 1
+      for (int page = 0; page < 7; page++)
+        push_row(0, 32'(64 * page + 63), 0);
+      push_pairs(1, 0, row / 2);
+      drain();
+
+      // Sweep: in every set the first code, the second, the first again,
+      // the third and the first once more. The filter must keep the first
+      // two codes, so the first code joins its own lookup, and the third
+      // code must then evict the first, so its last row is fetched again.
+      // The rows of a set are four cycles apart where an insert precedes,
+      // so each choice reads the set's age flop and not a forwarded insert.
+      k = 0;
+      for (int set_index = 0; set_index < 128; set_index++) begin
+        logic [31:0] first_row = sweep_row(k);
+        logic [31:0] second_row = sweep_row(k + 1);
+        logic [31:0] third_row = sweep_row(k + 2);
+        push_row(0, first_row, 60);
+        push_row(0, second_row, 3);
+        push_row(0, first_row, 0);
+        push_row(0, third_row, 3);
+        push_row(0, first_row, 0);
+        k += 3;
+      end
+      drain();
+
+      // Ownership rounds: the blocker holds the head of the row-order queue,
+      // so the fillers keep entries 1 to 17 and the owner takes entry 18.
+      // The middle code then takes the other way of the owner's set, which
+      // must leave the owner's claim on its own way. The middle code returns
+      // long before the owner, whose page is filled after the blocker's, and
+      // its return must leave the owner's in-flight flop set, so a row of
+      // the owner in between joins. The owner's own return clears the flop,
+      // so its row after the drain is fetched again. The owner lands in
+      // opposite ways in the two rounds.
+      for (int round = 0; round < 2; round++) begin
+        push_row(0, sweep_row(384 + 2 * round), 0);
+        for (int index = 0; index < 17; index++)
+          push_row(0, sweep_row(388 + index), 0);
+        push_row(0, sweep_row(385 + 2 * round), 0);
+        push_row(0, sweep_row(405), 0);
+        push_row(0, sweep_row(385 + 2 * round), 40);
+        drain();
+        push_row(0, sweep_row(385 + 2 * round), 0);
+        drain();
+      end
+
+      // Four lookups and one join per set, 21 lookups and one join per round
+      push_last(0);
+      push_last(1);
+      exact_fetch[0] = 4 * 128 + 2 * 21;
+      exact_dup[0] = 128 + 2;
+      finish_job(40000);
+    endtask
+
     // PENDING TABLE AND ROW-ORDER QUEUE
 
     static task automatic fetch_counts(output logic [31:0] counts [4]);
@@ -1493,6 +1645,7 @@ package veleta_tb_tests_pkg;
         "bytes": test_bytes();
         "bounds": test_bounds();
         "races": test_races();
+        "evictions": test_evictions();
         "pending": test_pending();
         "jobs": test_jobs();
         "core_reset": test_core_reset();

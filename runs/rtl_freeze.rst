@@ -1,10 +1,19 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``eb4bbc4`` (full hash
-eb4bbc43ed6ffb1ed442a543ca4d2cfc45efef27): every file under ``rtl/`` as of
+The RTL is frozen at commit ``385ca9e`` (full hash
+385ca9e492f66c5d5f2fad1f6c4ace6dc6cd1852): every file under ``rtl/`` as of
 that commit. From here on an RTL change needs a reason from a report, a
 review or a failing test, and is recorded here with it.
+
+Runs ``lane_freeze`` and ``top_freeze`` were built from the RTL of commit
+``eb4bbc4``. The one RTL change between the two commits recodes the filter's
+probe-edge flops with one ``always_ff`` per way, because Icarus would not
+elaborate the loop variable as an index there (``make check-x-reset``
+failed). The logic is the same: the filter's co-simulation against its
+version before the probe-edge flops passes (400,000 cycles), and sign-off's
+rtl check of the lane's final netlist against the frozen RTL is recorded in
+``signoff_lane2.rst``.
 
 The changes before freeze
 -------------------------

@@ -77,10 +77,10 @@ model = [
 ]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops at the floorplan and the chains, through the lanes, are stitched after global placement"
+reason = "flops become scan flops at the floorplan and the chains, through the lanes, are stitched after global placement; stitching rewires each lane's scan_in pins from their ties to the chains, and inside the lane they reach only scan flops' SI pins, which scan_en = 0 deselects"
 
 [[crossing]]
 scheme = "reset"

@@ -83,6 +83,19 @@ Diagnosis
 - The worst setup endpoints are the data cache's access logic and the output
   stages' byte slots (``u_output2.g_slot[*].g_byte[31].stored``).
 
-The next pass needs the top's clock trunk on M6 and M7 with its rule kept,
+- The lane's pins moved under the top. The early views came from the tree
+  database of the lane's first build in this run; the lane was then built
+  again after the last RTL change, and ``place_pins`` (run at the lane's
+  floorplan and again after its global placement, by connectivity) put many
+  ports elsewhere, for example ``clk`` at y = 6.768 um in the early abstract
+  and 4.560 um in the routed one. The top was placed and routed to the early
+  positions, so once the final stage moved the lanes to the routed abstract,
+  sign-off found 2,616 nets open at the lane pins (run ``signoff_top``). The
+  database also keeps the early abstract as a second library, which
+  sign-off's macros check compares.
+
+The next pass needs lane pins fixed before the top is built (placed once by
+a committed rule, not by connectivity at each build), the top's clock trunk
+on M6 and M7 with its rule kept,
 repair after global routing at the top, and less demand across the spine's
 centre. None of these was tried in this run.

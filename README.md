@@ -12,41 +12,47 @@ master. The lane holds four SRAMs and the top eight.
 
 <img src="runs/veleta_routed.png" alt="routed top, first pass (run top_route)" width="420">
 
-**Status: not signed off.** Full RTL, bench, models, constraints and our own
-flow at both levels. The lane has been routed to GDS (two router passes,
-violations left) and through its first full `signoff run`, which ends
-SIGNOFF FAIL (run `signoff_lane`): its final netlist differs from the
-synthesized one in two registers, it misses setup by 152 ps, and its routing
-is not clean. The top has been placed and through its clock tree against the
-lane's post-tree views (run `top_tree_views`) and routed with one router
-pass, which left 60,900 violations over a global route with 5,152 overflow,
-and streamed to GDS with the lane's GDS; extracted, it misses setup by
-422 ps and hold by 115 ps (run `top_route`). It has no full sign-off run
-yet; a partial one (lock, size, structure, placement, grid, macros, slack)
-ends SIGNOFF FAIL (run `signoff_top_partial`). The RTL is not frozen. The
-partial runs that CI makes (lock, design, bench and mutants at both levels,
-and `--early` on the lane's placed database and the top's netlist) pass.
-Bench figures come from the head.
+**Status: not signed off. RTL frozen at commit `385ca9e`** (run
+`rtl_freeze`). Full RTL, bench, models, constraints and our own flow at both
+levels. Both levels have been rebuilt on the frozen RTL, routed with few
+router passes, streamed to GDS and taken through a full `signoff run`:
+
+- The lane (run `lane_freeze`, sign-off run `signoff_lane2`) ends SIGNOFF
+  OPEN. Function, equivalence, structure, crossings, constraints, power and
+  coverage pass; setup misses by 74.9 ps and hold by 6.0 ps, and routing,
+  DRC, LVS, IR drop, clock slew, electrical and mutants stay open with their
+  figures in `signoff/pending`.
+- The top (run `top_freeze`, sign-off run `signoff_top`) ends SIGNOFF FAIL.
+  It misses setup by 555 ps and hold by 257 ps, its router left 42,828
+  violations after one pass over a global route with 2,047 overflow, and
+  2,616 nets are open at the lane pins, because the lane's pins moved when
+  it was rebuilt after the top had been routed on its early views. Its clock
+  trunk and the lack of repair after global routing are the other causes
+  found.
+
+The partial runs that CI makes (lock, design, bench and mutants at both
+levels, and `--early` on the lane's placed database and the top's netlist)
+pass. Bench figures come from the head.
 
 ## Targets
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane -151.7 ps extracted (463 of 13,245 endpoints); top -421.5 ps extracted after one router pass (-116 ps after its tree); estimates (typical-only SRAM views, lane views) | `runs/signoff_lane.rst`, `runs/top_route.rst` |
-| hold at SS and FF | slack >= 0 | lane +3.7 ps at FF extracted; top -114.8 ps at FF extracted (+9.5 ps after its tree) | `runs/signoff_lane.rst`, `runs/top_route.rst` |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane -74.9 ps extracted (234 of 13,287 endpoints); top -555.0 ps extracted after one router pass; estimates (typical-only SRAM views, lane views) | `runs/signoff_lane2.rst`, `runs/signoff_top.rst` |
+| hold at SS and FF | slack >= 0 | lane -6.0 ps at FF (7 endpoints); top -256.8 ps at SS, -151.2 ps at FF | `runs/signoff_lane2.rst`, `runs/signoff_top.rst` |
 | rows per cycle on hits | >= 8 | 8.000 | bench run `workload` |
 | string bytes per cycle | >= 32 | 32.000 | bench run `bytes` |
 | latency, row ID to first byte on a hit | <= 13 cycles | 13 | bench run `bytes` |
-| probe-path slack kept for B0 change (a) | >= 120 ps | -151.7 ps extracted, from the probe register through the compares to the classify register (196 ps at placement in `rebuild_depth21`) | `runs/signoff_lane.rst` |
-| SLVT share | <= 32% of cells | lane 15.8% at placement, top 12.4% at placement | `runs/lane_density.rst`, `runs/top_tree_views.rst` |
-| lane starting utilization | 54% | 53.97% at the floorplan, 66.0% routed | `runs/lane_route2.rst` |
-| channels between partitions | <= 12 um | 10 um | top floorplan |
-| top aspect | near 1.3:1 | 1.300 | top floorplan |
+| probe-path slack kept for B0 change (a) | >= 120 ps | 46.9 ps extracted from the probe registers to the classify register, 185.5 ps from the filter regfiles | `runs/lane_freeze.rst` |
+| SLVT share | <= 32% of cells | lane 10.8% at placement, top 11.1% at placement | `runs/lane_freeze.rst`, `runs/top_freeze.rst` |
+| lane starting utilization | 54% | 53.79% at the floorplan, 65.5% routed | `runs/lane_freeze.rst` |
+| channels between partitions | <= 12 um | 9.98 um | `scripts/check_floorplan.py` on the top's final database |
+| top aspect | near 1.3:1 | 1.301 (362.448 x 278.640 um) | `runs/top_freeze.rst` |
 | monitor keep-out | 25 x 25 um, no cells, no routing below M7 | placement and M1 to M6 routing blockages placed | `scripts/check_floorplan.py` |
-| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.47%; top not run | `runs/signoff_lane.rst` |
-| spares | >= 2% of cell area, 25 um to each type | lane 2.06% on its final database, farthest cell 18.1 um; top 2.66% at placement, farthest cell 24.0 um | `runs/signoff_lane.rst`, `make check-floorplan-top` |
-| lane size | about 27,000 cells | 26,095 logic cells in sign-off's count (28,418 with buffers and ties) at PENDING_DEPTH 21 | `runs/signoff_lane.rst` |
-| top's own size | about 18,000 cells | 51,539 synthesized, over the estimate | `runs/top_density.rst` |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.678% on VSS; top 9.90% on VSS, 7.82% on VDD | `runs/signoff_lane2.rst`, `runs/signoff_top.rst` |
+| spares | >= 2% of cell area, 25 um to each type | lane 1.77% on its final database, farthest cell 17.5 um; top 2.28%, farthest cell 24.5 um | `runs/signoff_lane2.rst`, `runs/signoff_top.rst` |
+| lane size | about 27,000 cells | 25,878 logic cells in sign-off's count (28,213 synthesized) at PENDING_DEPTH 21 | `runs/signoff_lane2.rst` |
+| top's own size | about 18,000 cells | 55,637 synthesized, three times the estimate | `runs/top_freeze.rst` |
 
 ## Running it
 
@@ -101,45 +107,46 @@ with pytest, rumur for `make model`, and ImageMagick for the routed pictures.
 
 The full list, each item with its figure, is `signoff/pending`. In short:
 
-- Not done yet: the top's full `signoff run`, the top's flat
-  timing and IR-drop split, RTL freeze, the B0 ECO.
-- The lane's final netlist differs from its synthesized netlist in two
-  registers (`u_order.out_data[40]` and `[168]`), and its gate-level bench
-  fails on those bits. The stage that changed them is not located. Repair
-  has run without pin swaps since commit 0e7898c, which the lane has not
-  been rebuilt with yet.
-- The lane misses setup by 152 ps on the path from the filter's probe
-  register through both regfile copies' compares to the classify register.
-  At global route its long nets and the gated probe clock cost some 400 ps
-  that placement did not show (run `lane_density`); the path also holds the
-  margin that B0 change (a) needs.
-- The lane routes on M2 to M5 at 66% utilization after its tree. Its router
-  left 19,322 violations after the first pass and 5,366 after the second, at
-  about 30 minutes a pass on 8 threads; the run stopped there.
-- At the top, the lanes' clock pins are tapped early by the lane view's
-  insertion delay. The top missed 116 ps after its tree; global routing left
-  5,152 overflow on M6 and M4 over the lanes, and the top was routed without
-  repair after global routing (run `top_route`).
-- With both corners loaded, OpenSTA times `cfg_clk` at FF with the slow
-  corner's delays up to its gate, so the flow leaves hold into `cfg_clk` to
-  sign-off (`VELETA_TWO_CORNERS` in `constraints/veleta.func.sdc`).
-- The built lane ties `lkup_tag[5]` low, so 32 top flops have no timing arc
-  and the lane has a constant output. The tag is now sized from
-  `PENDING_DEPTH` (5 bits at 21) at both levels, which neither level has been
-  rebuilt with yet.
-- The lane's scan-out ports kept the tie that drove them before stitching;
-  `flow/scan_stitch.tcl` removes it now, after the lane was built.
-- The top's own logic is 51,539 cells against the estimate of 18,000 (under
-  the size check's bound of 54,000).
-- Mutant survivors that no test can reach: the lane's `idle` terms for
-  `out_valid`, `class_valid` and `miss_valid` are always 0 when a start is
-  accepted, and the intake's `closed` flag is cleared by the same start that
-  raises `run`. One survivor (an age-flop update for one filter set) needs a
-  sweep over every set, which the bench does not make yet.
-- Coverage is 100% of lines and branches at both levels. `make check-scan`
-  passes on the lane's final netlist and the top's placed netlist, and
-  `make check-x-reset` on the RTL. The SDC sets no clock-path slew limit, so
-  sign-off's own clock-slew check is the only one due; the lane misses it.
+- Not done yet: a clean route at either level, an ECO stage for the last
+  timing misses, the top's flat timing, and the B0 ECO.
+- Lane: setup misses by 74.9 ps from the code banks through the set hash and
+  the 128-way in-flight selection into the probe-edge flops; the 384 in-flight
+  and age flops lie spread over the lane, so the selection's wires cost more
+  than its logic. Hold misses by 6.0 ps on SRAM inputs, whose clock now comes
+  through a buffer of its own.
+- Lane: the probe path keeps 46.9 ps for B0 change (a), under the 120 ps
+  required.
+- Lane: IR drop is 0.678% on VSS at one of the new SRAM clock buffers, over
+  the lane's 0.5%. Clock slew is 72.2 ps at TT on three lockup-latch clock
+  pins, over 60 ps. The clock gates' SE pins on `scan_en` reach 393 ps of
+  slew. Spares are 1.77% of the final cell area.
+- Lane: the router left 3,245 violations after two passes (about 25 minutes
+  each on 8 threads at 65% utilization), hence the DRC and LVS misses.
+- Lane: mutants reach 83.3% (bar 85%); four survivors need stimulus the
+  bench does not give yet (entry 18's owns-clear, one filter set's age
+  update) or are believed unreachable (`u_intake.closed`'s reset term, the
+  `out_valid` term of `idle`).
+- Top: the lane's `place_pins` runs at each lane build by connectivity, so
+  the lane's pins moved between the early views that the top was routed on
+  and the routed lane; 2,616 top nets end at the old positions. The lane's
+  pins must be fixed before the top is built again.
+- Top: the clock trunk runs long wires through the congested spine (latency
+  637 ps, skew 383 ps extracted), the top is not repaired after global
+  routing, and global routing left 2,047 overflow in the spine's centre.
+  The router's single pass left 42,828 violations and 2,616 open nets.
+- Top: hold into `cfg_clk` is left to sign-off in the flow, because with
+  both corners loaded OpenSTA times `cfg_clk` at FF with the slow corner's
+  delays up to its gate (`VELETA_TWO_CORNERS` in
+  `constraints/veleta.func.sdc`); sign-off finds -257 ps there.
+- The top's own logic is 55,637 cells against the estimate of 18,000.
+- The two lane registers that differed from the synthesized netlist in the
+  first full run now match; the cause of that difference was not found.
+- Coverage is 100% of lines and branches at both levels. The scan shift
+  check (`scripts/scan_shift/check_scan.py` with `--netlist` on each level's
+  `6_final.v`) passes on both final netlists, and `make check-x-reset` on the
+  frozen RTL. The
+  SDC sets no clock-path slew limit, so sign-off's own clock-slew check is the
+  only one due; the lane misses it.
 - The data cache is four identical 4 KB copies, so that four first-row reads
   never meet in one bank; its capacity is 4 KB of heap.
 - The bench's `bounds` run measures the column fill path (about two rows per

@@ -17,11 +17,11 @@ master. The lane holds four SRAMs and the top eight.
 levels. Both levels have been rebuilt on the frozen RTL, routed with few
 router passes, streamed to GDS and taken through a full `signoff run`:
 
-- The lane (run `lane_freeze`, sign-off run `signoff_lane2`) ends SIGNOFF
-  OPEN. Function, equivalence, structure, crossings, constraints, power and
-  coverage pass; setup misses by 74.9 ps and hold by 6.0 ps, and routing,
-  DRC, LVS, IR drop, clock slew, electrical and mutants stay open with their
-  figures in `signoff/pending`.
+- The lane (run `lane_freeze`, sign-off runs `signoff_lane2` and
+  `signoff_lane3`) ends SIGNOFF OPEN. Function, equivalence, structure,
+  crossings, constraints, power, coverage and mutants pass; setup misses by
+  74.9 ps and hold by 6.0 ps, and routing, DRC, LVS, IR drop, clock slew and
+  electrical stay open with their figures in `signoff/pending`.
 - The top (run `top_freeze`, sign-off run `signoff_top`) ends SIGNOFF FAIL.
   It misses setup by 555 ps and hold by 257 ps, its router left 42,828
   violations after one pass over a global route with 2,047 overflow, and
@@ -108,7 +108,9 @@ with pytest, rumur for `make model`, and ImageMagick for the routed pictures.
 The full list, each item with its figure, is `signoff/pending`. In short:
 
 - Not done yet: a clean route at either level, an ECO stage for the last
-  timing misses, the top's flat timing, and the B0 ECO.
+  timing misses, and the B0 ECO. Flat timing and the IR-drop split run on
+  both levels' full sign-off runs and fail with the figures in
+  `signoff/pending`.
 - Lane: setup misses by 74.9 ps from the code banks through the set hash and
   the 128-way in-flight selection into the probe-edge flops; the 384 in-flight
   and age flops lie spread over the lane, so the selection's wires cost more
@@ -122,10 +124,10 @@ The full list, each item with its figure, is `signoff/pending`. In short:
   slew. Spares are 1.77% of the final cell area.
 - Lane: the router left 3,245 violations after two passes (about 25 minutes
   each on 8 threads at 65% utilization), hence the DRC and LVS misses.
-- Lane: mutants reach 83.3% (bar 85%); four survivors need stimulus the
-  bench does not give yet (entry 18's owns-clear, one filter set's age
-  update) or are believed unreachable (`u_intake.closed`'s reset term, the
-  `out_valid` term of `idle`).
+- Lane: mutants reach 90.0% with the bench run `evictions` (run
+  `signoff_lane3`). One survivor (`!clear_way` for one filter set) needs a
+  sweep that the bench does not make yet; two are believed unreachable
+  (`u_intake.closed`'s reset term, the `out_valid` term of `idle`).
 - Top: the lane's `place_pins` runs at each lane build by connectivity, so
   the lane's pins moved between the early views that the top was routed on
   and the routed lane; 2,616 top nets end at the old positions. The lane's

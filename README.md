@@ -63,13 +63,14 @@ The test command, which CI runs, is
 It runs `signoff run` with the lock, design, bench and mutants checks at both
 levels, the lane's flow through global placement with its checks,
 `signoff run --early` on both levels, and `scripts/check_floorplan.py` with
-its planted failure. A clean CI run of commit 0e7898c took 1,538 s (26 minutes) on this machine, with a top
-routing run beside it, above the 20 minutes we aim at, mostly the two mutant runs. Other targets:
+its planted failure. A clean CI run of commit 6f78f80 took 1,215 s (20 minutes) on this machine, beside
+the top's sign-off run, mostly in the two mutant runs. Other targets:
 
 | target | what it does |
 |---|---|
 | `make lane` | the lane from synthesis through clock tree, routing, GDS and its routed views (`ROUTE_PASSES` bounds the router's repair passes, 20 by default; run `lane_route2` used 1) |
-| `make top` | the top from synthesis through clock tree, routing and GDS, on the lane's routed views (not yet run to its end in one command; see `runs/top_tree_views.rst`) |
+| `make top` | the top from synthesis through clock tree, routing and GDS, on the lane's routed views (not yet run to its end in one command; see `runs/top_freeze.rst`) |
+| `make lane-views-early` | early lane views from the lane's tree database, for a top placed while the lane routes; the lane's pins must not move afterwards (see `runs/top_freeze.rst`) |
 | `make signoff` | every level built and `signoff run` on each, then our own checks (use `make -k`) |
 | `make sim TEST=workload`, `make sim-all` | the bench in Verilator |
 | `make model-test` | the reference model's tests |

@@ -1,21 +1,26 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
 source $project/flow/figures.tcl
 
+# ECO STAGE: THRESHOLD-VOLTAGE SWAP ON THE ROUTED DATABASE
+# The timing misses left after routing are judged on extracted parasitics and repaired by swapping
+# LVT and RVT cells on the failing paths to their SLVT twins. The kit's three flavours of a cell
+# have the same size, pins and obstructions in the LEF (only the threshold implant layers differ),
+# so a swap needs no placement or routing change and the router's result stands as it is.
+# An earlier form of this stage repaired with buffers and sizing and routed the touched nets again;
+# its detailed route worked through the whole lane and stopped on a pin without an access point
+# (DRT-1231, run lane_eco), so it never reached the final stage.
+
 read_db $build/5_2_route.odb
 read_timing_views {slow fast}
 set ::clock_tree_built 1
 read_constraints func
-set_parasitics_model
-set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells {*/SDFH* */ICG*}]
 file mkdir $build/reports
 set reports $build/reports
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING
-# The misses left after routing are judged on extracted parasitics. Extraction runs in a session of
-# its own, because it drops the router's patches from the database it reads: in the same session,
-# the later detailed route found the whole lane broken (683,734 violations at 30% of its first pass).
+# Extraction runs in a session of its own, because it drops the router's patches from the database
+# that it reads, and this stage writes that database again.
 set extract_script $build/5_3_eco_extract.tcl
 set file [open $extract_script w]
 puts $file "source \$::env(PROJECT_ROOT)/flow/common.tcl"
@@ -29,122 +34,193 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/5_3_eco_before.spef
 }
 write_timing_reports 5_3_eco_before {slow fast}
-set setup_before [sta::worst_slack_scene [sta::find_scene slow] max]
-set hold_before [sta::worst_slack_scene [sta::find_scene fast] min]
-puts [format "ECO before: setup %.1f ps at slow, hold %.1f ps at fast" \
-  [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
 
-# SNAPSHOT
-# Every cell and every net's pins, so that only what the repair touches is placed and routed again.
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+proc slack_ps {corner side} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e12}]
 }
-proc net_pins {net} {
-  set pins {}
-  foreach pin [$net getITerms] {
-    lappend pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
+proc slack_text {} {
+  return [format "setup %.1f ps at slow, hold %.1f ps at fast and %.1f ps at slow" \
+    [slack_ps slow max] [slack_ps fast min] [slack_ps slow min]]
+}
+set setup_before [slack_ps slow max]
+set hold_before [slack_ps fast min]
+puts "ECO before: [slack_text]"
+
+# CANDIDATES
+# Only combinational cells and data buffers are swapped. Registers, clock gates, the clock tree's
+# buffers, macros and the spares (dont_touch) keep their masters, so the clock arrivals and the
+# spare pool do not change.
+proc slvt_twin {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base]} {
+    return ""
   }
-  return [lsort $pins]
+  if {[$inst isDoNotTouch] || [$master isSequential] || [$master isBlock] || [string match ICG* $name]
+      || [$master isEndCap] || [$master getType] eq "CORE_WELLTAP"} {
+    return ""
+  }
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+      return ""
+    }
+  }
+  set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+  if {[llength $twin] == 0} {
+    return ""
+  }
+  return [lindex $twin 0]
 }
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_state $inst]
+
+# The data-path cells of a path, from its endpoint back to the register or macro that launches it.
+proc path_instances {path_end} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      break
+    }
+    lappend found $inst
+  }
+  return [lsort -unique $found]
 }
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets_before [$net getName] [net_pins $net]
+
+# The requirements allow SLVT on at most 32% of the cells; the swaps stop at 28%.
+set slvt_cap 0.28
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master isEndCap] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {double($slvt) / $cells}]
+}
+
+set swapped [dict create]
+proc swap_paths {path_ends} {
+  global swapped slvt_cap
+  set count 0
+  foreach path_end $path_ends {
+    foreach inst [path_instances $path_end] {
+      set name [$inst getName]
+      if {[dict exists $swapped $name]} {
+        continue
+      }
+      set twin [slvt_twin $inst]
+      if {$twin eq ""} {
+        continue
+      }
+      dict set swapped $name [[$inst getMaster] getName]
+      replace_cell [get_cells $name] $twin
+      incr count
+    }
+    if {[slvt_share] >= $slvt_cap} {
+      puts "ECO SLVT share reached [format %.1f [expr {[slvt_share] * 100}]]%, swaps stop"
+      return -1
+    }
+  }
+  return $count
+}
+
+# B0 MARGIN
+# The lane's change (a) adds gates on the probe path: from the probe registers and the filter
+# regfiles to the classify registers, which must keep 120 ps at the slow corner in A0. The stage
+# measures it before any swap, and swaps toward 130 ps there after the setup rounds.
+set b0_figures {}
+if {$level eq "veleta_lane"} {
+  set b0_from [concat [get_cells u_filter.probe_*] [get_cells -hierarchical u_filter.g_copy*u_macro]]
+  set b0_to [get_cells u_classify.*]
+  proc b0_margin {} {
+    global b0_from b0_to
+    set path_ends [find_timing_paths -from $b0_from -to $b0_to -path_delay max -scenes slow \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $path_ends] != 1} {
+      error "no path from the probe registers and filter regfiles to the classify registers"
+    }
+    return [expr {[[lindex $path_ends 0] slack] * 1e12}]
+  }
+  set b0_before [b0_margin]
+  puts [format "ECO B0 margin before: %.1f ps" $b0_before]
+}
+
+# SETUP
+# Every path that misses 5 ps of setup at the slow corner, worst first, in rounds until no path
+# has a cell left to swap. find_timing_paths takes slack in the SDC's unit, ps.
+set setup_margin 5
+for {set round 1} {$round <= 20} {incr round} {
+  set path_ends [find_timing_paths -path_delay max -scenes slow -group_path_count 20000 \
+    -endpoint_path_count 1 -slack_max $setup_margin]
+  set count [swap_paths $path_ends]
+  puts "ECO setup round $round: [llength $path_ends] paths under $setup_margin ps, $count cells swapped, [slack_text]"
+  if {$count <= 0} {
+    break
   }
 }
 
-# REPAIR
-global_route -start_incremental
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-# No pin swaps, as in the earlier stages.
-repair_timing -setup -repair_tns 100 -max_iterations 200 -skip_pin_swap
-repair_timing -hold -hold_margin 6 -max_buffer_percent 10
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 6 -max_buffer_percent 10
-set_case_analysis 0 [get_ports scan_en]
+# B0 SWAPS
+if {$level eq "veleta_lane"} {
+  for {set round 1} {$round <= 10} {incr round} {
+    set path_ends [find_timing_paths -from $b0_from -to $b0_to -path_delay max -scenes slow \
+      -group_path_count 5000 -endpoint_path_count 1 -slack_max 130]
+    set count [swap_paths $path_ends]
+    puts [format "ECO B0 round %d: %d paths under 130 ps, %d cells swapped, B0 margin %.1f ps" \
+      $round [llength $path_ends] $count [b0_margin]]
+    if {$count <= 0} {
+      break
+    }
+  }
+  set b0_figures [list b0_margin_before_ps [format %.1f $b0_before] b0_margin_ps [format %.1f [b0_margin]]]
+}
 
-# LEGALIZATION
-# Cells that kept their master and place are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-connect_supplies
-
-# NETS TO ROUTE AGAIN
-# A net is routed again when its pins changed or one of its cells moved or changed master.
-set changed_cells [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-    dict set changed_cells $name 1
-  }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-  if {!$touched} {
-    foreach pin [$net getITerms] {
-      if {[dict exists $changed_cells [[$pin getInst] getName]]} {
-        set touched 1
-        break
+# HOLD GUARD
+# A faster cell can break hold on a path that it shares. Swaps on a path that misses hold at
+# either corner are undone, in rounds, until no swapped cell lies on such a path.
+set reverted 0
+for {set round 1} {$round <= 10} {incr round} {
+  set count 0
+  foreach corner {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 5000 \
+        -endpoint_path_count 1 -slack_max 0] {
+      foreach inst [path_instances $path_end] {
+        set name [$inst getName]
+        if {[dict exists $swapped $name] && [dict get $swapped $name] ne ""} {
+          replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $swapped $name]] 0]
+          dict set swapped $name ""
+          incr count
+        }
       }
     }
   }
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  } elseif {$touched} {
-    incr rerouted
+  incr reverted $count
+  if {$count == 0} {
+    break
   }
 }
-puts "ECO [dict size $changed_cells] cells new, moved or resized, $rerouted nets routed again"
-global_route -end_incremental
-
-# DETAILED ROUTE
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1 -drc_report_iter_step 4 \
-  -droute_end_iter $::env(ROUTE_PASSES)
-
-set violations 0
-set file [open $reports/5_3_eco_drc.rpt]
-foreach line [split [read $file] \n] {
-  if {[string match "*violation type:*" $line]} {
-    incr violations
+set swaps 0
+dict for {name master} $swapped {
+  if {$master ne ""} {
+    incr swaps
   }
 }
-close $file
+puts [format "ECO after: %d cells swapped to SLVT (%d undone for hold), SLVT %.2f%% of cells, %s" \
+  $swaps $reverted [expr {[slvt_share] * 100}] [slack_text]]
+if {[llength $b0_figures]} {
+  puts "ECO B0 margin [dict get $b0_figures b0_margin_ps] ps, from [dict get $b0_figures b0_margin_before_ps] ps"
+}
 
-# Timing after the repair, on the extracted parasitics of unchanged nets and estimates for the rest.
-# The final stage extracts the routed result.
 write_timing_reports 5_3_eco {slow fast}
-puts [format "ECO after repair: setup %.1f ps at slow, hold %.1f ps at fast, %d routing violations" \
-  [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}] \
-  [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}] $violations]
-
-write_json $build/5_3_eco.json [concat [list level $level drc_violations $violations \
-  changed_cells [dict size $changed_cells] rerouted_nets $rerouted \
-  setup_before_ns [format %.4f [expr {$setup_before * 1e9}]] \
-  hold_before_ns [format %.4f [expr {$hold_before * 1e9}]]] \
+write_json $build/5_3_eco.json [concat [list level $level swapped_cells $swaps hold_reverted $reverted \
+  slvt_share [format %.4f [slvt_share]] \
+  setup_before_ns [format %.4f [expr {$setup_before / 1000.0}]] \
+  hold_before_ns [format %.4f [expr {$hold_before / 1000.0}]]] $b0_figures \
   [timing_figures {slow fast}] [layout_figures] \
   [list seconds [expr {[clock seconds] - $::stage_start}]]]
 

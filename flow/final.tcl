@@ -1,7 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
 source $project/flow/figures.tcl
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 read_timing_views {slow fast}
 set ::clock_tree_built 1
 read_constraints func

@@ -101,15 +101,13 @@ $(LANE)/stamps/route: $(LANE)/5_1_cts.odb $(COMMON_TCL) flow/figures.tcl flow/ro
 $(LANE)/5_2_route.odb: $(LANE)/stamps/route
 	$(call openroad,veleta_lane,flow/route.tcl,5_2_route,ROUTE_PASSES=$(LANE_ROUTE_PASSES))
 
-# ECO stage for the lane's last timing misses, judged on extracted parasitics: repair, then the touched
-# nets routed again. It is not on the way to the final stage yet, because its detailed route worked
-# through every net again rather than the touched ones (683,734 violations at 30% of the first pass
-# in run lane_eco); make lane-eco runs it alone.
-$(LANE)/stamps/eco: private SETTINGS = route_passes=$(LANE_ROUTE_PASSES)
+# ECO stage: the misses left after routing, judged on extracted parasitics, are repaired by swapping
+# cells to their SLVT twins, which needs no new placement or routing (flow/eco.tcl). The lane's stage
+# also keeps the probe path's margin for B0 change (a).
 $(LANE)/stamps/eco: $(LANE)/5_2_route.odb $(COMMON_TCL) flow/figures.tcl flow/eco.tcl constraints/veleta_lane.func.sdc FORCE
 	$(stamp)
 $(LANE)/5_3_eco.odb: $(LANE)/stamps/eco
-	$(call openroad,veleta_lane,flow/eco.tcl,5_3_eco,ROUTE_PASSES=$(LANE_ROUTE_PASSES))
+	$(call openroad,veleta_lane,flow/eco.tcl,5_3_eco)
 
 # $(call stream,LEVEL,MACRO_LEFS,MACRO_GDS)
 # GDS is merged by ORFS's own def2stream.py, run as its Makefile runs it. The LEF paths in the
@@ -133,7 +131,7 @@ endef
 
 # ASAP7 has one set of extraction rules, so one SPEF serves every corner.
 LANE_FINAL := $(foreach type,odb def v spef gds,$(LANE)/6_final.$(type))
-$(LANE)/stamps/final: $(LANE)/5_2_route.odb $(COMMON_TCL) flow/figures.tcl flow/final.tcl flow/check_gds.py \
+$(LANE)/stamps/final: $(LANE)/5_3_eco.odb $(COMMON_TCL) flow/figures.tcl flow/final.tcl flow/check_gds.py \
     constraints/veleta_lane.func.sdc FORCE
 	$(stamp)
 $(LANE_FINAL) &: $(LANE)/stamps/final
@@ -203,6 +201,7 @@ $(TOP)/4_place.odb: $(TOP)/stamps/place
 # The top's tree hangs each lane's clock pin on a tap chosen from the lane's slow view. The stages
 # that load both corners set VELETA_TWO_CORNERS, see constraints/veleta.func.sdc.
 TOP_CTS_TCL := flow/cts.tcl flow/veleta/lane_clock_detach.tcl flow/veleta/lane_clock_attach.tcl \
+  flow/veleta/cfg_clock_gate.tcl flow/veleta/cfg_clock_gate_remove.tcl \
   scripts/lane_clock_latency.py
 $(TOP)/stamps/cts: $(TOP)/4_place.odb $(TOP_LANE_FILES) $(COMMON_TCL) flow/figures.tcl $(TOP_CTS_TCL) \
     constraints/veleta.func.sdc FORCE
@@ -217,9 +216,15 @@ $(TOP)/stamps/route: $(TOP)/5_1_cts.odb $(TOP_LANE_FILES) $(COMMON_TCL) flow/fig
 $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 	$(call openroad,veleta,flow/route.tcl,5_2_route,VELETA_TWO_CORNERS=1 ROUTE_PASSES=$(TOP_ROUTE_PASSES) $(TOP_LANE_ENV))
 
+$(TOP)/stamps/eco: $(TOP)/5_2_route.odb $(LANE_VIEWS) $(COMMON_TCL) flow/figures.tcl flow/eco.tcl \
+    constraints/veleta.func.sdc FORCE
+	$(stamp)
+$(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
+	$(call openroad,veleta,flow/eco.tcl,5_3_eco,VELETA_TWO_CORNERS=1)
+
 # The top's GDS takes the lane's own GDS for the four lane instances.
 TOP_FINAL := $(foreach type,odb def v spef gds,$(TOP)/6_final.$(type))
-$(TOP)/stamps/final: $(TOP)/5_2_route.odb $(LANE_VIEWS) $(TOP_LANE_DIR)/veleta_lane.lef $(LANE)/6_final.gds $(COMMON_TCL) flow/figures.tcl \
+$(TOP)/stamps/final: $(TOP)/5_3_eco.odb $(LANE_VIEWS) $(TOP_LANE_DIR)/veleta_lane.lef $(LANE)/6_final.gds $(COMMON_TCL) flow/figures.tcl \
     flow/final.tcl flow/check_gds.py constraints/veleta.func.sdc FORCE
 	$(stamp)
 $(TOP_FINAL) &: $(TOP)/stamps/final
@@ -228,7 +233,7 @@ $(TOP_FINAL) &: $(TOP)/stamps/final
 
 # STAGE TARGETS
 .PHONY: lane-synth lane-floorplan lane-pdn lane-global lane-place lane-cts lane-route lane-eco lane-final lane-views lane-views-early lane
-.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-final top
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-eco top-final top
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-pdn: $(LANE)/3_pdn.odb
@@ -248,6 +253,7 @@ top-global: $(TOP)/4_1_global.odb
 top-place: $(TOP)/4_place.odb
 top-cts: $(TOP)/5_1_cts.odb
 top-route: $(TOP)/5_2_route.odb
+top-eco: $(TOP)/5_3_eco.odb
 top-final: $(TOP_FINAL)
 top: top-final
 

@@ -7,3 +7,6 @@ foreach lane [instances_of veleta_lane] {
   lappend lane_clock_pins $pin
   $pin disconnect
 }
+
+# The cfg_clk gate's loads move to a copy that the tree builder does not skip.
+source $project/flow/veleta/cfg_clock_gate.tcl

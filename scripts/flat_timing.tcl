@@ -244,6 +244,33 @@ foreach side $checks {
   }
 }
 
+# B0 MARGIN
+# B0 change (a) adds gates on each lane's probe path, from the probe registers and the filter
+# regfiles to the classify registers, and the specification's ECO plan keeps 120 ps of setup slack
+# there at the slow corner. Each lane copy is judged in place.
+if {$corner eq "slow"} {
+  set b0_limit 120.0
+  set prefixes [expr {[llength $lanes] ? [lmap lane $lanes { string cat $lane / }] : [list ""]}]
+  foreach prefix $prefixes {
+    set from [concat [get_cells -quiet ${prefix}u_filter.probe_*] [get_cells -quiet ${prefix}u_filter.g_copy*u_macro]]
+    set to [get_cells -quiet ${prefix}u_classify.*]
+    if {![llength $from] || ![llength $to]} {
+      stop "no probe registers, filter regfiles or classify registers under '$prefix'"
+    }
+    set ends [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+      stop "no path from the probe registers and filter regfiles to the classify registers under '$prefix'"
+    }
+    set end [lindex $ends 0]
+    set slack [get_property $end slack]
+    puts "FLAT B0 margin [expr {$prefix eq "" ? $level : [string trimright $prefix /]}]: [ps $slack] ps\
+      (at least [ps $b0_limit]) [get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"
+    if {$slack < $b0_limit} {
+      fail "B0 probe-path margin under '$prefix' is [ps $slack] ps, under [ps $b0_limit] ps"
+    }
+  }
+}
+
 if {[llength $failures]} {
   puts "FLAT FAIL $level $corner: [llength $failures] failed"
   exit 1

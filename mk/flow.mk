@@ -201,7 +201,7 @@ $(TOP)/4_place.odb: $(TOP)/stamps/place
 # The top's tree hangs each lane's clock pin on a tap chosen from the lane's slow view. The stages
 # that load both corners set VELETA_TWO_CORNERS, see constraints/veleta.func.sdc.
 TOP_CTS_TCL := flow/cts.tcl flow/veleta/lane_clock_detach.tcl flow/veleta/lane_clock_attach.tcl \
-  flow/veleta/cfg_clock_gate.tcl flow/veleta/cfg_clock_gate_remove.tcl \
+  flow/veleta/cfg_clock_gate.tcl \
   scripts/lane_clock_latency.py
 $(TOP)/stamps/cts: $(TOP)/4_place.odb $(TOP_LANE_FILES) $(COMMON_TCL) flow/figures.tcl $(TOP_CTS_TCL) \
     constraints/veleta.func.sdc FORCE

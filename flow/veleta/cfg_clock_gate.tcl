@@ -9,8 +9,10 @@
 # copy of the gate, that copy, its splits and all 34 register-file gates behind them in the
 # builder's list.
 # So every load moves to a copy of the gate, u_cfg_clock_gate.u_cell_main, which the split treats
-# like any other gate. The original keeps no load and is removed once the tree stands
-# (flow/veleta/cfg_clock_gate_remove.tcl).
+# like any other gate. The original stays in place without a load, its output on the net cfg_clk
+# alone. It cannot be removed in this stage: once the tree stands, the SDC's port budgets may take its
+# clock pin as their reference register, and OpenSTA crashed when that pin was deleted (ORD-2018 in a
+# scratch run of the stage).
 set cfg_gate [$block findInst u_cfg_clock_gate.u_cell]
 if {$cfg_gate eq "NULL"} {
   error "the cfg_clk gate u_cfg_clock_gate.u_cell is missing"

@@ -63,6 +63,3 @@ foreach pin $lane_clock_pins {
 }
 connect_supplies
 detailed_placement
-
-# The original cfg_clk gate, now without loads, is removed.
-source $project/flow/veleta/cfg_clock_gate_remove.tcl

@@ -44,6 +44,8 @@ proc slack_text {} {
 }
 set setup_before [slack_ps slow max]
 set hold_before [slack_ps fast min]
+set hold_floor(fast) [expr {min(0.0, $hold_before)}]
+set hold_floor(slow) [expr {min(0.0, [slack_ps slow min])}]
 puts "ECO before: [slack_text]"
 
 # CANDIDATES
@@ -65,11 +67,11 @@ proc slvt_twin {inst} {
       return ""
     }
   }
-  set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
-  if {[llength $twin] == 0} {
-    return ""
+  global twin_cells
+  if {![info exists twin_cells($base)]} {
+    set twin_cells($base) [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
   }
-  return [lindex $twin 0]
+  return $twin_cells($base)
 }
 
 # The data-path cells of a path, from its endpoint back to the register or macro that launches it.
@@ -86,9 +88,10 @@ proc path_instances {path_end} {
   return [lsort -unique $found]
 }
 
-# The requirements allow SLVT on at most 32% of the cells; the swaps stop at 28%.
+# The requirements allow SLVT on at most 32% of the cells; the swaps stop at 28%. The share is
+# counted once and then kept up to date swap by swap.
 set slvt_cap 0.28
-proc slvt_share {} {
+proc slvt_count {} {
   set cells 0
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -101,15 +104,23 @@ proc slvt_share {} {
       incr slvt
     }
   }
-  return [expr {double($slvt) / $cells}]
+  return [list $cells $slvt]
+}
+lassign [slvt_count] cell_count slvt_cells
+proc slvt_share {} {
+  global cell_count slvt_cells
+  return [expr {double($slvt_cells) / $cell_count}]
 }
 
 set swapped [dict create]
+# The cells of every path are listed before the first swap: a swap rebuilds the cell's timing arcs,
+# which the path objects that OpenSTA returned still point to.
 proc swap_paths {path_ends} {
-  global swapped slvt_cap
+  global swapped slvt_cap slvt_cells
+  set groups [lmap path_end $path_ends { path_instances $path_end }]
   set count 0
-  foreach path_end $path_ends {
-    foreach inst [path_instances $path_end] {
+  foreach group $groups {
+    foreach inst $group {
       set name [$inst getName]
       if {[dict exists $swapped $name]} {
         continue
@@ -118,13 +129,14 @@ proc swap_paths {path_ends} {
       if {$twin eq ""} {
         continue
       }
+      if {[slvt_share] >= $slvt_cap} {
+        puts "ECO SLVT share reached [format %.1f [expr {[slvt_share] * 100}]]%, swaps stop"
+        return -1
+      }
       dict set swapped $name [[$inst getMaster] getName]
       replace_cell [get_cells $name] $twin
+      incr slvt_cells
       incr count
-    }
-    if {[slvt_share] >= $slvt_cap} {
-      puts "ECO SLVT share reached [format %.1f [expr {[slvt_share] * 100}]]%, swaps stop"
-      return -1
     }
   }
   return $count
@@ -182,20 +194,26 @@ if {$level eq "veleta_lane"} {
 
 # HOLD GUARD
 # A faster cell can break hold on a path that it shares. Swaps on a path that misses hold at
-# either corner are undone, in rounds, until no swapped cell lies on such a path.
+# either corner by more than the worst miss before the stage are undone, in rounds, until no
+# swapped cell lies on such a path.
 set reverted 0
 for {set round 1} {$round <= 10} {incr round} {
   set count 0
+  set groups {}
   foreach corner {fast slow} {
     foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 5000 \
-        -endpoint_path_count 1 -slack_max 0] {
-      foreach inst [path_instances $path_end] {
-        set name [$inst getName]
-        if {[dict exists $swapped $name] && [dict get $swapped $name] ne ""} {
-          replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $swapped $name]] 0]
-          dict set swapped $name ""
-          incr count
-        }
+        -endpoint_path_count 1 -slack_max [expr {$hold_floor($corner) - 0.05}]] {
+      lappend groups [path_instances $path_end]
+    }
+  }
+  foreach group $groups {
+    foreach inst $group {
+      set name [$inst getName]
+      if {[dict exists $swapped $name] && [dict get $swapped $name] ne ""} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $swapped $name]] 0]
+        dict set swapped $name ""
+        incr slvt_cells -1
+        incr count
       }
     }
   }
@@ -204,20 +222,101 @@ for {set round 1} {$round <= 10} {incr round} {
     break
   }
 }
+# HOLD
+# A path that still misses hold at either corner is slowed by swapping its cells to their RVT twins,
+# the slowest flavour, which needs no routing either. Only cells that this stage did not swap up,
+# whose output keeps at least 60 ps of setup slack, and at most two on a path in each round are
+# swapped, nearest the endpoint first. A round that leaves setup at SS worse than it found it is
+# undone, and the rounds stop.
+proc rvt_twin {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base]} {
+    return ""
+  }
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+      return ""
+    }
+  }
+  if {[$inst isDoNotTouch] || [$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+    return ""
+  }
+  return [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_R] 0]
+}
+proc output_setup_slack {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return [get_property [get_pins [$inst getName]/[[$term getMTerm] getName]] slack_max]
+    }
+  }
+  return -1e9
+}
+set slowed [dict create]
+set hold_rounds 0
+for {set round 1} {$round <= 10} {incr round} {
+  set setup_start [slack_ps slow max]
+  set changed {}
+  set groups {}
+  foreach corner {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 5000 \
+        -endpoint_path_count 1 -slack_max 0] {
+      lappend groups [path_instances $path_end]
+    }
+  }
+  foreach group $groups {
+    set on_path 0
+    foreach inst $group {
+      if {$on_path >= 2} {
+        break
+      }
+      set name [$inst getName]
+      if {[dict exists $swapped $name] || [dict exists $slowed $name]} {
+        continue
+      }
+      set twin [rvt_twin $inst]
+      if {$twin eq "" || [output_setup_slack $inst] < 60} {
+        continue
+      }
+      dict set slowed $name [[$inst getMaster] getName]
+      if {[string match *_SL [[$inst getMaster] getName]]} {
+        incr slvt_cells -1
+      }
+      lappend changed $name
+      replace_cell [get_cells $name] $twin
+      incr on_path
+    }
+  }
+  if {![llength $changed]} {
+    break
+  }
+  if {[slack_ps slow max] < $setup_start - 0.05} {
+    foreach name $changed {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $slowed $name]] 0]
+      dict unset slowed $name
+    }
+    puts "ECO hold round $round undone: it took setup from [format %.1f $setup_start] ps to [format %.1f [slack_ps slow max]] ps"
+    break
+  }
+  incr hold_rounds
+  puts "ECO hold round $round: [llength $changed] cells swapped to RVT, [slack_text]"
+}
+
+lassign [slvt_count] cell_count slvt_cells
 set swaps 0
 dict for {name master} $swapped {
   if {$master ne ""} {
     incr swaps
   }
 }
-puts [format "ECO after: %d cells swapped to SLVT (%d undone for hold), SLVT %.2f%% of cells, %s" \
-  $swaps $reverted [expr {[slvt_share] * 100}] [slack_text]]
+puts [format "ECO after: %d cells swapped to SLVT (%d undone for hold), %d to RVT for hold, SLVT %.2f%% of cells, %s" \
+  $swaps $reverted [dict size $slowed] [expr {[slvt_share] * 100}] [slack_text]]
 if {[llength $b0_figures]} {
   puts "ECO B0 margin [dict get $b0_figures b0_margin_ps] ps, from [dict get $b0_figures b0_margin_before_ps] ps"
 }
 
 write_timing_reports 5_3_eco {slow fast}
 write_json $build/5_3_eco.json [concat [list level $level swapped_cells $swaps hold_reverted $reverted \
+  slowed_cells [dict size $slowed] \
   slvt_share [format %.4f [slvt_share]] \
   setup_before_ns [format %.4f [expr {$setup_before / 1000.0}]] \
   hold_before_ns [format %.4f [expr {$hold_before / 1000.0}]]] $b0_figures \

@@ -207,6 +207,14 @@ Results
      - not run
      - not routed
      - 5,332
+   * - ``lane_vt_eco`` lane ECO by SLVT swap on ``make_signoff``, sign-off ``signoff_lane5``
+     - GDS, 510 cells swapped, no routing change
+     - -0.013 (sign-off)
+     - -0.36
+     - +1.9 ps at FF
+     - 0
+     - 479 (sign-off)
+     - 5,332
 
 Sizes
 -----

@@ -40,7 +40,7 @@ veleta_lane,exceptions,4
 veleta_lane,hold_slack_ns,0.00191
 veleta_lane,period_ns,0.943
 veleta_lane,power_mw,42.5698
-veleta_lane,setup_slack_ns,-0.050172
+veleta_lane,setup_slack_ns,-0.013388
 veleta_lane,synth_cells,28213
 veleta_lane,timed_endpoints,27368
 veleta_lane,wire_length_um,276316

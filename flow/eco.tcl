@@ -9,6 +9,10 @@ source $project/flow/figures.tcl
 # An earlier form of this stage repaired with buffers and sizing and routed the touched nets again;
 # its detailed route worked through the whole lane and stopped on a pin without an access point
 # (DRT-1231, run lane_eco), so it never reached the final stage.
+# A hold phase that swapped cells on paths missing hold to RVT was tried and taken out again: on the
+# routed top of make_signoff it left the worst hold unchanged, and on the top of run top_cfg_grid its
+# one round read -701.9 ps of setup in the stage's incremental timing (-228.5 ps before it) and
+# was undone, with the reading unchanged after the undo.
 
 read_db $build/5_2_route.odb
 read_timing_views {slow fast}
@@ -222,85 +226,6 @@ for {set round 1} {$round <= 10} {incr round} {
     break
   }
 }
-# HOLD
-# A path that still misses hold at either corner is slowed by swapping its cells to their RVT twins,
-# the slowest flavour, which needs no routing either. Only cells that this stage did not swap up,
-# whose output keeps at least 60 ps of setup slack, and at most two on a path in each round are
-# swapped, nearest the endpoint first. A round that leaves setup at SS worse than it found it is
-# undone, and the rounds stop.
-proc rvt_twin {inst} {
-  set master [$inst getMaster]
-  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base]} {
-    return ""
-  }
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
-      return ""
-    }
-  }
-  if {[$inst isDoNotTouch] || [$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
-    return ""
-  }
-  return [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_R] 0]
-}
-proc output_setup_slack {inst} {
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal]} {
-      return [get_property [get_pins [$inst getName]/[[$term getMTerm] getName]] slack_max]
-    }
-  }
-  return -1e9
-}
-set slowed [dict create]
-set hold_rounds 0
-for {set round 1} {$round <= 10} {incr round} {
-  set setup_start [slack_ps slow max]
-  set changed {}
-  set groups {}
-  foreach corner {fast slow} {
-    foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 5000 \
-        -endpoint_path_count 1 -slack_max 0] {
-      lappend groups [path_instances $path_end]
-    }
-  }
-  foreach group $groups {
-    set on_path 0
-    foreach inst $group {
-      if {$on_path >= 2} {
-        break
-      }
-      set name [$inst getName]
-      if {[dict exists $swapped $name] || [dict exists $slowed $name]} {
-        continue
-      }
-      set twin [rvt_twin $inst]
-      if {$twin eq "" || [output_setup_slack $inst] < 60} {
-        continue
-      }
-      dict set slowed $name [[$inst getMaster] getName]
-      if {[string match *_SL [[$inst getMaster] getName]]} {
-        incr slvt_cells -1
-      }
-      lappend changed $name
-      replace_cell [get_cells $name] $twin
-      incr on_path
-    }
-  }
-  if {![llength $changed]} {
-    break
-  }
-  if {[slack_ps slow max] < $setup_start - 0.05} {
-    foreach name $changed {
-      replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $slowed $name]] 0]
-      dict unset slowed $name
-    }
-    puts "ECO hold round $round undone: it took setup from [format %.1f $setup_start] ps to [format %.1f [slack_ps slow max]] ps"
-    break
-  }
-  incr hold_rounds
-  puts "ECO hold round $round: [llength $changed] cells swapped to RVT, [slack_text]"
-}
-
 lassign [slvt_count] cell_count slvt_cells
 set swaps 0
 dict for {name master} $swapped {
@@ -308,15 +233,14 @@ dict for {name master} $swapped {
     incr swaps
   }
 }
-puts [format "ECO after: %d cells swapped to SLVT (%d undone for hold), %d to RVT for hold, SLVT %.2f%% of cells, %s" \
-  $swaps $reverted [dict size $slowed] [expr {[slvt_share] * 100}] [slack_text]]
+puts [format "ECO after: %d cells swapped to SLVT (%d undone for hold), SLVT %.2f%% of cells, %s" \
+  $swaps $reverted [expr {[slvt_share] * 100}] [slack_text]]
 if {[llength $b0_figures]} {
   puts "ECO B0 margin [dict get $b0_figures b0_margin_ps] ps, from [dict get $b0_figures b0_margin_before_ps] ps"
 }
 
 write_timing_reports 5_3_eco {slow fast}
 write_json $build/5_3_eco.json [concat [list level $level swapped_cells $swaps hold_reverted $reverted \
-  slowed_cells [dict size $slowed] \
   slvt_share [format %.4f [slvt_share]] \
   setup_before_ns [format %.4f [expr {$setup_before / 1000.0}]] \
   hold_before_ns [format %.4f [expr {$hold_before / 1000.0}]]] $b0_figures \

@@ -207,7 +207,7 @@ Results
      - not run
      - not routed
      - 5,332
-   * - ``lane_vt_eco`` lane ECO by SLVT swap on ``make_signoff``, sign-off ``signoff_lane5``
+   * - ``lane_vt_eco`` lane ECO by SLVT swap on ``make_signoff``, sign-off ``signoff_lane5`` and ``signoff_lane6``
      - GDS, 510 cells swapped, no routing change
      - -0.013 (sign-off)
      - -0.36
@@ -215,6 +215,14 @@ Results
      - 0
      - 479 (sign-off)
      - 5,332
+   * - ``top_cfg_grid`` top with the ``cfg_clk`` tree, the denser grid, six router passes and the ECO stage, sign-off ``signoff_top3``
+     - GDS, six router passes, 6,962 cells swapped
+     - -0.228 (sign-off)
+     - -59.23
+     - -79.0 ps at SS, -47.5 ps at FF
+     - 1,971
+     - 1,463 (router)
+     - 12,208
 
 Sizes
 -----

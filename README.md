@@ -10,28 +10,29 @@ into output offsets, returns them on the row links, and writes the strings
 through a 256-bit AXI4 write master; page fills use a 256-bit AXI4 read
 master. The lane holds four SRAMs and the top eight.
 
-<img src="runs/veleta_routed.png" alt="routed top (run make_signoff)" width="420">
+<img src="runs/veleta_routed.png" alt="routed top (run top_cfg_grid)" width="420">
 
 **Status: not signed off. RTL frozen at commit `385ca9e`** (run
 `rtl_freeze`). Full RTL, bench, models, constraints and our own flow at both
 levels. Run `make_signoff` built both levels from a clean checkout of commit
-`116e6fe` to GDS and signed each off (`runs/make_signoff.rst`):
+`116e6fe` to GDS (`runs/make_signoff.rst`). Since then the lane went through
+the new ECO stage (run `lane_vt_eco`, `runs/lane_eco.rst`) and the top was
+built again from its floorplan (run `top_cfg_grid`, `runs/top_cfg_grid.rst`):
 
-- The lane (sign-off run `signoff_lane4`) misses setup by 50.2 ps and meets
-  hold. Function, equivalence, structure, crossings, constraints, DRC in the
-  deck's windows, power, coverage and mutants pass. Routing (479 router
-  violations after five passes), LVS (40 shorts), IR drop (0.645%), clock
-  slew (78.4 ps at TT) and 22 slew pins stay open in `signoff/pending`. The
-  run ended SIGNOFF FAIL on a pending row that could be removed (DRC) and on
-  its recorded setup figure; both are renewed.
-- The top (sign-off run `signoff_top2`) ends SIGNOFF FAIL. The lane's pins
-  now come from a committed table, so its nets meet the lane's pins: the
-  parasitics and macros checks pass, where 2,616 nets were open before. It
-  misses setup by 516 ps and hold by 411 ps, its router left 33,022
-  violations after its initial pass over a global route with 1,629 overflow, and its
-  IR drop is 9.92%. The hold and clock misses come from one `cfg_clk` gate
-  copy that got no clock tree; a denser top grid for the IR drop (run
-  `top_ir`) is committed but not yet built through.
+- The lane (sign-off run `signoff_lane6`) ends SIGNOFF OPEN: 22 checks pass,
+  among them function, equivalence, structure, crossings, constraints, DRC in
+  the deck's windows, power, coverage, mutants and the recorded figures.
+  Setup misses by 13.4 ps on an input path whose cells are all SLVT already
+  (-50.2 ps before the ECO stage); hold is met. Routing (479 violations), LVS
+  (40 shorts), IR drop (0.645%), clock slew (78.4 ps at TT) and 22 slew pins
+  stay open in `signoff/pending`.
+- The top (sign-off run `signoff_top3`) ends SIGNOFF FAIL only on a pending
+  row that can now go (`veleta:ir`: its IR drop passes). Its `cfg_clk` registers
+  now have a clock tree, its router made six passes (1,463 violations left,
+  from 33,022 after one pass), and the denser grid is built. Setup misses by
+  228.5 ps (from 516.2 ps) and hold by 79.0 ps at SS (from 411.0 ps);
+  LVS finds 126 shorts (from 2,228), and the IR drop, 1.55% on VDD and 2.03%
+  on VSS, passes the top's 2.5% (9.92% before).
 
 The partial runs that CI makes (lock, design, bench and mutants at both
 levels, and `--early` on the lane's placed database and the top's netlist)
@@ -41,19 +42,19 @@ pass. Bench figures come from the head.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane -50.2 ps extracted (240 of 13,319 endpoints); top -516.2 ps extracted after one router pass; estimates (typical-only SRAM views, lane views) | `runs/make_signoff.rst` (sign-off runs `signoff_lane4`, `signoff_top2`) |
-| hold at SS and FF | slack >= 0 | lane +1.9 ps at FF, met; top -411.0 ps at SS in the `cfg_clk` registers | `runs/make_signoff.rst` |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane -13.4 ps (68 of 13,319 endpoints, an input path); top -228.5 ps (1,226 of 28,986 endpoints); estimates (typical-only SRAM views, lane views) | sign-off runs `signoff_lane6` (`runs/lane_eco.rst`) and `signoff_top3` (`runs/top_cfg_grid.rst`) |
+| hold at SS and FF | slack >= 0 | lane +1.9 ps at FF, met; top -79.0 ps at SS (285 endpoints), -47.5 ps at FF | `signoff_lane6`, `signoff_top3` |
 | rows per cycle on hits | >= 8 | 8.000 | bench run `workload` |
 | string bytes per cycle | >= 32 | 32.000 | bench run `bytes` |
 | latency, row ID to first byte on a hit | <= 13 cycles | 13 | bench run `bytes` |
-| probe-path slack kept for B0 change (a) | >= 120 ps | 48.9 ps extracted from the probe registers to the classify register, 177.1 ps from the filter regfiles | `runs/make_signoff.rst` |
-| SLVT share | <= 32% of cells | lane 9.76% at placement, top 11.15% at placement | `runs/make_signoff.rst` |
+| probe-path slack kept for B0 change (a) | >= 120 ps | 170.3 ps from the probe registers and filter regfiles to the classify registers, in the lane's ECO stage, and 170.3 ps in each of the four lane copies in `make check-flat-timing` on `signoff_lane6` and `signoff_top3` | `runs/lane_eco.rst`, `runs/top_cfg_grid.rst` |
+| SLVT share | <= 32% of cells | lane 14.47% and top 21.47% after the ECO stage | `runs/lane_eco.rst`, `runs/top_cfg_grid.rst` |
 | lane starting utilization | 54% | 53.79% at the floorplan, 65.8% routed | `runs/make_signoff.rst` |
-| channels between partitions | <= 12 um | 9.98 um | `scripts/check_floorplan.py` on the top's final database of run `make_signoff` |
+| channels between partitions | <= 12 um | 9.98 um | `scripts/check_floorplan.py` on the top's final database of run `top_cfg_grid` |
 | top aspect | near 1.3:1 | 1.301 (362.448 x 278.640 um) | `runs/make_signoff.rst` |
 | monitor keep-out | 25 x 25 um, no cells, no routing below M7 | placement and M1 to M6 routing blockages placed | `scripts/check_floorplan.py` |
-| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.645% on VSS; top 9.92% on VSS, 7.82% on VDD | `runs/make_signoff.rst` |
-| spares | >= 2% of cell area, 25 um to each type | lane 2.36% on its final database, farthest cell 17.0 um; top 2.33%, farthest cell 24.7 um | `scripts/check_floorplan.py` on the final databases of run `make_signoff` |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.645% on VSS, over its 0.5%; top 1.55% on VDD and 2.03% on VSS, within its 2.5%; together 2.00% on VDD and 2.67% on VSS, under 3% (`make check-ir-split` passes) | `signoff_lane6`, `signoff_top3` |
+| spares | >= 2% of cell area, 25 um to each type | lane 2.36% on its final database, farthest cell 17.0 um; top 2.32%, farthest cell 24.8 um | `scripts/check_floorplan.py` on the final databases of runs `lane_vt_eco` and `top_cfg_grid` |
 | lane size | about 27,000 cells | 26,147 logic cells in sign-off's count (28,513 synthesized) at PENDING_DEPTH 21 | `runs/make_signoff.rst` |
 | top's own size | about 18,000 cells | 55,649 synthesized, three times the estimate | `runs/make_signoff.rst` |
 
@@ -66,9 +67,9 @@ The test command, which CI runs, is
 It runs `signoff run` with the lock, design, bench and mutants checks at both
 levels, the lane's flow through global placement with its checks,
 `signoff run --early` on both levels, and `scripts/check_floorplan.py` with
-its planted failure. A clean CI run of commit `d4112e5` took 1,199 s (20
-minutes) on this machine, beside the top's sign-off run, mostly in the two
-mutant runs. Other targets:
+its planted failure. A clean CI run of commit `0496bc8` took 1,266 s (21
+minutes) on this machine, beside the top's router, mostly in the two mutant
+runs. Other targets:
 
 | target | what it does |
 |---|---|
@@ -81,7 +82,8 @@ mutant runs. Other targets:
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `make pictures` | layout pictures into `runs/` (the routed ones need ImageMagick's `convert`) |
 | `make check-scan`, `make check-x-reset` | scan shift through every chain; four-state reset simulation |
-| `make check-flat-timing`, `make check-ir-split` | flat timing over both levels and the IR-drop sum, from full sign-off runs |
+| `make check-flat-timing`, `make check-ir-split` | flat timing over both levels, with the B0 probe-path margin in each lane copy, and the IR-drop sum, from full sign-off runs |
+| `make lane-eco`, `make top-eco` | the ECO stage alone: SLVT swaps on the failing paths of the routed database (no routing change), which the final stage then reads |
 
 `build/` is the build folder; make it a link to a cache folder by hand if you
 want. Every stage is redone when the content of one of its inputs changes.
@@ -112,39 +114,47 @@ with pytest, rumur for `make model`, and ImageMagick for the routed pictures.
 
 The full list, each item with its figure, is `signoff/pending`. In short:
 
-- Not done yet: a clean route at either level, a working ECO stage and the
-  B0 ECO. The lane's ECO stage (`make lane-eco`, run `lane_eco`) repairs
-  the extracted lane from -50.2 to -1.8 ps, but its detailed route stopped on
-  a pin without an access point (DRT-1231), so the final stage still reads
-  the routed database.
-- Lane: setup misses by 50.2 ps from `u_classify.write_null` (behind the
-  classify clock gate) to `u_classify.class_insert_way`; the code-bank path
-  of the freeze runs now misses by 17.9 ps.
-- Lane: the probe path keeps 48.9 ps for B0 change (a), under the 120 ps
-  required.
+- Not done yet: a clean route at either level and the B0 ECO. The ECO stage
+  now swaps cells to their SLVT twins on the routed database, which needs no
+  routing (`flow/eco.tcl`); the earlier form, which rerouted the repaired
+  nets, stopped on a pin without an access point (DRT-1231).
+- Lane: setup misses by 13.4 ps on 68 endpoints, from the input port
+  `row_valid` to `u_intake.skid_id`. Every cell on that path is already SLVT;
+  the ECO stage's own timing had read +1.8 ps, but sign-off takes the port
+  budget from a register clocked 47 ps after the capture register.
 - Lane: IR drop is 0.645% on VSS at an SRAM clock buffer, over the lane's
   0.5%. Clock slew is 78.4 ps at TT on nine pins, over 60 ps, and 22 pins
-  exceed the 320 ps data slew limit.
+  exceed the 320 ps data slew limit. These need the lane's grid and tree
+  changed, and so a new lane route (2 h 52 min on 6 threads in
+  `make_signoff`).
 - Lane: the router left 678 violations after its initial pass and four
-  repair passes (2 h 52 min on 6 threads), hence the LVS shorts.
+  repair passes, hence the LVS shorts.
 - Lane: mutants reach 90.0% with the bench run `evictions`. One survivor
   (`!clear_way` for one filter set) needs a sweep that the bench does not
   make yet; two are believed unreachable (`u_intake.closed`'s reset term,
   the `out_valid` term of `idle`).
-- Top: one copy of the `cfg_clk` clock gate (the original instance, about 30
-  registers) got no clock tree: the tree builder listed only the three split
-  copies. Its registers see 913 ps of clock slew at SS, and the `cfg_clk`
-  hold (-411 ps) and port skew misses come from it.
-- Top: the worst setup paths start at data cache tail registers on gated
-  branches clocked up to 170 ps after the capture flops, and go through weak
-  flops driving long wires into the output stages. Global routing left
-  1,629 overflow in the spine's centre over the data banks, and the router's
-  initial pass 33,022 violations.
-- Top: IR drop is 9.92% on VSS at `u_lane1` on the grid that was built. Run
-  `top_ir` found no missing connection: the drop is spread over V5 and the
-  lane's M5 pins, M6, M7 and a thin M8/M9 mesh. Its denser grid is committed
-  and reads 2.13% in OpenROAD's own analysis, but has not been routed or
-  signed off.
+- Top: setup misses by 228.5 ps from `u_cache.u_bank2.read_pointer` to the
+  output stage's `request_row`, after the ECO stage swapped 6,962 cells.
+  Global routing leaves 1,971 overflow on M4 and M6 in the bank channels and
+  over the banks, and the routes round it make long nets (672 slew pins at
+  SS). A partial placement blockage over the bank area stalled the
+  legalizer and was not kept; the logic still packs around the banks while
+  the spine's north half stays nearly empty.
+- Top: hold misses by 79.0 ps at SS (285 endpoints, the worst from a data
+  bank's output into a data cache tail register) and by 47.5 ps at FF (226
+  endpoints). The worst path at FF ends on a tail register whose gated clock
+  leaf net was routed long: 58.6 ps of wire delay and 176 ps of slew at its
+  clock pin, so it is clocked late. The top's flow has no hold repair after
+  the tree.
+- Top: sign-off counts 1,505 router violations (30,466 before), 283 DRC
+  markers in its 208 windows and 126 LVS shorts; 1,499 of the router
+  violations lie over and between the banks. Port skew on `clk` is 112.9 ps (limit 47.2 ps), and clock
+  slew 190.1 ps at TT on 67 pins, on gated leaves of the data cache tail
+  registers.
+- Top: the denser grid (run `top_ir`) brought the top's IR drop from 9.92% to
+  2.03%, but its M9 straps are 10 um wide where the deck allows 2 um
+  (M9.W.5, 24 markers in the DRC windows). The next grid must split each M9
+  strap into straps of at most 2 um.
 - Top: hold into `cfg_clk` is left to sign-off in the flow, because with
   both corners loaded OpenSTA times `cfg_clk` at FF with the slow corner's
   delays up to its gate (`VELETA_TWO_CORNERS` in
@@ -156,9 +166,9 @@ The full list, each item with its figure, is `signoff/pending`. In short:
 - The two lane registers that differed from the synthesized netlist in the
   first full run now match; the cause of that difference was not found.
 - Coverage is 100% of lines and branches at both levels. The scan shift
-  check (`make check-scan`) passes on both final netlists of run
-  `make_signoff` (4 lane chains with 6,378 flops, 8 top chains through the
-  lanes with 38,523), and `make check-x-reset` on the frozen RTL. The
+  check (`make check-scan`) passes on both final netlists of runs
+  `lane_vt_eco` and `top_cfg_grid` (4 lane chains with 6,378 flops, 8 top
+  chains through the lanes with 38,523), and `make check-x-reset` on the frozen RTL. The
   SDC sets no clock-path slew limit, so sign-off's own clock-slew check is the
   only one due; the lane misses it.
 - The data cache is four identical 4 KB copies, so that four first-row reads

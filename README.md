@@ -114,7 +114,9 @@ with pytest, rumur for `make model`, and ImageMagick for the routed pictures.
 
 The full list, each item with its figure, is `signoff/pending`. In short:
 
-- Not done yet: a clean route at either level and the B0 ECO. The ECO stage
+- Not done yet: a clean route at either level, the B0 ECO, and a run of
+  `make signoff` from a clean checkout to its end in one go (the results
+  above were built stage by stage in one build folder). The ECO stage
   now swaps cells to their SLVT twins on the routed database, which needs no
   routing (`flow/eco.tcl`); the earlier form, which rerouted the repaired
   nets, stopped on a pin without an access point (DRT-1231).

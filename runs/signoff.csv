@@ -14,11 +14,11 @@ veleta,core_area_um2,98241.7
 veleta,die_area_um2,100993
 veleta,excepted_endpoints,16
 veleta,exceptions,8
-veleta,hold_slack_ns,-0.411025
+veleta,hold_slack_ns,-0.079005
 veleta,max_delays_ns,0.943
 veleta,period_ns,0.943
 veleta,power_mw,261.787
-veleta,setup_slack_ns,-0.516202
+veleta,setup_slack_ns,-0.228477
 veleta,synth_cells,55637
 veleta,timed_endpoints,59340
 veleta,wire_length_um,1.22531e+06

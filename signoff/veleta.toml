@@ -94,39 +94,97 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "the same synchronizers in shift mode, which stay out of the scan chains"
 
-# Bumps on a 50 um grid, VDD and VSS alternating, each as three points on the M9 strap of its net
-# under its 16 um pad. flow/veleta/pdn.tcl writes these points for the current die to
-# build/veleta/power_sources.toml.
+# Bumps on a 50 um grid, VDD and VSS alternating, each as three points on every M9 strap of its net
+# whose centre lies under its 16 um pad (two or three straps at the 6 um pitch). Generated:
+# flow/veleta/pdn.tcl writes these points for the current die to build/veleta/power_sources.toml,
+# from which they are copied here.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 19.660, 19.000], ["M9", 19.660, 25.000], ["M9", 19.660, 31.000], ["M9", 19.660, 119.000],
-  ["M9", 19.660, 125.000], ["M9", 19.660, 131.000], ["M9", 19.660, 219.000], ["M9", 19.660, 225.000],
-  ["M9", 19.660, 231.000], ["M9", 69.660, 69.000], ["M9", 69.660, 75.000], ["M9", 69.660, 81.000],
-  ["M9", 69.660, 169.000], ["M9", 69.660, 175.000], ["M9", 69.660, 181.000], ["M9", 119.660, 19.000],
-  ["M9", 119.660, 25.000], ["M9", 119.660, 31.000], ["M9", 119.660, 119.000], ["M9", 119.660, 125.000],
-  ["M9", 119.660, 131.000], ["M9", 119.660, 219.000], ["M9", 119.660, 225.000], ["M9", 119.660, 231.000],
-  ["M9", 169.660, 69.000], ["M9", 169.660, 75.000], ["M9", 169.660, 81.000], ["M9", 169.660, 169.000],
-  ["M9", 169.660, 175.000], ["M9", 169.660, 181.000], ["M9", 219.660, 19.000], ["M9", 219.660, 25.000],
-  ["M9", 219.660, 31.000], ["M9", 219.660, 119.000], ["M9", 219.660, 125.000], ["M9", 219.660, 131.000],
-  ["M9", 219.660, 219.000], ["M9", 219.660, 225.000], ["M9", 219.660, 231.000], ["M9", 269.660, 69.000],
-  ["M9", 269.660, 75.000], ["M9", 269.660, 81.000], ["M9", 269.660, 169.000], ["M9", 269.660, 175.000],
-  ["M9", 269.660, 181.000], ["M9", 319.660, 19.000], ["M9", 319.660, 25.000], ["M9", 319.660, 31.000],
-  ["M9", 319.660, 119.000], ["M9", 319.660, 125.000], ["M9", 319.660, 131.000], ["M9", 319.660, 219.000],
-  ["M9", 319.660, 225.000], ["M9", 319.660, 231.000],
+  ["M9", 18.160, 19.000], ["M9", 18.160, 25.000], ["M9", 18.160, 31.000], ["M9", 24.160, 19.000],
+  ["M9", 24.160, 25.000], ["M9", 24.160, 31.000], ["M9", 30.160, 19.000], ["M9", 30.160, 25.000],
+  ["M9", 30.160, 31.000], ["M9", 18.160, 119.000], ["M9", 18.160, 125.000], ["M9", 18.160, 131.000],
+  ["M9", 24.160, 119.000], ["M9", 24.160, 125.000], ["M9", 24.160, 131.000], ["M9", 30.160, 119.000],
+  ["M9", 30.160, 125.000], ["M9", 30.160, 131.000], ["M9", 18.160, 219.000], ["M9", 18.160, 225.000],
+  ["M9", 18.160, 231.000], ["M9", 24.160, 219.000], ["M9", 24.160, 225.000], ["M9", 24.160, 231.000],
+  ["M9", 30.160, 219.000], ["M9", 30.160, 225.000], ["M9", 30.160, 231.000], ["M9", 72.160, 69.000],
+  ["M9", 72.160, 75.000], ["M9", 72.160, 81.000], ["M9", 78.160, 69.000], ["M9", 78.160, 75.000],
+  ["M9", 78.160, 81.000], ["M9", 72.160, 169.000], ["M9", 72.160, 175.000], ["M9", 72.160, 181.000],
+  ["M9", 78.160, 169.000], ["M9", 78.160, 175.000], ["M9", 78.160, 181.000], ["M9", 72.160, 269.000],
+  ["M9", 72.160, 275.000], ["M9", 72.160, 275.489], ["M9", 78.160, 269.000], ["M9", 78.160, 275.000],
+  ["M9", 78.160, 275.489], ["M9", 120.160, 19.000], ["M9", 120.160, 25.000], ["M9", 120.160, 31.000],
+  ["M9", 126.160, 19.000], ["M9", 126.160, 25.000], ["M9", 126.160, 31.000], ["M9", 132.160, 19.000],
+  ["M9", 132.160, 25.000], ["M9", 132.160, 31.000], ["M9", 120.160, 119.000], ["M9", 120.160, 125.000],
+  ["M9", 120.160, 131.000], ["M9", 126.160, 119.000], ["M9", 126.160, 125.000], ["M9", 126.160, 131.000],
+  ["M9", 132.160, 119.000], ["M9", 132.160, 125.000], ["M9", 132.160, 131.000], ["M9", 120.160, 219.000],
+  ["M9", 120.160, 225.000], ["M9", 120.160, 231.000], ["M9", 126.160, 219.000], ["M9", 126.160, 225.000],
+  ["M9", 126.160, 231.000], ["M9", 132.160, 219.000], ["M9", 132.160, 225.000], ["M9", 132.160, 231.000],
+  ["M9", 168.160, 69.000], ["M9", 168.160, 75.000], ["M9", 168.160, 81.000], ["M9", 174.160, 69.000],
+  ["M9", 174.160, 75.000], ["M9", 174.160, 81.000], ["M9", 180.160, 69.000], ["M9", 180.160, 75.000],
+  ["M9", 180.160, 81.000], ["M9", 168.160, 169.000], ["M9", 168.160, 175.000], ["M9", 168.160, 181.000],
+  ["M9", 174.160, 169.000], ["M9", 174.160, 175.000], ["M9", 174.160, 181.000], ["M9", 180.160, 169.000],
+  ["M9", 180.160, 175.000], ["M9", 180.160, 181.000], ["M9", 168.160, 269.000], ["M9", 168.160, 275.000],
+  ["M9", 168.160, 275.489], ["M9", 174.160, 269.000], ["M9", 174.160, 275.000], ["M9", 174.160, 275.489],
+  ["M9", 180.160, 269.000], ["M9", 180.160, 275.000], ["M9", 180.160, 275.489], ["M9", 222.160, 19.000],
+  ["M9", 222.160, 25.000], ["M9", 222.160, 31.000], ["M9", 228.160, 19.000], ["M9", 228.160, 25.000],
+  ["M9", 228.160, 31.000], ["M9", 222.160, 119.000], ["M9", 222.160, 125.000], ["M9", 222.160, 131.000],
+  ["M9", 228.160, 119.000], ["M9", 228.160, 125.000], ["M9", 228.160, 131.000], ["M9", 222.160, 219.000],
+  ["M9", 222.160, 225.000], ["M9", 222.160, 231.000], ["M9", 228.160, 219.000], ["M9", 228.160, 225.000],
+  ["M9", 228.160, 231.000], ["M9", 270.160, 69.000], ["M9", 270.160, 75.000], ["M9", 270.160, 81.000],
+  ["M9", 276.160, 69.000], ["M9", 276.160, 75.000], ["M9", 276.160, 81.000], ["M9", 282.160, 69.000],
+  ["M9", 282.160, 75.000], ["M9", 282.160, 81.000], ["M9", 270.160, 169.000], ["M9", 270.160, 175.000],
+  ["M9", 270.160, 181.000], ["M9", 276.160, 169.000], ["M9", 276.160, 175.000], ["M9", 276.160, 181.000],
+  ["M9", 282.160, 169.000], ["M9", 282.160, 175.000], ["M9", 282.160, 181.000], ["M9", 270.160, 269.000],
+  ["M9", 270.160, 275.000], ["M9", 270.160, 275.489], ["M9", 276.160, 269.000], ["M9", 276.160, 275.000],
+  ["M9", 276.160, 275.489], ["M9", 282.160, 269.000], ["M9", 282.160, 275.000], ["M9", 282.160, 275.489],
+  ["M9", 318.160, 19.000], ["M9", 318.160, 25.000], ["M9", 318.160, 31.000], ["M9", 324.160, 19.000],
+  ["M9", 324.160, 25.000], ["M9", 324.160, 31.000], ["M9", 330.160, 19.000], ["M9", 330.160, 25.000],
+  ["M9", 330.160, 31.000], ["M9", 318.160, 119.000], ["M9", 318.160, 125.000], ["M9", 318.160, 131.000],
+  ["M9", 324.160, 119.000], ["M9", 324.160, 125.000], ["M9", 324.160, 131.000], ["M9", 330.160, 119.000],
+  ["M9", 330.160, 125.000], ["M9", 330.160, 131.000], ["M9", 318.160, 219.000], ["M9", 318.160, 225.000],
+  ["M9", 318.160, 231.000], ["M9", 324.160, 219.000], ["M9", 324.160, 225.000], ["M9", 324.160, 231.000],
+  ["M9", 330.160, 219.000], ["M9", 330.160, 225.000], ["M9", 330.160, 231.000]
 ]
 sources.VSS = [
-  ["M9", 32.160, 69.000], ["M9", 32.160, 75.000], ["M9", 32.160, 81.000], ["M9", 32.160, 169.000],
-  ["M9", 32.160, 175.000], ["M9", 32.160, 181.000], ["M9", 82.160, 19.000], ["M9", 82.160, 25.000],
-  ["M9", 82.160, 31.000], ["M9", 82.160, 119.000], ["M9", 82.160, 125.000], ["M9", 82.160, 131.000],
-  ["M9", 82.160, 219.000], ["M9", 82.160, 225.000], ["M9", 82.160, 231.000], ["M9", 132.160, 69.000],
-  ["M9", 132.160, 75.000], ["M9", 132.160, 81.000], ["M9", 132.160, 169.000], ["M9", 132.160, 175.000],
-  ["M9", 132.160, 181.000], ["M9", 182.160, 19.000], ["M9", 182.160, 25.000], ["M9", 182.160, 31.000],
-  ["M9", 182.160, 119.000], ["M9", 182.160, 125.000], ["M9", 182.160, 131.000], ["M9", 182.160, 219.000],
-  ["M9", 182.160, 225.000], ["M9", 182.160, 231.000], ["M9", 232.160, 69.000], ["M9", 232.160, 75.000],
-  ["M9", 232.160, 81.000], ["M9", 232.160, 169.000], ["M9", 232.160, 175.000], ["M9", 232.160, 181.000],
-  ["M9", 282.160, 19.000], ["M9", 282.160, 25.000], ["M9", 282.160, 31.000], ["M9", 282.160, 119.000],
-  ["M9", 282.160, 125.000], ["M9", 282.160, 131.000], ["M9", 282.160, 219.000], ["M9", 282.160, 225.000],
-  ["M9", 282.160, 231.000], ["M9", 332.160, 69.000], ["M9", 332.160, 75.000], ["M9", 332.160, 81.000],
-  ["M9", 332.160, 169.000], ["M9", 332.160, 175.000], ["M9", 332.160, 181.000],
+  ["M9", 21.160, 69.000], ["M9", 21.160, 75.000], ["M9", 21.160, 81.000], ["M9", 27.160, 69.000],
+  ["M9", 27.160, 75.000], ["M9", 27.160, 81.000], ["M9", 21.160, 169.000], ["M9", 21.160, 175.000],
+  ["M9", 21.160, 181.000], ["M9", 27.160, 169.000], ["M9", 27.160, 175.000], ["M9", 27.160, 181.000],
+  ["M9", 21.160, 269.000], ["M9", 21.160, 275.000], ["M9", 21.160, 275.489], ["M9", 27.160, 269.000],
+  ["M9", 27.160, 275.000], ["M9", 27.160, 275.489], ["M9", 69.160, 19.000], ["M9", 69.160, 25.000],
+  ["M9", 69.160, 31.000], ["M9", 75.160, 19.000], ["M9", 75.160, 25.000], ["M9", 75.160, 31.000],
+  ["M9", 81.160, 19.000], ["M9", 81.160, 25.000], ["M9", 81.160, 31.000], ["M9", 69.160, 119.000],
+  ["M9", 69.160, 125.000], ["M9", 69.160, 131.000], ["M9", 75.160, 119.000], ["M9", 75.160, 125.000],
+  ["M9", 75.160, 131.000], ["M9", 81.160, 119.000], ["M9", 81.160, 125.000], ["M9", 81.160, 131.000],
+  ["M9", 69.160, 219.000], ["M9", 69.160, 225.000], ["M9", 69.160, 231.000], ["M9", 75.160, 219.000],
+  ["M9", 75.160, 225.000], ["M9", 75.160, 231.000], ["M9", 81.160, 219.000], ["M9", 81.160, 225.000],
+  ["M9", 81.160, 231.000], ["M9", 117.160, 69.000], ["M9", 117.160, 75.000], ["M9", 117.160, 81.000],
+  ["M9", 123.160, 69.000], ["M9", 123.160, 75.000], ["M9", 123.160, 81.000], ["M9", 129.160, 69.000],
+  ["M9", 129.160, 75.000], ["M9", 129.160, 81.000], ["M9", 117.160, 169.000], ["M9", 117.160, 175.000],
+  ["M9", 117.160, 181.000], ["M9", 123.160, 169.000], ["M9", 123.160, 175.000], ["M9", 123.160, 181.000],
+  ["M9", 129.160, 169.000], ["M9", 129.160, 175.000], ["M9", 129.160, 181.000], ["M9", 117.160, 269.000],
+  ["M9", 117.160, 275.000], ["M9", 117.160, 275.489], ["M9", 123.160, 269.000], ["M9", 123.160, 275.000],
+  ["M9", 123.160, 275.489], ["M9", 129.160, 269.000], ["M9", 129.160, 275.000], ["M9", 129.160, 275.489],
+  ["M9", 171.160, 19.000], ["M9", 171.160, 25.000], ["M9", 171.160, 31.000], ["M9", 177.160, 19.000],
+  ["M9", 177.160, 25.000], ["M9", 177.160, 31.000], ["M9", 171.160, 119.000], ["M9", 171.160, 125.000],
+  ["M9", 171.160, 131.000], ["M9", 177.160, 119.000], ["M9", 177.160, 125.000], ["M9", 177.160, 131.000],
+  ["M9", 171.160, 219.000], ["M9", 171.160, 225.000], ["M9", 171.160, 231.000], ["M9", 177.160, 219.000],
+  ["M9", 177.160, 225.000], ["M9", 177.160, 231.000], ["M9", 219.160, 69.000], ["M9", 219.160, 75.000],
+  ["M9", 219.160, 81.000], ["M9", 225.160, 69.000], ["M9", 225.160, 75.000], ["M9", 225.160, 81.000],
+  ["M9", 231.160, 69.000], ["M9", 231.160, 75.000], ["M9", 231.160, 81.000], ["M9", 219.160, 169.000],
+  ["M9", 219.160, 175.000], ["M9", 219.160, 181.000], ["M9", 225.160, 169.000], ["M9", 225.160, 175.000],
+  ["M9", 225.160, 181.000], ["M9", 231.160, 169.000], ["M9", 231.160, 175.000], ["M9", 231.160, 181.000],
+  ["M9", 219.160, 269.000], ["M9", 219.160, 275.000], ["M9", 219.160, 275.489], ["M9", 225.160, 269.000],
+  ["M9", 225.160, 275.000], ["M9", 225.160, 275.489], ["M9", 231.160, 269.000], ["M9", 231.160, 275.000],
+  ["M9", 231.160, 275.489], ["M9", 267.160, 19.000], ["M9", 267.160, 25.000], ["M9", 267.160, 31.000],
+  ["M9", 273.160, 19.000], ["M9", 273.160, 25.000], ["M9", 273.160, 31.000], ["M9", 279.160, 19.000],
+  ["M9", 279.160, 25.000], ["M9", 279.160, 31.000], ["M9", 267.160, 119.000], ["M9", 267.160, 125.000],
+  ["M9", 267.160, 131.000], ["M9", 273.160, 119.000], ["M9", 273.160, 125.000], ["M9", 273.160, 131.000],
+  ["M9", 279.160, 119.000], ["M9", 279.160, 125.000], ["M9", 279.160, 131.000], ["M9", 267.160, 219.000],
+  ["M9", 267.160, 225.000], ["M9", 267.160, 231.000], ["M9", 273.160, 219.000], ["M9", 273.160, 225.000],
+  ["M9", 273.160, 231.000], ["M9", 279.160, 219.000], ["M9", 279.160, 225.000], ["M9", 279.160, 231.000],
+  ["M9", 321.160, 69.000], ["M9", 321.160, 75.000], ["M9", 321.160, 81.000], ["M9", 327.160, 69.000],
+  ["M9", 327.160, 75.000], ["M9", 327.160, 81.000], ["M9", 321.160, 169.000], ["M9", 321.160, 175.000],
+  ["M9", 321.160, 181.000], ["M9", 327.160, 169.000], ["M9", 327.160, 175.000], ["M9", 327.160, 181.000],
+  ["M9", 321.160, 269.000], ["M9", 321.160, 275.000], ["M9", 321.160, 275.489], ["M9", 327.160, 269.000],
+  ["M9", 327.160, 275.000], ["M9", 327.160, 275.489]
 ]

@@ -45,22 +45,27 @@ foreach inst [instances_of veleta_lane] {
 
 # CACHE BANKS
 # The data banks stand at the south end of the spine in two facing pairs (MY, channel, R0), so the
-# pins of each pair face one 20 um logic channel. Each offset bank sits above its data bank, aligned
-# on the pin side.
+# pins of each pair face one 15 um logic channel. Each offset bank sits above its data bank, aligned
+# on the pin side. The banks block M1 to M4, so where the two middle banks stood back to back (run
+# top_cfg_grid) only M6 crossed their 33 um, and global routing overflowed by 1,751 at placement
+# over them and the pocket between their offset banks. A 10 um gap between them, taken from the two
+# channels (20 um before), brought that to 1,061 in a trial from the same netlist, and setup at
+# placement from -95.8 to -66.3 ps; one bank a channel (five 16 um gaps) gave 1,053 and -104.2 ps.
 set data_banks [instances_of fakeram_256x128]
 set offset_banks [instances_of fakeram7_256x32]
 set bank_width [microns [[[lindex $data_banks 0] getMaster] getWidth]]
 set bank_height [microns [[[lindex $data_banks 0] getMaster] getHeight]]
 set offset_width [microns [[[lindex $offset_banks 0] getMaster] getWidth]]
-set bank_channel 20.0
-set pair_width [expr {4 * $bank_width + 2 * $bank_channel}]
+set bank_channel 15.0
+set bank_middle 10.0
+set pair_width [expr {4 * $bank_width + 2 * $bank_channel + $bank_middle}]
 set bank_left [snap_down [expr {$spine_left + ($spine_width - $pair_width) / 2}] 0.432]
 set bank_bottom [snap_up [expr {$south_band + 2.0}] 2.16]
 set offset_bottom [snap_up [expr {$bank_bottom + $bank_height + 2.0}] 2.16]
 set bank_x [list $bank_left \
   [expr {$bank_left + $bank_width + $bank_channel}] \
-  [expr {$bank_left + 2 * $bank_width + $bank_channel}] \
-  [expr {$bank_left + 3 * $bank_width + 2 * $bank_channel}]]
+  [expr {$bank_left + 2 * $bank_width + $bank_channel + $bank_middle}] \
+  [expr {$bank_left + 3 * $bank_width + 2 * $bank_channel + $bank_middle}]]
 foreach data $data_banks offset $offset_banks x $bank_x orientation {MY R0 MY R0} {
   place_macro -macro_name [$data getName] -location [list $x $bank_bottom] -orientation $orientation
   set offset_x [expr {$orientation eq "MY" ? $x + $bank_width - $offset_width : $x}]

@@ -9,8 +9,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CELL GRID AND MESH
 # Rails on M1 and M2, straps on M5 and M6 for the spine and the bands, and a mesh on M7 to M9
 # over the whole die. M8 and M9 carry nothing but power, so they are as dense as their rules allow.
-# The M9 pairs repeat every 25 um on the same centres as before, so that each bump of the 50 um grid
-# sits over one strap of its net and the sign-off sources stay on their straps.
+# The deck allows M9 up to 2 um wide (M9.W.5) and wants 1 um between edges of 1 um or longer
+# (M9.S.8): 10 um straps in run top_cfg_grid broke the width rule 24 times. M9 therefore runs
+# 2 um straps 1 um apart, VDD and VSS alternating at a 6 um pitch, so that every bump pad of 16 um
+# stands over two or three straps of its own net wherever it lies.
 # With 1.6 um straps every 25 um on both layers, the bumps' spreading and M8 took 22 mV of the
 # 51 mV at u_lane1 on VDD, and M8 straps up to 13 um from a lane's middle added up to 15 mV on M7.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
@@ -20,7 +22,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 10.0 -spacing 2.5 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -57,7 +59,8 @@ foreach net {VDD VSS} {
 
 # BUMP FEEDS
 # Bumps stand on a 50 um grid with VDD and VSS alternating. Each is modelled as three points along
-# the M9 strap of its net under its 16 um pad, which sign-off takes as the [power] sources.
+# each M9 strap of its net whose centre lies under its 16 um pad, which sign-off takes as the
+# [power] sources.
 set block [ord::get_db_block]
 set straps [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {
@@ -65,6 +68,7 @@ foreach net_name {VDD VSS} {
     foreach box [$wire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
         dict lappend straps $net_name [format %.3f [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]]
+        set strap_top [microns [$box yMax]]
       }
     }
   }
@@ -76,14 +80,21 @@ for {set column 0} {25.0 + 50.0 * $column < [microns [$die xMax]]} {incr column}
     set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     set bump_x [expr {25.0 + 50.0 * $column}]
     set bump_y [expr {25.0 + 50.0 * $row}]
-    set nearest ""
-    foreach strap_x [dict get $straps $net_name] {
-      if {$nearest eq "" || abs($strap_x - $bump_x) < abs($nearest - $bump_x)} {
-        set nearest $strap_x
+    set under {}
+    foreach strap_x [lsort -real -unique [dict get $straps $net_name]] {
+      if {abs($strap_x - $bump_x) <= 8.0} {
+        lappend under $strap_x
       }
     }
-    foreach offset {-6.0 0.0 6.0} {
-      dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $nearest [expr {$bump_y + $offset}]]
+    if {[llength $under] == 0} {
+      error "no $net_name strap on M9 under the bump at ($bump_x, $bump_y)"
+    }
+    # A pad of the top row reaches past the straps' ends; its points stay on the straps.
+    foreach strap_x $under {
+      foreach offset {-6.0 0.0 6.0} {
+        set point_y [expr {min($bump_y + $offset, $strap_top - 1.0)}]
+        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+      }
     }
   }
 }

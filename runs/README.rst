@@ -223,6 +223,14 @@ Results
      - 1,971
      - 1,463 (router)
      - 12,208
+   * - ``top_bank_gap`` top with a 10 um gap between the middle data banks and 2 um M9 straps, sign-off ``signoff_top4``
+     - GDS, six router passes, 7,825 cells swapped
+     - -0.214 (sign-off)
+     - -131.43
+     - -75.7 ps at SS, -84.5 ps at FF
+     - 1,227
+     - 731 (sign-off)
+     - 12,269
 
 Sizes
 -----

@@ -10,14 +10,17 @@ into output offsets, returns them on the row links, and writes the strings
 through a 256-bit AXI4 write master; page fills use a 256-bit AXI4 read
 master. The lane holds four SRAMs and the top eight.
 
-<img src="runs/veleta_routed.png" alt="routed top (run top_cfg_grid)" width="420">
+<img src="runs/veleta_routed.png" alt="routed top (run top_bank_gap)" width="420">
 
 **Status: not signed off. RTL frozen at commit `385ca9e`** (run
 `rtl_freeze`). Full RTL, bench, models, constraints and our own flow at both
 levels. Run `make_signoff` built both levels from a clean checkout of commit
 `116e6fe` to GDS (`runs/make_signoff.rst`). Since then the lane went through
 the new ECO stage (run `lane_vt_eco`, `runs/lane_eco.rst`) and the top was
-built again from its floorplan (run `top_cfg_grid`, `runs/top_cfg_grid.rst`):
+built again from its floorplan twice (runs `top_cfg_grid` and
+`top_bank_gap`, `runs/top_cfg_grid.rst` and `runs/top_bank_gap.rst`); the
+latest puts a 10 um gap between the two middle data banks and draws M9 in
+2 um straps:
 
 - The lane (sign-off run `signoff_lane6`) ends SIGNOFF OPEN: 22 checks pass,
   among them function, equivalence, structure, crossings, constraints, DRC in
@@ -26,13 +29,15 @@ built again from its floorplan (run `top_cfg_grid`, `runs/top_cfg_grid.rst`):
   (-50.2 ps before the ECO stage); hold is met. Routing (479 violations), LVS
   (40 shorts), IR drop (0.645%), clock slew (78.4 ps at TT) and 22 slew pins
   stay open in `signoff/pending`.
-- The top (sign-off run `signoff_top3`) ends SIGNOFF FAIL only on a pending
-  row that can now go (`veleta:ir`: its IR drop passes). Its `cfg_clk` registers
-  now have a clock tree, its router made six passes (1,463 violations left,
-  from 33,022 after one pass), and the denser grid is built. Setup misses by
-  228.5 ps (from 516.2 ps) and hold by 79.0 ps at SS (from 411.0 ps);
-  LVS finds 126 shorts (from 2,228), and the IR drop, 1.55% on VDD and 2.03%
-  on VSS, passes the top's 2.5% (9.92% before).
+- The top (sign-off run `signoff_top4`) ends SIGNOFF FAIL only on its record
+  check, which asked that the pending row `veleta:record` go once the run had
+  written its figures; the row is gone. The gap between the middle data banks
+  halved the router's violations (731 in sign-off's count, from 1,505) and
+  brought LVS shorts to 78 (from 126) and DRC markers to 112 (from 283, none
+  on M9 now). Timing did not follow: setup misses by 214.3 ps and hold by
+  75.7 ps at SS and 84.5 ps at FF, because the top's clock tree spreads its
+  latencies from 319 to 679 ps. The IR drop, 1.86% on VDD and 2.24% on VSS,
+  passes the top's 2.5%.
 
 The partial runs that CI makes (lock, design, bench and mutants at both
 levels, and `--early` on the lane's placed database and the top's netlist)
@@ -42,19 +47,19 @@ pass. Bench figures come from the head.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane -13.4 ps (68 of 13,319 endpoints, an input path); top -228.5 ps (1,226 of 28,986 endpoints); estimates (typical-only SRAM views, lane views) | sign-off runs `signoff_lane6` (`runs/lane_eco.rst`) and `signoff_top3` (`runs/top_cfg_grid.rst`) |
-| hold at SS and FF | slack >= 0 | lane +1.9 ps at FF, met; top -79.0 ps at SS (285 endpoints), -47.5 ps at FF | `signoff_lane6`, `signoff_top3` |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane -13.4 ps (68 of 13,319 endpoints, an input path); top -214.3 ps (2,459 of 28,980 endpoints); estimates (typical-only SRAM views, lane views) | sign-off runs `signoff_lane6` (`runs/lane_eco.rst`) and `signoff_top4` (`runs/top_bank_gap.rst`) |
+| hold at SS and FF | slack >= 0 | lane +1.9 ps at FF, met; top -75.7 ps at SS (241 endpoints), -84.5 ps at FF (732 endpoints) | `signoff_lane6`, `signoff_top4` |
 | rows per cycle on hits | >= 8 | 8.000 | bench run `workload` |
 | string bytes per cycle | >= 32 | 32.000 | bench run `bytes` |
 | latency, row ID to first byte on a hit | <= 13 cycles | 13 | bench run `bytes` |
 | probe-path slack kept for B0 change (a) | >= 120 ps | 170.3 ps from the probe registers and filter regfiles to the classify registers, in the lane's ECO stage, and 170.3 ps in each of the four lane copies in `make check-flat-timing` on `signoff_lane6` and `signoff_top3` | `runs/lane_eco.rst`, `runs/top_cfg_grid.rst` |
-| SLVT share | <= 32% of cells | lane 14.47% and top 21.47% after the ECO stage | `runs/lane_eco.rst`, `runs/top_cfg_grid.rst` |
+| SLVT share | <= 32% of cells | lane 14.47% and top 21.9% after the ECO stage | `runs/lane_eco.rst`, `runs/top_bank_gap.rst` |
 | lane starting utilization | 54% | 53.79% at the floorplan, 65.8% routed | `runs/make_signoff.rst` |
-| channels between partitions | <= 12 um | 9.98 um | `scripts/check_floorplan.py` on the top's final database of run `top_cfg_grid` |
+| channels between partitions | <= 12 um | 9.98 um | `scripts/check_floorplan.py` on the top's final database of run `top_bank_gap` |
 | top aspect | near 1.3:1 | 1.301 (362.448 x 278.640 um) | `runs/make_signoff.rst` |
 | monitor keep-out | 25 x 25 um, no cells, no routing below M7 | placement and M1 to M6 routing blockages placed | `scripts/check_floorplan.py` |
-| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.645% on VSS, over its 0.5%; top 1.55% on VDD and 2.03% on VSS, within its 2.5%; together 2.00% on VDD and 2.67% on VSS, under 3% (`make check-ir-split` passes) | `signoff_lane6`, `signoff_top3` |
-| spares | >= 2% of cell area, 25 um to each type | lane 2.36% on its final database, farthest cell 17.0 um; top 2.32%, farthest cell 24.8 um | `scripts/check_floorplan.py` on the final databases of runs `lane_vt_eco` and `top_cfg_grid` |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.645% on VSS, over its 0.5%; top 1.86% on VDD and 2.24% on VSS, within its 2.5%; together 2.31% on VDD and 2.89% on VSS, under 3% (`make check-ir-split` passes) | `signoff_lane6`, `signoff_top4` |
+| spares | >= 2% of cell area, 25 um to each type | lane 2.36% on its final database, farthest cell 17.0 um; top 2.26%, but cells in the gap between the middle data banks lie up to 31.3 um from a spare, a miss (24.8 um in `top_cfg_grid`) | `scripts/check_floorplan.py` on the final databases of runs `lane_vt_eco` and `top_bank_gap` |
 | lane size | about 27,000 cells | 26,147 logic cells in sign-off's count (28,513 synthesized) at PENDING_DEPTH 21 | `runs/make_signoff.rst` |
 | top's own size | about 18,000 cells | 55,649 synthesized, three times the estimate | `runs/make_signoff.rst` |
 
@@ -67,8 +72,8 @@ The test command, which CI runs, is
 It runs `signoff run` with the lock, design, bench and mutants checks at both
 levels, the lane's flow through global placement with its checks,
 `signoff run --early` on both levels, and `scripts/check_floorplan.py` with
-its planted failure. A clean CI run of commit `0496bc8` took 1,266 s (21
-minutes) on this machine, beside the top's router, mostly in the two mutant
+its planted failure. A clean CI run of commit `e3c227c` took 1,445 s (24
+minutes) on this machine, beside the top's sign-off, mostly in the two mutant
 runs. Other targets:
 
 | target | what it does |
@@ -135,28 +140,27 @@ The full list, each item with its figure, is `signoff/pending`. In short:
   (`!clear_way` for one filter set) needs a sweep that the bench does not
   make yet; two are believed unreachable (`u_intake.closed`'s reset term,
   the `out_valid` term of `idle`).
-- Top: setup misses by 228.5 ps from `u_cache.u_bank2.read_pointer` to the
-  output stage's `request_row`, after the ECO stage swapped 6,962 cells.
-  Global routing leaves 1,971 overflow on M4 and M6 in the bank channels and
-  over the banks, and the routes round it make long nets (672 slew pins at
-  SS). A partial placement blockage over the bank area stalled the
-  legalizer and was not kept; the logic still packs around the banks while
-  the spine's north half stays nearly empty.
-- Top: hold misses by 79.0 ps at SS (285 endpoints, the worst from a data
-  bank's output into a data cache tail register) and by 47.5 ps at FF (226
-  endpoints). The worst path at FF ends on a tail register whose gated clock
-  leaf net was routed long: 58.6 ps of wire delay and 176 ps of slew at its
-  clock pin, so it is clocked late. The top's flow has no hold repair after
-  the tree.
-- Top: sign-off counts 1,505 router violations (30,466 before), 283 DRC
-  markers in its 208 windows and 126 LVS shorts; 1,499 of the router
-  violations lie over and between the banks. Port skew on `clk` is 112.9 ps (limit 47.2 ps), and clock
-  slew 190.1 ps at TT on 67 pins, on gated leaves of the data cache tail
-  registers.
-- Top: the denser grid (run `top_ir`) brought the top's IR drop from 9.92% to
-  2.03%, but its M9 straps are 10 um wide where the deck allows 2 um
-  (M9.W.5, 24 markers in the DRC windows). The next grid must split each M9
-  strap into straps of at most 2 um.
+- Top: setup misses by 214.3 ps at SS (2,459 endpoints) and hold by 75.7 ps
+  at SS and 84.5 ps at FF (run `top_bank_gap`, sign-off `signoff_top4`). The
+  cause is now the clock tree: its latencies spread from 319 to 679 ps at the
+  tree stage, and at global route the worst path's launching register (a data
+  cache tail register behind its gated branch) is clocked 247 ps after its
+  capturing output-stage register. Port skew on `clk` is 134.0 ps (limit
+  47.2 ps) and clock slew 196.7 ps at TT on 104 pins. The fix lies in the
+  tree stage (`flow/cts.tcl`), which both levels share, so it waits for the
+  next lane build. The top's flow has no hold repair after the tree.
+- Top: with a 10 um gap between the middle data banks, sign-off counts 731
+  router violations (1,505 before), 688 of them beside the pin edges of the
+  second data bank and its offset bank, 112 DRC markers in its 208 windows
+  and 78 LVS shorts; 400 pins exceed the slew limit at SS (worst 982 ps) and
+  9 the capacitance limit. Global route still overflows by 1,227 after repair.
+- Top: no spare cluster stands in the new gap between the middle data banks,
+  so cells there lie up to 31.3 um from a spare, over the 25 um target
+  (`check-floorplan-top` in `signoff/pending`).
+- Top: M9 now runs 2 um straps (the deck's maximum), VDD and VSS alternating
+  at a 6 um pitch; the 10 um straps of run `top_ir` broke M9.W.5. The IR drop
+  rose from 1.55% and 2.03% to 1.86% and 2.24%, within the top's 2.5%, and
+  the sum with the lane's VSS drop is 2.89% of the 3% limit.
 - Top: hold into `cfg_clk` is left to sign-off in the flow, because with
   both corners loaded OpenSTA times `cfg_clk` at FF with the slow corner's
   delays up to its gate (`VELETA_TWO_CORNERS` in
@@ -168,9 +172,9 @@ The full list, each item with its figure, is `signoff/pending`. In short:
 - The two lane registers that differed from the synthesized netlist in the
   first full run now match; the cause of that difference was not found.
 - Coverage is 100% of lines and branches at both levels. The scan shift
-  check (`make check-scan`) passes on both final netlists of runs
-  `lane_vt_eco` and `top_cfg_grid` (4 lane chains with 6,378 flops, 8 top
-  chains through the lanes with 38,523), and `make check-x-reset` on the frozen RTL. The
+  check passes on the final netlists of runs `lane_vt_eco` (4 lane chains
+  with 6,378 flops) and `top_bank_gap` (8 top chains through the lanes with
+  38,517), and `make check-x-reset` on the frozen RTL. The
   SDC sets no clock-path slew limit, so sign-off's own clock-slew check is the
   only one due; the lane misses it.
 - The data cache is four identical 4 KB copies, so that four first-row reads

@@ -228,3 +228,9 @@ Own checks on this build
   top together, under 3%.
 - ``make check-x-reset`` was not run again: it simulates the RTL, which did
   not change.
+- ``make check-flat-timing`` on ``signoff_lane6`` and ``signoff_top4`` fails,
+  as the sign-off runs do: setup -246.5 ps and hold -75.7 ps at slow, hold
+  -84.5 ps at fast. Across the lane boundary it reads setup -246.5 ps and
+  hold -13.0 ps at slow and hold -24.5 ps at fast (-166.8, +15.7 and -7.7 ps
+  on ``signoff_top3``). Every loaded net had parasitics. The B0 probe-path
+  margin is 170.3 ps in each of the four lane copies, which passes.

@@ -52,7 +52,7 @@ pass. Bench figures come from the head.
 | rows per cycle on hits | >= 8 | 8.000 | bench run `workload` |
 | string bytes per cycle | >= 32 | 32.000 | bench run `bytes` |
 | latency, row ID to first byte on a hit | <= 13 cycles | 13 | bench run `bytes` |
-| probe-path slack kept for B0 change (a) | >= 120 ps | 170.3 ps from the probe registers and filter regfiles to the classify registers, in the lane's ECO stage, and 170.3 ps in each of the four lane copies in `make check-flat-timing` on `signoff_lane6` and `signoff_top3` | `runs/lane_eco.rst`, `runs/top_cfg_grid.rst` |
+| probe-path slack kept for B0 change (a) | >= 120 ps | 170.3 ps from the probe registers and filter regfiles to the classify registers, in the lane's ECO stage, and 170.3 ps in each of the four lane copies in `make check-flat-timing` on `signoff_lane6` and `signoff_top4` | `runs/lane_eco.rst`, `runs/top_bank_gap.rst` |
 | SLVT share | <= 32% of cells | lane 14.47% and top 21.9% after the ECO stage | `runs/lane_eco.rst`, `runs/top_bank_gap.rst` |
 | lane starting utilization | 54% | 53.79% at the floorplan, 65.8% routed | `runs/make_signoff.rst` |
 | channels between partitions | <= 12 um | 9.98 um | `scripts/check_floorplan.py` on the top's final database of run `top_bank_gap` |

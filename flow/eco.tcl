@@ -1,7 +1,9 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
 source $project/flow/figures.tcl
 
-# ECO STAGE: THRESHOLD-VOLTAGE SWAP ON THE ROUTED DATABASE
+# ECO STAGE: ELECTRICAL REPAIR AND THRESHOLD-VOLTAGE SWAP ON THE ROUTED DATABASE
+# The electrical repair comes first, in a session of its own (flow/eco_electrical.tcl): it adds
+# buffers and routes their nets again. What follows works on its database.
 # The timing misses left after routing are judged on extracted parasitics and repaired by swapping
 # LVT and RVT cells on the failing paths to their SLVT twins. The kit's three flavours of a cell
 # have the same size, pins and obstructions in the LEF (only the threshold implant layers differ),
@@ -14,29 +16,45 @@ source $project/flow/figures.tcl
 # one round read -701.9 ps of setup in the stage's incremental timing (-228.5 ps before it) and
 # was undone, with the reading unchanged after the undo.
 
-read_db $build/5_2_route.odb
-read_timing_views {slow fast}
-set ::clock_tree_built 1
-read_constraints func
 file mkdir $build/reports
 set reports $build/reports
-set block [ord::get_db_block]
 
 # EXTRACTED TIMING
 # Extraction runs in a session of its own, because it drops the router's patches from the database
 # that it reads, and this stage writes that database again.
-set extract_script $build/5_3_eco_extract.tcl
-set file [open $extract_script w]
-puts $file "source \$::env(PROJECT_ROOT)/flow/common.tcl"
-puts $file "read_db $build/5_2_route.odb"
-puts $file "define_process_corner -ext_model_index 0 X"
-puts $file "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
-puts $file "write_spef $build/5_3_eco_before.spef"
-close $file
-exec openroad -no_splash -threads $::env(THREADS) -exit $extract_script >& $build/logs/5_3_eco_extract.log
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_3_eco_before.spef
+proc extract_in_session {odb spef log} {
+  global build platform
+  set script $build/5_3_eco_extract.tcl
+  set file [open $script w]
+  puts $file "source \$::env(PROJECT_ROOT)/flow/common.tcl"
+  puts $file "read_db $odb"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+  puts $file "write_spef $spef"
+  close $file
+  exec openroad -no_splash -threads $::env(THREADS) -exit $script >& $build/logs/$log.log
 }
+extract_in_session $build/5_2_route.odb $build/5_3_eco_before.spef 5_3_eco_extract
+
+# ELECTRICAL REPAIR
+# Buffers for the nets that routing left near or over a slew or capacitance limit, with only their
+# nets routed again, in a session of its own (flow/eco_electrical.tcl); its database is extracted
+# again for the swaps below.
+if {[catch {exec openroad -no_splash -threads $::env(THREADS) -exit $project/flow/eco_electrical.tcl \
+               >& $build/logs/5_3_eco_electrical.log} message]} {
+  error "electrical repair failed, see logs/5_3_eco_electrical.log: $message"
+}
+extract_in_session $build/5_3_eco_electrical.odb $build/5_3_eco_electrical.spef 5_3_eco_extract_electrical
+
+read_db $build/5_3_eco_electrical.odb
+read_timing_views {slow fast}
+set ::clock_tree_built 1
+read_constraints func
+set block [ord::get_db_block]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_3_eco_electrical.spef
+}
+# The "before" reports are those after the electrical repair, before the swaps.
 write_timing_reports 5_3_eco_before {slow fast}
 
 proc slack_ps {corner side} {

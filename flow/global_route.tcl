@@ -101,14 +101,10 @@ if {$level eq "veleta_lane"} {
   # took 4.6 minutes and this repair 3.6 on 4 threads, from -415 to -244 ps on the global routes
   # (-282 ps after the global route was made again).
   repair_timing -setup -repair_tns 0 -max_iterations 200 -skip_pin_swap
-  # Hold at the top was left to the tree stage until run top_gate_split, whose routed top missed
-  # hold by 20.8 ps at SS and 43.4 ps at FF on 226 scan inputs of data bank registers. It is now
-  # repaired here too, in both modes, with few buffers allowed: at top_freeze an unbounded repair
-  # had run 45 minutes without ending its first iteration.
-  repair_timing -hold -hold_margin 15 -max_buffer_percent 5
-  set_case_analysis 1 [get_ports scan_en]
-  repair_timing -hold -hold_margin 15 -max_buffer_percent 5
-  set_case_analysis 0 [get_ports scan_en]
+  # Hold at the top is repaired after the tree and again on the routed database, in the ECO stage
+  # (flow/eco_electrical.tcl), in both modes. A hold repair here, with at most 5% of buffers, had
+  # not ended its first iteration after 40 minutes on the global routes of run top_bank_m6 (2,628
+  # endpoints under 15 ps), so there is none.
 }
 detailed_placement
 check_placement -verbose

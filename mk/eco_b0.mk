@@ -69,7 +69,7 @@ define stream_b0
 	@grep '^GDS' $(B0_BUILD)/$(1)/logs/6_gds.log
 endef
 
-B0_ECO_TCL := $(COMMON_TCL) flow/eco_spares.tcl
+B0_ECO_TCL := $(COMMON_TCL) flow/eco_spares.tcl flow/eco_route.tcl
 
 B0_LANE_FINAL := $(foreach type,odb def v gds,$(B0_LANE)/6_final.$(type))
 $(B0_LANE)/stamps/eco: private SETTINGS = route_passes=$(B0_ROUTE_PASSES)
@@ -90,9 +90,44 @@ $(B0_TOP_FINAL) &: $(B0_TOP)/stamps/eco
 	$(call openroad_b0,veleta,flow/veleta/eco_b0.tcl,6_eco_b0,ROUTE_PASSES=$(B0_ROUTE_PASSES))
 	$(call stream_b0,veleta,$(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/lef/fakeram_256x128.lef $(LANE)/veleta_lane.lef,$(PROJECT_ROOT)/$(B0_LANE)/6_final.gds)
 
+# EXTRACTION AND THE B0 LANE'S VIEWS
+# Each B0 database is extracted (flow/extract.tcl), and the B0 lane gets its own timing views, one
+# session a corner, as A0's (flow/views.tcl). Its abstract must equal A0's in every line but
+# comments, since the B0 top keeps A0's lane abstract.
+# $(call openroad_b0_step,LEVEL,SCRIPT,LOG,ENVIRONMENT)
+define openroad_b0_step
+	@mkdir -p $(B0_BUILD)/$(1)/logs
+	@echo "openroad $(2) -> $(B0_BUILD)/$(1)/logs/$(3).log"
+	@LEVEL=$(1) BUILD_DIR=$(PROJECT_ROOT)/$(B0_BUILD)/$(1) $(4) nice $(OPENROAD) -no_splash -threads $(THREADS) \
+	  -exit $(2) > $(B0_BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -40 $(B0_BUILD)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+$(B0_LANE)/stamps/extract: $(B0_LANE)/6_final.odb $(COMMON_TCL) flow/extract.tcl FORCE
+	$(stamp)
+$(B0_LANE)/6_final.spef: $(B0_LANE)/stamps/extract
+	$(call openroad_b0_step,veleta_lane,flow/extract.tcl,6_extract)
+$(B0_TOP)/stamps/extract: $(B0_TOP)/6_final.odb $(COMMON_TCL) flow/extract.tcl FORCE
+	$(stamp)
+$(B0_TOP)/6_final.spef: $(B0_TOP)/stamps/extract
+	$(call openroad_b0_step,veleta,flow/extract.tcl,6_extract)
+
+B0_LANE_VIEWS := $(B0_LANE)/veleta_lane.lef $(foreach corner,slow typical fast,$(B0_LANE)/veleta_lane_$(corner).lib)
+$(B0_LANE)/stamps/views: $(B0_LANE)/6_final.odb $(B0_LANE)/6_final.spef $(COMMON_TCL) flow/views.tcl \
+    constraints/veleta_lane.func.sdc FORCE
+	$(stamp)
+$(B0_LANE_VIEWS) &: $(B0_LANE)/stamps/views $(LANE)/veleta_lane.lef
+	$(call openroad_b0_step,veleta_lane,flow/views.tcl,7_views_slow,CORNER=slow VELETA_NO_DRIVER=1 VELETA_FLOW=1)
+	$(call openroad_b0_step,veleta_lane,flow/views.tcl,7_views_typical,CORNER=typical VELETA_NO_DRIVER=1 VELETA_FLOW=1)
+	$(call openroad_b0_step,veleta_lane,flow/views.tcl,7_views_fast,CORNER=fast VELETA_NO_DRIVER=1 VELETA_FLOW=1)
+	@grep -v '^ *#' $(LANE)/veleta_lane.lef > $(B0_LANE)/a0_abstract.body
+	@grep -v '^ *#' $(B0_LANE)/veleta_lane.lef > $(B0_LANE)/b0_abstract.body
+	@if ! cmp -s $(B0_LANE)/a0_abstract.body $(B0_LANE)/b0_abstract.body; then \
+	  echo "the B0 lane's abstract differs from A0's"; exit 1; fi
+	@echo "B0 lane abstract equals A0's"
+
 .PHONY: b0-lane b0-top b0
-b0-lane: $(B0_LANE_FINAL) $(B0_LANE)/1_synth.v
-b0-top: $(B0_TOP_FINAL) $(B0_TOP)/1_synth.v
+b0-lane: $(B0_LANE_FINAL) $(B0_LANE)/1_synth.v $(B0_LANE)/6_final.spef $(B0_LANE_VIEWS)
+b0-top: $(B0_TOP_FINAL) $(B0_TOP)/1_synth.v $(B0_TOP)/6_final.spef
 b0: b0-lane b0-top
 
 # BASE LAYERS

@@ -91,9 +91,10 @@ $(LANE)/5_1_cts.odb: $(LANE)/stamps/cts
 
 # The router's pass limit is a setting of the stage, so a run with fewer passes is never taken for
 # a full one.
-# LANE_ROUTE_PASSES and TOP_ROUTE_PASSES set it for one level.
+# LANE_ROUTE_PASSES and TOP_ROUTE_PASSES set it for one level. The lane takes 10: its runs
+# lane_tree_split and lane_fanout_hold reached zero violations after 5 and 8 passes.
 ROUTE_PASSES ?= 20
-LANE_ROUTE_PASSES ?= $(ROUTE_PASSES)
+LANE_ROUTE_PASSES ?= 10
 TOP_ROUTE_PASSES ?= $(ROUTE_PASSES)
 $(LANE)/stamps/grt: $(LANE)/5_1_cts.odb $(COMMON_TCL) flow/figures.tcl flow/global_route.tcl constraints/veleta_lane.func.sdc FORCE
 	$(stamp)
@@ -106,10 +107,13 @@ $(LANE)/stamps/route: $(LANE)/5_2_grt.odb $(COMMON_TCL) flow/figures.tcl flow/ro
 $(LANE)/5_2_route.odb: $(LANE)/stamps/route
 	$(call openroad,veleta_lane,flow/route.tcl,5_2_route,ROUTE_PASSES=$(LANE_ROUTE_PASSES))
 
-# ECO stage: the misses left after routing, judged on extracted parasitics, are repaired by swapping
-# cells to their SLVT twins, which needs no new placement or routing (flow/eco.tcl). The lane's stage
-# also keeps the probe path's margin for B0 change (a).
-$(LANE)/stamps/eco: $(LANE)/5_2_route.odb $(COMMON_TCL) flow/figures.tcl flow/eco.tcl constraints/veleta_lane.func.sdc FORCE
+# ECO stage: pins near or over a slew or capacitance limit after routing get a buffer, with only
+# their nets routed again (flow/eco_electrical.tcl, flow/eco_route.tcl); then the setup misses,
+# judged on extracted parasitics, are repaired by swapping cells to their SLVT twins, which needs no
+# new placement or routing (flow/eco.tcl). The lane's stage also keeps the probe path's margin for
+# B0 change (a).
+ECO_TCL := flow/eco.tcl flow/eco_electrical.tcl flow/eco_route.tcl
+$(LANE)/stamps/eco: $(LANE)/5_2_route.odb $(COMMON_TCL) flow/figures.tcl $(ECO_TCL) constraints/veleta_lane.func.sdc FORCE
 	$(stamp)
 $(LANE)/5_3_eco.odb: $(LANE)/stamps/eco
 	$(call openroad,veleta_lane,flow/eco.tcl,5_3_eco)
@@ -227,7 +231,7 @@ $(TOP)/stamps/route: $(TOP)/5_2_grt.odb $(TOP_LANE_FILES) $(COMMON_TCL) flow/fig
 $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 	$(call openroad,veleta,flow/route.tcl,5_2_route,VELETA_TWO_CORNERS=1 ROUTE_PASSES=$(TOP_ROUTE_PASSES) $(TOP_LANE_ENV))
 
-$(TOP)/stamps/eco: $(TOP)/5_2_route.odb $(LANE_VIEWS) $(COMMON_TCL) flow/figures.tcl flow/eco.tcl \
+$(TOP)/stamps/eco: $(TOP)/5_2_route.odb $(LANE_VIEWS) $(COMMON_TCL) flow/figures.tcl $(ECO_TCL) \
     constraints/veleta.func.sdc FORCE
 	$(stamp)
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco

@@ -1,11 +1,19 @@
 # HAND-OFF
 # A revision's build folder holds each level's 6_final files and the lane's routed views, laid out
-# as build/ holds them for A0.
+# as build/ holds them for A0; B0's are those of make b0 (mk/eco_b0.mk), with its extractions and
+# the B0 lane's views. make handoff writes one revision (REVISION=A0 by default), make handoff-all
+# both.
 REVISION ?= A0
 HANDOFF_BUILD_A0 := build
+HANDOFF_BUILD_B0 := build/b0
 HANDOFF_BUILD ?= $(HANDOFF_BUILD_$(REVISION))
 HANDOFF ?= build/handoff/$(REVISION)
 HANDOFF_CORNERS := slow typical fast
+
+.PHONY: handoff-all
+handoff-all:
+	$(MAKE) handoff REVISION=A0
+	$(MAKE) handoff REVISION=B0
 
 ifneq ($(filter handoff test-check-handoff,$(MAKECMDGOALS)),)
 ifeq ($(HANDOFF_BUILD),)

@@ -271,6 +271,14 @@ Results
      - 0
      - 0 (sign-off)
      - 5,605
+   * - ``lane_eco_electrical`` lane from its ECO stage with the electrical repair on the routed database, sign-off ``signoff_lane9``, SIGNOFF PASS (``runs/lane_eco_electrical.rst``)
+     - GDS, 3 buffers on 6 nets routed again, 345 cells swapped
+     - +0.002 (sign-off)
+     - 0
+     - +7.2 ps at FF
+     - 0
+     - 0 (sign-off)
+     - 5,605
 
 Sizes
 -----

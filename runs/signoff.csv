@@ -33,15 +33,15 @@ veleta_lane,bench_random_banks_rows_per_cycle,1.907
 veleta_lane,bench_random_parity_rows_per_cycle,5.265
 veleta_lane,bench_rows_per_cycle,8
 veleta_lane,bench_xbar_codes_per_cycle,4
-veleta_lane,cell_area_um2,5604.54
+veleta_lane,cell_area_um2,5604.97
 veleta_lane,core_area_um2,10104.8
 veleta_lane,die_area_um2,10993.1
 veleta_lane,excepted_endpoints,0
 veleta_lane,exceptions,4
 veleta_lane,hold_slack_ns,0.007183
 veleta_lane,period_ns,0.943
-veleta_lane,power_mw,46.8273
-veleta_lane,setup_slack_ns,0.002238
+veleta_lane,power_mw,46.8159
+veleta_lane,setup_slack_ns,0.002253
 veleta_lane,synth_cells,28695
 veleta_lane,timed_endpoints,29676
-veleta_lane,wire_length_um,285795
+veleta_lane,wire_length_um,285785

@@ -34,6 +34,11 @@ model = ["views/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "veleta_lane"
+# The B0 lane keeps A0's abstract (make b0 checks that its own equals it) and brings its own GDS and
+# timing views.
+lef = "build/b0/veleta_lane/veleta_lane.lef"
+gds = "build/b0/veleta_lane/6_final.gds"
+lib = { slow = "build/b0/veleta_lane/veleta_lane_slow.lib", typical = "build/b0/veleta_lane/veleta_lane_typical.lib", fast = "build/b0/veleta_lane/veleta_lane_fast.lib" }
 model = [
   "build/b0/rtl/veleta_clock_gate.sv",
   "build/b0/rtl/veleta_sram_256x32.sv",

@@ -12,7 +12,8 @@ master. The lane holds four SRAMs and the top eight.
 
 <img src="runs/veleta_routed.png" alt="routed top (run top_gate_split)" width="420">
 
-**Status: not signed off, and no release.** Full RTL, bench, models,
+**Status: the lane is signed off (SIGNOFF PASS, sign-off run `signoff_lane9`);
+the top is not, and there is no release.** Full RTL, bench, models,
 constraints and our own flow at both levels. The RTL froze at commit
 `385ca9e` (run `rtl_freeze`) and has since changed twice, each time with a
 sign-off report as its reason: the lane intake's ID and skid registers load
@@ -27,12 +28,14 @@ not yet part of a full build.
   and then from its tree stage in run `lane_fanout_hold`
   (`runs/lane_fanout_hold.rst`), with the enable nets' fanout bounded and
   more hold margin at the SRAM inputs. It routes to zero violations in about
-  70 minutes. Its sign-off run `signoff_lane8` passes 26 checks, among them
-  setup (+2.2 ps at SS), hold (+7.2 ps at FF), routing, LVS, DRC, IR drop
-  (0.461% of its 0.5%), clock slew (50.7 ps), equivalence, function,
-  coverage and mutants. Only electrical stays open: three pins over the slew
-  limit by at most 6.2 ps and one output over its capacitance limit by
-  0.07 fF.
+  70 minutes. Run `lane_eco_electrical` (`runs/lane_eco_electrical.rst`)
+  added an electrical repair to the ECO stage, which buffered the three nets
+  left near their slew and capacitance limits and routed only them again.
+  Its sign-off run `signoff_lane9` gives SIGNOFF PASS with all 28 applicable
+  checks passing: setup +2.3 ps at SS, hold +7.2 ps at FF, worst slew
+  302.5 ps, IR drop 0.461% of its 0.5%, clock slew 50.7 ps, zero router
+  violations, LVS and DRC. The margins are small, and flat timing has not
+  been run on this lane.
 - The top was placed and globally routed again on the lane's early views
   with the banks' straps kept 1.2 um from every pin edge and the data banks'
   M6 at 21.6 um. The route stage's first global route ended with no
@@ -52,20 +55,20 @@ and the top's netlist) pass. Bench figures come from the head.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane +2.2 ps, met; top -112.2 ps (1,625 of 29,948 endpoints), and -65.9 ps on 8 outputs before the port handshakes became registers; estimates (typical-only SRAM views, lane views) | sign-off runs `signoff_lane8` (`runs/lane_fanout_hold.rst`) and `signoff_top5` (`runs/top_gate_split.rst`) |
-| hold at SS and FF | slack >= 0 | lane +7.2 ps at FF, met; top -20.8 ps at SS (25 endpoints), -43.4 ps at FF (226 endpoints) | `signoff_lane8`, `signoff_top5` |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane +2.3 ps, met; top -112.2 ps (1,625 of 29,948 endpoints), and -65.9 ps on 8 outputs before the port handshakes became registers; estimates (typical-only SRAM views, lane views) | sign-off runs `signoff_lane9` (`runs/lane_eco_electrical.rst`) and `signoff_top5` (`runs/top_gate_split.rst`) |
+| hold at SS and FF | slack >= 0 | lane +7.2 ps at FF, met; top -20.8 ps at SS (25 endpoints), -43.4 ps at FF (226 endpoints) | `signoff_lane9`, `signoff_top5` |
 | rows per cycle on hits | >= 8 | 8.000 | bench run `workload` |
 | string bytes per cycle | >= 32 | 32.000 | bench run `bytes` |
 | latency, row ID to first byte on a hit | <= 13 cycles | 13 | bench run `bytes` |
-| probe-path slack kept for B0 change (a) | >= 120 ps | 180.0 ps from the probe registers and filter regfiles to the classify registers in the lane's ECO stage of run `lane_fanout_hold` (105.1 ps before its swaps, under the 120 ps); flat timing over the four lane copies gave 170.3 ps on `signoff_lane6` and `signoff_top5` and was not run on the new lane | `runs/lane_fanout_hold.rst`, `runs/top_gate_split.rst` |
-| SLVT share | <= 32% of cells | lane 14.20% and top 23.67% after the ECO stage | `runs/lane_fanout_hold.rst`, `runs/top_gate_split.rst` |
-| lane starting utilization | 54% | 54.38% at the floorplan in the frozen outline, 68.5% routed | `runs/lane_fanout_hold.rst` |
+| probe-path slack kept for B0 change (a) | >= 120 ps | 180.5 ps from the probe registers and filter regfiles to the classify registers in the lane's ECO stage of run `lane_eco_electrical` (104.9 ps before its swaps, under the 120 ps); flat timing over the four lane copies gave 170.3 ps on `signoff_lane6` and `signoff_top5` and was not run on the new lane | `runs/lane_eco_electrical.rst`, `runs/top_gate_split.rst` |
+| SLVT share | <= 32% of cells | lane 13.86% and top 23.67% after the ECO stage | `runs/lane_eco_electrical.rst`, `runs/top_gate_split.rst` |
+| lane starting utilization | 54% | 54.38% at the floorplan in the frozen outline, 68.5% routed | `runs/lane_eco_electrical.rst` |
 | channels between partitions | <= 12 um | 9.98 um | `scripts/check_floorplan.py` on the top's final database of run `top_gate_split` |
 | top aspect | near 1.3:1 | 1.301 (362.448 x 278.640 um) | `runs/make_signoff.rst` |
 | monitor keep-out | 25 x 25 um, no cells, no routing below M7 | placement and M1 to M6 routing blockages placed | `scripts/check_floorplan.py` |
-| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.461%, within its 0.5%; top 1.86% on VDD and 2.25% on VSS, within its 2.5%. `make check-ir-split` passed on `signoff_lane6` and `signoff_top5` (2.32% and 2.89%) and was not run on `signoff_lane8` | `signoff_lane8`, `signoff_top5` |
-| spares | >= 2% of cell area, 25 um to each type | lane 2.05% on its final database, farthest cell 17.3 um; top 2.34% and up to 31.2 um in run `top_gate_split`, a miss. The spare stage now adds clusters until every sampled point lies within 21 um of one: on the new top's placement 10 were added (reach 20.9 um, 2.41%), not yet checked on a final database | `scripts/check_floorplan.py` on the final databases of runs `lane_fanout_hold` and `top_gate_split` |
-| lane size | about 27,000 cells | 26,324 logic cells in sign-off's count (28,695 synthesized) at PENDING_DEPTH 21 | `signoff_lane8` |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.461%, within its 0.5%; top 1.86% on VDD and 2.25% on VSS, within its 2.5%. `make check-ir-split` passed on `signoff_lane6` and `signoff_top5` (2.32% and 2.89%) and was not run on `signoff_lane9` | `signoff_lane9`, `signoff_top5` |
+| spares | >= 2% of cell area, 25 um to each type | lane 2.05% on its final database, farthest cell 17.3 um; top 2.34% and up to 31.2 um in run `top_gate_split`, a miss. The spare stage now adds clusters until every sampled point lies within 21 um of one: on the new top's placement 10 were added (reach 20.9 um, 2.41%), not yet checked on a final database | `scripts/check_floorplan.py` on the final databases of runs `lane_eco_electrical` and `top_gate_split` |
+| lane size | about 27,000 cells | 26,324 logic cells in sign-off's count (28,695 synthesized) at PENDING_DEPTH 21 | `signoff_lane9` |
 | top's own size | about 18,000 cells, corrected to about 55,600 in the specification | 55,637 synthesized | `runs/make_signoff.rst`, `runs/top_unit_sizes.rst` |
 
 ## Running it
@@ -84,20 +87,20 @@ placement with its checks, `signoff run --early` on both levels, and
 
 | target | what it does |
 |---|---|
-| `make lane` | the lane from synthesis through clock tree, routing, GDS and its routed views (`ROUTE_PASSES` bounds the router's repair passes, 20 by default, and `LANE_ROUTE_PASSES` or `TOP_ROUTE_PASSES` sets it for one level) |
+| `make lane` | the lane from synthesis through clock tree, routing, GDS and its routed views (`ROUTE_PASSES` bounds the router's repair passes, 20 by default at the top and 10 at the lane, and `LANE_ROUTE_PASSES` or `TOP_ROUTE_PASSES` sets it for one level) |
 | `make top` | the top from synthesis through GDS. Up to routing it is built on the lane's early views (`TOP_LANE_VIEWS=early`, the default) or on its routed views (`TOP_LANE_VIEWS=routed`); the final stage takes the routed lane and checks that both abstracts are the same |
 | `make lane-views-early` | the lane's early views in `build/veleta_lane/early/`, from its tree database, so that `make -j2` builds the top beside the lane's routing. The lane's pins come from the committed table `flow/veleta_lane/pin_table.txt` |
-| `make signoff` | every level built (use `make -j2`), then `signoff run` on each level and our own checks, all of them even when one fails; the target fails at the end if any did |
+| `make signoff` | every level built in A0 and B0 (use `make -j2`), then `signoff run` on each level of both revisions and our own checks, all of them even when one fails; the target fails at the end if any did. `make signoff-lane`, `signoff-top`, `signoff-lane-b0` and `signoff-top-b0` run one |
 | `make sim TEST=workload`, `make sim-all` | the bench in Verilator |
 | `make model-test` | the reference model's tests |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `make pictures` | layout pictures into `runs/` (the routed ones need ImageMagick's `convert`) |
 | `make check-scan`, `make check-x-reset` | scan shift through every chain; four-state reset simulation |
 | `make check-flat-timing`, `make check-ir-split` | flat timing over both levels, with the B0 probe-path margin in each lane copy, and the IR-drop sum, from full sign-off runs |
-| `make handoff`, `make test-check-handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF, SDC per mode and a pin order per level into `build/handoff/A0/`, checked by `scripts/check_handoff.py`; its planted failures |
+| `make handoff`, `make handoff-all`, `make test-check-handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF, SDC per mode and a pin order per level into `build/handoff/A0/` (`REVISION=B0` for `build/handoff/B0/`, `handoff-all` for both), checked by `scripts/check_handoff.py`; its planted failures |
 | `make b0-rtl`, `make sim-all-b0`, `make signoff-b0-function` | the B0 RTL (A0's with the patches of `eco/`), the bench on it, and sign-off's design and bench checks on B0 |
-| `make b0`, `make check-b0-gds`, `make test-compare-gds` | B0 at both levels by the ECO scripts on A0's final databases, the GDS comparison of A0 and B0 (nothing may change below M1), and its planted failure |
-| `make lane-eco`, `make top-eco` | the ECO stage alone: SLVT swaps on the failing paths of the routed database (no routing change), which the final stage then reads |
+| `make b0`, `make check-b0-gds`, `make test-compare-gds` | B0 at both levels by the ECO scripts on A0's final databases, with their extraction and the B0 lane's timing views, the GDS comparison of A0 and B0 (nothing may change below M1), and its planted failure |
+| `make lane-eco`, `make top-eco` | the ECO stage alone, on the routed database: a buffer for each net near its slew or capacitance limit and hold repair where hold misses, with only the changed nets routed again, then SLVT swaps on the paths that miss setup; the final stage reads its database |
 
 `build/` is the build folder; make it a link to a cache folder by hand if you
 want. Every stage is redone when the content of one of its inputs changes.
@@ -132,10 +135,8 @@ The full list, each item with its figure, is `signoff/pending`. In short:
   both levels, the hand-off views from a routed A0 of this RTL, and a run of
   `make signoff` from a clean checkout to its end in one go (every result
   above was built stage by stage in one build folder).
-- Lane: three pins exceed the 320 ps slew limit by at most 6.2 ps and one
-  output its capacitance limit by 0.07 fF (`signoff_lane8`). Route repair
-  aims 20% under the limits on global-route parasitics, and the ECO stage,
-  which only swaps threshold voltage, has no means to mend them.
+- Lane: signed off (`signoff_lane9`), with 2.3 ps of setup and 7.2 ps of
+  hold to spare. Flat timing has not been run on it.
 - Top: global routing reaches zero overflow once the banks' straps keep
   1.2 um from every pin edge and the data banks carry M6 at 21.6 um
   (`runs/top_bank_m6.rst`), but setup at global route is -147 ps after
@@ -147,10 +148,9 @@ The full list, each item with its figure, is `signoff/pending`. In short:
   port handshakes are registers and gate copies that clock port registers
   take their clock one level up the tree; neither has been through
   sign-off.
-- Known defect: the hold repair that `flow/global_route.tcl` now runs at the
-  top did not end its first iteration in 40 minutes (2,628 endpoints, worst
-  -58.9 ps), so `make top` does not get past that stage. It stays until the
-  next lane build, because the lane's stamps hash that file.
+- The top's hold repair has moved from its global route stage, where it
+  did not end its first iteration in 40 minutes, to the ECO stage on the
+  routed database. No routed top has been through that stage yet.
 - Flat timing (`make check-flat-timing`) failed on `signoff_lane6` and
   `signoff_top5` by 137.5 ps of setup, 25.3 ps worse at the lane pin than
   sign-off reads on the lane's views; the cause is not traced.

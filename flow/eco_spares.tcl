@@ -121,7 +121,12 @@ proc redrive {net} {
   return $old
 }
 
+# A scan pin is never moved: the cone checks of the ECO scripts run with scan off and would not see
+# a broken chain.
 proc move_load {term net} {
+  if {[[$term getMTerm] getName] in {SI SE}} {
+    error "ECO would move the scan pin [[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
   touch [$term getNet]
   $term disconnect
   $term connect $net

@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 source $project/flow/eco_spares.tcl
 
 # CELL FUNCTIONS
-# Each output's Liberty function becomes a Tcl expression over 128 patterns at once, one bit a
+# Each output's Liberty function becomes a Tcl expression over all patterns at once, one bit a
 # pattern.
 set patterns 1024
 set all_ones [expr {(1 << $patterns) - 1}]
@@ -419,8 +419,19 @@ if {$reset_net eq ""} {
 set owns_roots [roots_of alloc_owns [choose $alloc_slot [R u_classify.class_insert_enable[1]] [R u_classify.class_insert_enable[0]]]]
 set way_roots [roots_of insert_way $insert_way]
 foreach slot {0 1} {
-  set here_net($slot) [net_with "the insert's set in slot $slot" $here($slot) 1]
-  set not_here_net($slot) [net_with "the inverse of the insert's set in slot $slot" $here($slot) -1]
+  # Synthesis may keep only one polarity of the word; the missing one is made by a spare inverter
+  # below, after the routing has started.
+  set here_net($slot) ""
+  set not_here_net($slot) ""
+  if {[llength [nets_with $here($slot) 1]]} {
+    set here_net($slot) [net_with "the insert's set in slot $slot" $here($slot) 1]
+  }
+  if {[llength [nets_with $here($slot) -1]]} {
+    set not_here_net($slot) [net_with "the inverse of the insert's set in slot $slot" $here($slot) -1]
+  }
+  if {$here_net($slot) eq "" && $not_here_net($slot) eq ""} {
+    error "no net carries the insert's set in slot $slot in either polarity"
+  }
 }
 
 # Registers that a pin reaches through logic, up to a limit.
@@ -451,6 +462,30 @@ proc reached_registers {term {limit 400}} {
     return {}
   }
   return [lsort -unique $found]
+}
+
+# Pins that read the age flop and reach only the way registers, each with its net and that net's
+# polarity (-1 on the flop's QN). Where a buffer or inverter also feeds other registers, such as the
+# age flop's own next state, its loads are searched instead. Flop pins are skipped, because the QN
+# also drives the scan chain.
+proc age_loads {net polarity} {
+  set loads {}
+  foreach term [$net getITerms] {
+    set master [[$term getInst] getMaster]
+    if {![$term isInputSignal] || [$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    set reached [reached_registers $term]
+    if {[llength $reached] && ![llength [lsearch -all -inline -not -glob $reached u_classify.class_insert_way*]]} {
+      lappend loads [list $term $net $polarity]
+    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      set output [[[$term getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend loads {*}[age_loads $output [expr {[string match INV* [$master getName]] ? -$polarity : $polarity}]]
+      }
+    }
+  }
+  return $loads
 }
 
 start_eco_routing
@@ -518,25 +553,23 @@ move_load [$register findITerm D] $data_net
 foreach slot {0 1} {
   set flight0 [qn u_filter.probe_in_flight[[expr {2 * $slot}]]]
   set flight1 [qn u_filter.probe_in_flight[[expr {2 * $slot + 1}]]]
-  set age [qn u_filter.probe_age[$slot]]
-  set loads {}
-  foreach term [$age getITerms] {
-    if {![$term isInputSignal]} {
-      continue
-    }
-    set reached [reached_registers $term]
-    if {[llength $reached] && [llength [lsearch -all -inline -not -glob $reached u_classify.class_insert_way*]] == 0} {
-      lappend loads $term
-    }
-  }
+  set loads [age_loads [qn u_filter.probe_age[$slot]] -1]
   if {![llength $loads]} {
     error "no pin of u_filter.probe_age\[$slot\] reaches only the way registers"
   }
   set apart_net [gate XOR2x1 [list $flight0 $flight1]]
   set together_net [gate INVx1 [list $apart_net]]
-  set age_net [gate AO22x1 [list $apart_net $flight1 $together_net $age] [lmap term $loads {$term getInst}]]
-  foreach term $loads {
-    move_load $term $age_net
+
+  # With one way in flight, a load of the inverted age reads in_flight[0] (flight1, a QN) and a
+  # load of the true age reads in_flight[1] (flight0).
+  foreach age [lsort -unique [lmap load $loads {lindex $load 1}]] {
+    set terms [lmap load [lsearch -exact -index 1 -all -inline $loads $age] {lindex $load 0}]
+    set polarity [lindex [lsearch -exact -index 1 -inline $loads $age] 2]
+    set flight [expr {$polarity < 0 ? $flight1 : $flight0}]
+    set age_net [gate AO22x1 [list $apart_net $flight $together_net $age] [lmap term $terms {$term getInst}]]
+    foreach term $terms {
+      move_load $term $age_net
+    }
   }
 
   set register [find_register u_classify.class_insert_enable[$slot]]
@@ -546,7 +579,17 @@ foreach slot {0 1} {
     set way_net [net_with insert_way $insert_way 1]
   }
   if {$not_way_net eq ""} {
-    set not_way_net [net_with "the inverse of insert_way" $insert_way -1]
+    if {[llength [nets_with $insert_way -1]]} {
+      set not_way_net [net_with "the inverse of insert_way" $insert_way -1]
+    } else {
+      set not_way_net [gate INVx1 [list $way_net] [list $register]]
+    }
+  }
+  if {$not_here_net($slot) eq ""} {
+    set not_here_net($slot) [gate INVx1 [list $here_net($slot)] [list $register]]
+  }
+  if {$here_net($slot) eq ""} {
+    set here_net($slot) [gate INVx1 [list $not_here_net($slot)] [list $register]]
   }
   set other_net [gate AO22x1 [list $way_net $flight0 $not_way_net $flight1] [list $register]]
   set either_net [gate AO22x1 [list $flight0 $flight0 $flight1 $flight1] [list $register]]

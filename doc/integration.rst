@@ -349,7 +349,15 @@ B0 is a metal-only respin on A0's base layers with two changes:
   AXI4-Lite. It is set when an offset-table read returns a length above the
   job's limit.
 
-The ECO and its views will be built by make once the ECO scripts exist.
+``make b0`` builds both changes on A0's final databases with the ECO scripts
+``flow/veleta_lane/eco_b0.tcl`` and ``flow/veleta/eco_b0.tcl``. They rewire
+placed spares only and route the touched nets again, so cells, placement, the
+clock tree and every layer through V0 stay as in A0. The B0 lane keeps A0's
+abstract (make checks that its own equals it) and has its own GDS and timing
+views, which the B0 top takes. On the lane of run ``lane_eco_electrical``
+change (a) took 26 spare gates and 60 nets, routed without a violation, and
+``scripts/compare_gds.py`` found differences on M2 to M5 only. ``make
+handoff REVISION=B0`` writes B0's views into ``build/handoff/B0/``.
 
 What the views rest on
 ----------------------
@@ -358,7 +366,7 @@ What the views rest on
   Liberty of both levels time every path through a memory with its typical
   delays and a 10% derate, so every figure through a memory is an estimate.
 - The lane's views come from the routed lane, the final database of run
-  ``lane_vt_eco``. They leave ``scan_en`` and ``test_mode`` free, so that they
+  ``lane_eco_electrical`` (sign-off ``signoff_lane9``, SIGNOFF PASS). They leave ``scan_en`` and ``test_mode`` free, so that they
   also hold the shift-mode arcs. The top's timing and its views rest on
   these views, not on the lane's netlist. Flat timing over both levels found
   the worst setup path 25.3 ps worse than sign-off on the views (run
@@ -369,10 +377,10 @@ What the views rest on
   outputs that sign-off allows as constant (``mem_arlen``, ``cfg_bresp`` and
   the like) and the unread low address bits of ``cfg_araddr`` and
   ``cfg_awaddr``.
-- Both levels miss timing. The top misses setup by 112.2 ps at SS and hold
-  by 20.8 ps at SS and 43.4 ps at FF (``signoff_top5``), and the lane misses
-  setup by 13.4 ps at SS (``signoff_lane6``). The Liberty files describe the
-  layout as built, misses included.
-- Neither layout is clean. The lane's routing leaves 40 LVS shorts and the
-  top's 67, with 84 DRC markers at the top (``signoff_lane6``,
-  ``signoff_top5``).
+- The lane meets timing with 2.3 ps of setup at SS and 7.2 ps of hold at
+  FF (``signoff_lane9``). The top misses setup by 112.2 ps at SS and hold
+  by 20.8 ps at SS and 43.4 ps at FF (``signoff_top5``). The Liberty files
+  describe the layout as built, misses included.
+- The lane's layout is clean (zero router violations, LVS and DRC pass in
+  ``signoff_lane9``). The top's last routed layout leaves 67 LVS shorts and
+  84 DRC markers (``signoff_top5``).

@@ -153,3 +153,30 @@ test-compare-gds: $(LANE)/6_final.gds
 signoff-b0-layout: b0
 	$(SIGNOFF) run signoff/veleta_lane_b0.toml --only equiv,frozen -j $(THREADS) --out build/signoff/veleta_lane_b0.layout
 	$(SIGNOFF) run signoff/veleta_b0.toml --only equiv,frozen -j $(THREADS) --out build/signoff/veleta_b0.layout
+
+# SPARE COVERAGE AFTER B0
+# The spares that B0 took count as logic, and the reach is measured to the free ones.
+.PHONY: check-floorplan-b0 check-floorplan-b0-lane check-floorplan-b0-top
+check-floorplan-b0: check-floorplan-b0-lane check-floorplan-b0-top
+check-floorplan-b0-lane: $(B0_LANE)/6_final.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py veleta_lane $<
+check-floorplan-b0-top: $(B0_TOP)/6_final.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py veleta $<
+
+# B0 SIGN-OFF CONFIGURATIONS
+# Written from A0's by scripts/b0_config.py. CI checks that the committed ones are current, and that
+# the check fails on a B0 configuration that has lost a table of A0's.
+.PHONY: b0-configs check-b0-configs test-check-b0-configs
+b0-configs:
+	$(PYTHON) scripts/b0_config.py
+check-b0-configs:
+	$(PYTHON) scripts/b0_config.py --check
+test-check-b0-configs:
+	@mkdir -p build/tests/bad_b0_config
+	@cp signoff/veleta_b0.toml build/tests/bad_b0_config/
+	@sed '/^\[power\]/,$$d' signoff/veleta_lane_b0.toml > build/tests/bad_b0_config/veleta_lane_b0.toml
+	@if $(PYTHON) scripts/b0_config.py --check build/tests/bad_b0_config > build/tests/bad_b0_config/out.txt 2>&1; then \
+	  echo "b0_config.py passed a stale configuration"; exit 1; fi
+	@grep -q 'stale: build/tests/bad_b0_config/veleta_lane_b0.toml$$\| stale: build/tests/bad_b0_config/veleta_lane_b0.toml ' build/tests/bad_b0_config/out.txt
+	@echo "b0_config.py fails a stale configuration"
+ci: check-b0-configs test-check-b0-configs

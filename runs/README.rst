@@ -279,6 +279,14 @@ Results
      - 0
      - 0 (sign-off)
      - 5,605
+   * - ``b0_lane`` B0 lane by the ECO script on the lane of ``lane_eco_electrical``, sign-off ``signoff_lane_b0_1`` (``runs/b0_lane.rst``)
+     - GDS, 26 spare gates, 60 nets routed again
+     - -0.122 (sign-off)
+     - -14.93
+     - +7.2 ps at FF
+     - 0
+     - 0 (sign-off)
+     - 5,605
 
 Sizes
 -----

@@ -45,3 +45,20 @@ veleta_lane,setup_slack_ns,0.002253
 veleta_lane,synth_cells,28695
 veleta_lane,timed_endpoints,29676
 veleta_lane,wire_length_um,285785
+veleta_lane_b0,bench_after_held_rows_per_cycle,8
+veleta_lane_b0,bench_bytes_per_cycle,32
+veleta_lane_b0,bench_lane_long_string_bytes_per_cycle,23.832
+veleta_lane_b0,bench_latency_cycles,13
+veleta_lane_b0,bench_rows_per_cycle,8
+veleta_lane_b0,cell_area_um2,5604.97
+veleta_lane_b0,core_area_um2,10104.8
+veleta_lane_b0,die_area_um2,10993.1
+veleta_lane_b0,excepted_endpoints,0
+veleta_lane_b0,exceptions,4
+veleta_lane_b0,hold_slack_ns,0.007183
+veleta_lane_b0,period_ns,0.943
+veleta_lane_b0,power_mw,46.8184
+veleta_lane_b0,setup_slack_ns,-0.122033
+veleta_lane_b0,synth_cells,28529
+veleta_lane_b0,timed_endpoints,29676
+veleta_lane_b0,wire_length_um,286247

@@ -221,8 +221,19 @@ class Check:
         return None
 
     # SPARES
+    # The share counts every spare that the level carries. The reach is measured to the free ones
+    # only, since a spare that an ECO has taken is logic: a gate spare is free while its output
+    # drives nothing, a spare flop while its D pin stays tied.
+    @staticmethod
+    def spare_free(inst, kind):
+        if kind == "SDFHx1":
+            net = inst.findITerm("D").getNet()
+            return net is not None and re.match(r"spare_.*_zero_", net.getName()) is not None
+        return inst.findITerm("Y").getNet() is None
+
     def spares(self):
         spares = {kind: [] for kind in SPARE_TYPES}
+        used = {kind: 0 for kind in SPARE_TYPES}
         spare_area, cell_area, points = 0.0, 0.0, []
         for inst in self.block.getInsts():
             master = inst.getMaster()
@@ -231,24 +242,29 @@ class Check:
                 continue
             area = self.um(master.getWidth()) * self.um(master.getHeight())
             x, y = (self.um(value) for value in inst.getLocation())
+            kind = master.getName().split("_ASAP7")[0]
             if inst.getName().startswith("spare_") and not master.getName().startswith("TIE"):
-                kind = master.getName().split("_ASAP7")[0]
-                spares.setdefault(kind, []).append((x, y))
                 spare_area += area
-            else:
-                cell_area += area
+                if self.spare_free(inst, kind):
+                    spares.setdefault(kind, []).append((x, y))
+                    continue
+                used[kind] = used.get(kind, 0) + 1
                 points.append((x, y))
-        self.figure(f"spares {100 * spare_area / max(cell_area, 1):.2f}% of {cell_area:.0f} um2 of cell area")
+                continue
+            cell_area += area
+            points.append((x, y))
+        self.figure(f"spares {100 * spare_area / max(cell_area, 1):.2f}% of {cell_area:.0f} um2 of cell area, "
+                    f"{sum(used.values())} of them taken by an ECO")
         self.expect(spare_area >= SPARE_SHARE * cell_area,
                     f"spares are {100 * spare_area / max(cell_area, 1):.2f}% of cell area, under {100 * SPARE_SHARE:.0f}%")
         for kind in SPARE_TYPES:
             places = spares.get(kind, [])
             if not places:
-                self.expect(False, f"there is no spare {kind}")
+                self.expect(False, f"there is no free spare {kind}" if used.get(kind) else f"there is no spare {kind}")
                 continue
             worst = max(min(math.hypot(x - sx, y - sy) for sx, sy in places) for x, y in points)
-            self.figure(f"spare {kind}: {len(places)} placed, farthest cell {worst:.1f} um")
-            self.expect(worst <= SPARE_REACH_UM, f"a cell lies {worst:.1f} um from the nearest spare {kind}, over {SPARE_REACH_UM}")
+            self.figure(f"spare {kind}: {len(places)} free, {used.get(kind, 0)} taken, farthest cell {worst:.1f} um")
+            self.expect(worst <= SPARE_REACH_UM, f"a cell lies {worst:.1f} um from the nearest free spare {kind}, over {SPARE_REACH_UM}")
 
     def run(self):
         self.macro_orientations()

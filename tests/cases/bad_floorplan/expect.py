@@ -4,6 +4,7 @@ expected = {
     "macro orientation": "has its pins",
     "pin side": "port row_valid is not on the east edge",
     "spare type": "there is no spare XOR2x1",
+    "spare taken": "there is no free spare NOR2x1",
     "scan chain": "scan chain 2 does not reach scan_out[2]",
 }
 text = open(sys.argv[1]).read()

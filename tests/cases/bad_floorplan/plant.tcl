@@ -26,6 +26,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Every spare NOR2x1 taken, as by an ECO
+foreach inst [$block getInsts] {
+  if {[string match spare_*_NOR2x1_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    [$inst findITerm Y] connect [odb::dbNet_create $block [$inst getName]_taken]
+  }
+}
+
 # Chain 2 cut after its scan input
 foreach pin [[[$block findBTerm scan_in\[2\]] getNet] getITerms] {
   $pin disconnect

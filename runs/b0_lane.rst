@@ -1,0 +1,72 @@
+B0 lane from the signed-off A0 lane
+===================================
+
+Run ``b0_lane``: ``make b0-lane THREADS=4`` on the final database of run
+``lane_eco_electrical`` (sign-off ``signoff_lane9``), then ``signoff run
+signoff/veleta_lane_b0.toml -j 8 --record`` (sign-off ``signoff_lane_b0_1``,
+21 minutes), ``scripts/compare_gds.py`` on both GDS files and
+``scripts/check_floorplan.py`` on the B0 database.
+
+Script changes
+--------------
+
+The lane's ECO script finds its signals by simulating register words over
+1,024 random patterns, and it stopped three times on the rebuilt A0 netlist:
+
+- Synthesis had kept only one polarity of the insert's set in each slot and of
+  ``insert_way``. The missing polarity is now made by a spare inverter.
+- The cone check failed on ``u_classify.class_insert_way[1]`` for 11 of 1,024
+  patterns. The script had taken the scan input of that register as the only
+  load of ``probe_age[1]`` that reaches the way registers, and moved it; the
+  real load sat behind an inverter that also feeds the age flop's own next
+  state. Loads are now searched through buffers and inverters, and never on a
+  flop. ``move_load`` now refuses a scan pin, because the cone check runs with
+  scan off and would not see a broken chain.
+
+The B0 sign-off configurations were missing A0's port budgets, allowed
+latches and unread inputs, crossings and power sources. They are now written
+from A0's by ``scripts/b0_config.py`` (``make b0-configs``), and CI checks
+that the committed ones are current.
+
+Results
+-------
+
+::
+
+    ECO change (a): 26 gates
+    ECO the patched cone follows B0 in 8 registers over 1024 patterns
+    ECO 0 routing violations remain, see eco_b0_drc.rpt
+    GDS PASS build/b0/veleta_lane/6_final.gds keeps every base layer and placement of build/veleta_lane/6_final.gds
+
+Change (a) took 26 spare gates (the specification estimates 19) and 60 nets,
+routed without a violation; the script took 7.4 minutes. The GDS differs from A0's on M2
+to M5 only.
+
+Sign-off's verdict line::
+
+    SIGNOFF FAIL veleta_lane_b0 (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+Frozen (ports, clock tree, placement, base layers, pins, pin order,
+outline), the goals (no cell added, moved or resized), equivalence with the
+B0 RTL, bench, gate-level simulation, mutants, LVS, DRC, routing, IR drop
+(0.461%) and electrical pass. Hold passes with A0's +7.2 ps at FF.
+
+Setup misses by 122.0 ps at SS on 295 of 14,441 endpoints, from
+``u_classify.class_set[13]`` to ``u_filter.age[43]``. The change puts four
+spare gates in series on the insert path: the second row's way (an AO21 deep
+in the set compare) feeds the XOR, NAND and inverter that tell whether the
+first row's insert took that way, and an XOR on the insert way's root then
+corrects the way that the filter's age and way registers are written with.
+The same path has 32.8 ps of slack in A0, so B0 adds about 155 ps. The A0
+ECO stage keeps margin only on the probe path into the classify registers
+(180.5 ps), not on this insert path out of them. In A0 the launching
+classify register is also clocked 130 ps after the capturing age register
+(320 against 190 ps of latency): it sits behind a clock gate copy and one
+more tree level.
+
+Spare coverage after B0, with the taken spares counted as logic: 2.05% of
+cell area carried, 26 taken, every cell within 22.7 um of a free spare of each
+type (the AO22 reach grew from 17.3 um).
+
+Not done: the B0 top, and therefore the B0 hand-off and the flat check of the
+probe path in the four lane copies.

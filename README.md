@@ -19,8 +19,11 @@ constraints and our own flow at both levels. The RTL froze at commit
 sign-off report as its reason: the lane intake's ID and skid registers load
 on the registered ready, and every handshake output of the top is a register
 with no synchronizer output in front of it (commit `77260c1`). B0 exists as
-RTL patches in `eco/` with their own bench runs, and as ECO scripts that are
-not yet part of a full build.
+RTL patches in `eco/` with their own bench runs, and as ECO scripts that
+`make b0` runs on A0's final databases. The B0 lane of run `b0_lane`
+(`runs/b0_lane.rst`) passes 28 sign-off checks, frozen base layers and
+placement and equivalence with the B0 RTL among them, but misses setup by
+122 ps (sign-off `signoff_lane_b0_1`).
 
 - The lane was built again from synthesis in run `lane_tree_split`
   (`runs/lane_tree_split.rst`) with the shared tree stage, which cuts every
@@ -154,11 +157,13 @@ The full list, each item with its figure, is `signoff/pending`. In short:
 - Flat timing (`make check-flat-timing`) failed on `signoff_lane6` and
   `signoff_top5` by 137.5 ps of setup, 25.3 ps worse at the lane pin than
   sign-off reads on the lane's views; the cause is not traced.
-- B0: the RTL patches pass their bench, the models and sign-off's design,
-  bench and mutants. The ECO scripts passed equivalence, frozen and goals on
-  the previous A0 lane and equivalence on the previous A0 top (the top's
-  ECO route leaves 12 violations after four passes); no B0 has been built
-  from the current A0.
+- B0 lane (`signoff_lane_b0_1`): setup -122.0 ps at SS on 295 endpoints.
+  Change (a) puts four spare gates in series on the insert path from the
+  classify registers to the filter's age and way registers, which has only
+  32.8 ps in A0; the A0 ECO stage keeps margin on the probe path alone.
+  Everything else passes, the GDS comparison too.
+- B0 top: not built, since no routed top of the current netlist exists. Its
+  ECO script left 12 route violations on the previous A0 top.
 - Lane mutants reach 28 of 30 and 18 of 20; the survivors are believed
   unreachable (`u_intake.closed`'s reset, terms of the lane's `idle`). Top
   mutants reach 29 of 30 and 17 of 20; survivor 102 (`start_seen`) has no

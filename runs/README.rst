@@ -255,6 +255,14 @@ Results
      - 0 (first global route)
      - not routed
      - not read
+   * - ``top_grt_rebuild`` top from global placement on the current lane's early views, no hold repair at global route (``runs/top_grt_rebuild.rst``)
+     - route stage's global route
+     - -0.426 (global route; -0.148 after repair, before the route was made again)
+     - -620.6
+     - -70.7 ps at FF
+     - 0
+     - not routed
+     - 12,290
    * - ``lane_tree_split`` lane from synthesis with the shared tree stage, sign-off ``signoff_lane7`` (``runs/lane_tree_split.rst``)
      - GDS, four router passes to zero, 428 cells swapped
      - +0.007 (sign-off)

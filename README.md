@@ -41,11 +41,12 @@ placement and equivalence with the B0 RTL among them, but misses setup by
   been run on this lane.
 - The top was placed and globally routed again on the lane's early views
   with the banks' straps kept 1.2 um from every pin edge and the data banks'
-  M6 at 21.6 um. The route stage's first global route ended with no
-  overflow (1,238 after repair in run `top_gate_split`), but setup there is
-  far from met (-147 ps after repair), and the stage was stopped in its new
-  hold repair, so the top was not routed in detail
-  (`runs/top_bank_m6.rst`). Its last full sign-off
+  M6 at 21.6 um (`runs/top_bank_m6.rst`), and then once more from global
+  placement in run `top_grt_rebuild` (`runs/top_grt_rebuild.rst`). Global
+  routing ends with no overflow (1,238 in run `top_gate_split`), but setup
+  there is -425.8 ps: repair brings it to -148 ps, and the full global
+  route that follows the repair finds new detours around the bank columns
+  and loses it again. The top was therefore not routed in detail. Its last full sign-off
   is still `signoff_top5` of run `top_gate_split` (`runs/top_gate_split.rst`):
   setup -112.2 ps at SS, hold -20.8 ps at SS and -43.4 ps at FF, port skew
   69.6 ps, 608 router violations.
@@ -140,11 +141,13 @@ The full list, each item with its figure, is `signoff/pending`. In short:
   above was built stage by stage in one build folder).
 - Lane: signed off (`signoff_lane9`), with 2.3 ps of setup and 7.2 ps of
   hold to spare. Flat timing has not been run on it.
-- Top: global routing reaches zero overflow once the banks' straps keep
-  1.2 um from every pin edge and the data banks carry M6 at 21.6 um
-  (`runs/top_bank_m6.rst`), but setup at global route is -147 ps after
-  repair (-118 ps in `top_gate_split`), with thousands of endpoints, so
-  detailed routing was not started. Its causes are not traced yet.
+- Top: global routing reaches zero overflow, but setup at global route is
+  -425.8 ps (run `top_grt_rebuild`), so detailed routing was not started.
+  Traced causes: the stage's fresh global route after repair undoes it; the
+  data cache's tail registers drive output-stage gates across a bank column,
+  which blocks M1 to M4, and their nets detour by up to 100 um; the clock
+  root carries 54 to 61 fF on the global routes against 16 fF at the tree
+  stage. repair_design on global-route parasitics took 52 minutes.
 - Top (last sign-off `signoff_top5`): setup -112.2 ps, hold -20.8 ps at SS
   and -43.4 ps at FF, port skew 69.6 ps against 47.2 ps, 434 slew pins,
   608 router violations, 67 LVS shorts and 84 DRC markers. Since then the

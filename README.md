@@ -46,14 +46,16 @@ placement and equivalence with the B0 RTL among them, but misses setup by
   routing ends with no overflow (1,238 in run `top_gate_split`), but setup
   there is -425.8 ps: repair brings it to -148 ps, and the full global
   route that follows the repair finds new detours around the bank columns
-  and loses it again. The top was therefore not routed in detail. Its last full sign-off
-  is still `signoff_top5` of run `top_gate_split` (`runs/top_gate_split.rst`):
+  and loses it again. The top was therefore not routed in detail. Its last
+  full sign-off is still `signoff_top5` of run `top_gate_split`
+  (`runs/top_gate_split.rst`):
   setup -112.2 ps at SS, hold -20.8 ps at SS and -43.4 ps at FF, port skew
   69.6 ps, 608 router violations.
 
 The partial runs that CI makes (lock, design, bench and mutants at both
 levels, design and bench on B0, and `--early` on the lane's placed database
-and the top's netlist) pass. Bench figures come from the head.
+and the top's netlist) pass, and so do the checks that the B0 sign-off
+configurations are current. Bench figures come from the head.
 
 ## Targets
 
@@ -84,10 +86,12 @@ The test command, which CI runs, is
 It runs `signoff run` with the lock, design, bench and mutants checks at both
 levels and the design and bench checks on B0, the lane's flow through global
 placement with its checks, `signoff run --early` on both levels, and
-`scripts/check_floorplan.py` with its planted failure, four jobs at a time
-(`.ci/run` calls `make -k -j4 THREADS=4 ci`). A clean CI run of commit
-`529d66d` took 817 s (14 minutes) on this machine with nothing else running
-(1,284 s for `790fde7` beside a lane route and the top's placement). Other targets:
+`scripts/check_floorplan.py` with its planted failure, and
+`scripts/b0_config.py --check` with its planted stale configuration, four
+jobs at a time (`.ci/run` calls `make -k -j4 THREADS=4 ci`). A clean CI run
+of commit `e994057` took 864 s (14 minutes) on this machine beside a
+single-threaded global route (817 s for `529d66d` with nothing else
+running). Other targets:
 
 | target | what it does |
 |---|---|

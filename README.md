@@ -107,6 +107,8 @@ running). Other targets:
 | `make check-flat-timing`, `make check-ir-split` | flat timing over both levels, with the B0 probe-path margin in each lane copy, and the IR-drop sum, from full sign-off runs |
 | `make handoff`, `make handoff-all`, `make test-check-handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF, SDC per mode and a pin order per level into `build/handoff/A0/` (`REVISION=B0` for `build/handoff/B0/`, `handoff-all` for both), checked by `scripts/check_handoff.py`; its planted failures |
 | `make b0-rtl`, `make sim-all-b0`, `make signoff-b0-function` | the B0 RTL (A0's with the patches of `eco/`), the bench on it, and sign-off's design and bench checks on B0 |
+| `make b0-configs`, `make check-b0-configs` | the B0 sign-off configurations written from A0's by `scripts/b0_config.py`, and the check that the committed ones are current |
+| `make check-floorplan-b0` | spare coverage of both B0 levels, with the spares that B0 took counted as logic |
 | `make b0`, `make check-b0-gds`, `make test-compare-gds` | B0 at both levels by the ECO scripts on A0's final databases, with their extraction and the B0 lane's timing views, the GDS comparison of A0 and B0 (nothing may change below M1), and its planted failure |
 | `make lane-eco`, `make top-eco` | the ECO stage alone, on the routed database: a buffer for each net near its slew or capacitance limit and hold repair where hold misses, with only the changed nets routed again, then SLVT swaps on the paths that miss setup; the final stage reads its database |
 

@@ -64,6 +64,15 @@ classify register is also clocked 130 ps after the capturing age register
 (320 against 190 ps of latency): it sits behind a clock gate copy and one
 more tree level.
 
+What comes next: A0 must carry margin for this path too. The ECO stage's B0
+margin covers only the probe path into the classify registers; it should
+also cover the paths from the classify registers through the insert way and
+the owned-slot terms to the filter's age and way registers, and the tree
+should not clock the classify registers 130 ps after the filter's. Both are
+A0 changes, so the lane is built again from its tree stage. Within B0 alone
+no fix is open: the path needs about 155 ps more than A0 has, and a
+metal-only revision cannot swap thresholds or sizes.
+
 Spare coverage after B0, with the taken spares counted as logic: 2.05% of
 cell area carried, 26 taken, every cell within 22.7 um of a free spare of each
 type (the AO22 reach grew from 17.3 um).

@@ -69,8 +69,12 @@ margin covers only the probe path into the classify registers; it should
 also cover the paths from the classify registers through the insert way and
 the owned-slot terms to the filter's age and way registers, and the tree
 should not clock the classify registers 130 ps after the filter's. Both are
-A0 changes, so the lane is built again from its tree stage. Within B0 alone
-no fix is open: the path needs about 155 ps more than A0 has, and a
+A0 changes, so the lane is built again from its tree stage. A trial of the
+first part, on a copy of the routed A0 lane with the ECO stage swapping toward
+160 ps on every path from the classify registers to the filter's registers,
+found 19.3 ps on the worst of them before the swaps and 15.2 ps after 537
+more swaps (882 in all, SLVT 15.45%), so swaps alone do not make the room;
+the tree has to. Within B0 alone no fix is open: the path needs about 155 ps more than A0 has, and a
 metal-only revision cannot swap thresholds or sizes.
 
 Spare coverage after B0, with the taken spares counted as logic: 2.05% of

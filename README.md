@@ -89,9 +89,9 @@ placement with its checks, `signoff run --early` on both levels, and
 `scripts/check_floorplan.py` with its planted failure, and
 `scripts/b0_config.py --check` with its planted stale configuration, four
 jobs at a time (`.ci/run` calls `make -k -j4 THREADS=4 ci`). A clean CI run
-of commit `e994057` took 864 s (14 minutes) on this machine beside a
-single-threaded global route (817 s for `529d66d` with nothing else
-running). Other targets:
+of commit `6e424f5` took 867 s (14 minutes) on this machine beside a top
+placement on 8 threads (817 s for `529d66d` with nothing else running).
+Other targets:
 
 | target | what it does |
 |---|---|

@@ -109,8 +109,19 @@ global route only (before repair):
    * - the same, with clock nets on M6 and M7 only
      - 12.7 min
      - -477.8 / -65.3 ps
+   * - ``-critical_nets_percentage 0`` on a new floorplan with a 10 um gap
+       between each data bank and its offset bank (from the synthesized
+       netlist, through placement -64.7 ps and the tree -82.7 ps)
+     - 9.9 min
+     - -459.1 / -58.7 ps
 
-Both trials' repair_design was stopped after 10 to 20 minutes, still in its
+The gap shortened the global routes by 3.4% (1,331,240 against 1,377,556 um)
+and gained 31 ps, but the worst path is the same kind (a tail register of the
+third data bank to output stage 2), and the clock root, placed by the tree at
+y = 139.3 um, still lies over the offset banks with 56 fF. The floorplan of
+that trial was a scratch copy and is not committed.
+
+The first two trials' repair_design was stopped after 10 to 20 minutes, still in its
 first pass, as slow as the stage's. With clock nets on M6 and M7 the root net
 still carried 56 fF. The guides of the root net were read from a third trial
 (the second's route, written before repair).

@@ -141,10 +141,10 @@ with pytest, rumur for `make model`, and ImageMagick for the routed pictures.
 
 The full list, each item with its figure, is `signoff/pending`. In short:
 
-- Not done yet: a clean route of the top, B0 built from the closed A0 at
-  both levels, the hand-off views from a routed A0 of this RTL, and a run of
-  `make signoff` from a clean checkout to its end in one go (every result
-  above was built stage by stage in one build folder).
+- Not done yet: a clean route of the top, B0 of the top, the hand-off views
+  of a routed A0 and B0 of this RTL, and a run of `make signoff` from a clean
+  checkout to its end in one go (every result above was built stage by stage
+  in one build folder).
 - Lane: signed off (`signoff_lane9`), with 2.3 ps of setup and 7.2 ps of
   hold to spare. Flat timing has not been run on it.
 - Top: global routing reaches zero overflow, but setup at global route is
@@ -169,8 +169,13 @@ The full list, each item with its figure, is `signoff/pending`. In short:
 - B0 lane (`signoff_lane_b0_1`): setup -122.0 ps at SS on 295 endpoints.
   Change (a) puts four spare gates in series on the insert path from the
   classify registers to the filter's age and way registers, which has only
-  32.8 ps in A0; the A0 ECO stage keeps margin on the probe path alone.
-  Everything else passes, the GDS comparison too.
+  32.8 ps in A0; the A0 ECO stage keeps margin on the probe path alone, and
+  a trial showed that threshold swaps cannot make that room (the classify
+  register is clocked 130 ps after the age register). Everything else
+  passes, the GDS comparison too.
+- B0 lane ECO weakness: the script's cone check runs with scan off, so it
+  could not see a rewired scan pin; `move_load` now refuses one, which
+  guards the known case only.
 - B0 top: not built, since no routed top of the current netlist exists. Its
   ECO script left 12 route violations on the previous A0 top.
 - Lane mutants reach 28 of 30 and 18 of 20; the survivors are believed

@@ -73,3 +73,19 @@ check-floorplan-top:
 	@$(OPENROAD) -python -exit scripts/check_floorplan.py veleta $(TOP_FLOORPLAN_DB) > $(PHYSCHECKS_DIR)/floorplan_top.out 2>&1; \
 	  status=$$?; grep -E '^(FLOORPLAN|[0-9]+ passed)' $(PHYSCHECKS_DIR)/floorplan_top.out || tail -20 $(PHYSCHECKS_DIR)/floorplan_top.out; \
 	  exit $$status
+
+# The placed top with a net run 0.62 um into the keep-out on M2 and up to M3, a VSS strap on M5
+# through it and an inverter moved into it must fail on those, and not on a net that only touches
+# the window's edge or crosses it on M7.
+KEEPOUT_BAD_DIR := $(PHYSCHECKS_DIR)/bad_keepout
+
+.PHONY: test-check-floorplan-top
+test-check-floorplan-top: $(TOP)/4_place.odb tests/cases/bad_keepout/plant.tcl tests/cases/bad_keepout/expect.py
+	@mkdir -p $(KEEPOUT_BAD_DIR)
+	SOURCE_DB=$(abspath $<) BAD_DB=$(abspath $(KEEPOUT_BAD_DIR))/bad_keepout.odb $(OPENROAD) -no_splash -exit \
+	  tests/cases/bad_keepout/plant.tcl > $(KEEPOUT_BAD_DIR)/plant.log 2>&1 || { tail -20 $(KEEPOUT_BAD_DIR)/plant.log; exit 1; }
+	@if $(OPENROAD) -python -exit scripts/check_floorplan.py veleta $(KEEPOUT_BAD_DIR)/bad_keepout.odb \
+	    > $(KEEPOUT_BAD_DIR)/check.out 2>&1; then \
+	  echo "check_floorplan.py passed a top with routing and a cell in the keep-out"; exit 1; fi
+	@grep -E '^FLOORPLAN (MISS|keep-out)' $(KEEPOUT_BAD_DIR)/check.out || tail -20 $(KEEPOUT_BAD_DIR)/check.out
+	@$(PYTHON) tests/cases/bad_keepout/expect.py $(KEEPOUT_BAD_DIR)/check.out

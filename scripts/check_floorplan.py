@@ -15,7 +15,13 @@ START_UTILIZATION = 0.54
 TOP_ASPECT = 1.3
 MAX_CHANNEL_UM = 12.0
 KEEPOUT_UM = 25.0
+KEEPOUT_TOP_LEVEL = 6  # M6, the highest layer kept out
+KEEPOUT_LISTED = 20
+KEEPOUT_SHAPES_PER_NET = 4
 PIN_SIDE_CLEARANCE_UM = 8.0
+PATH_STARTS = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE)
+POINT, POINT_EXT, RECT, RULE = odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT, odb.dbWireDecoder.RECT, odb.dbWireDecoder.RULE
+VIA, TECH_VIA, END_DECODE = odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.END_DECODE
 
 
 class Check:
@@ -145,14 +151,20 @@ class Check:
             self.expect(0 < gap <= MAX_CHANNEL_UM, f"the channel between {upper} and {lower} is {gap:.2f} um, not within (0, {MAX_CHANNEL_UM}]")
 
     def keepout(self):
-        window = None
+        window, area = None, None
         for blockage in self.block.getBlockages():
             box = self.box(blockage.getBBox())
             if abs(box[2] - box[0] - KEEPOUT_UM) < 0.01 and abs(box[3] - box[1] - KEEPOUT_UM) < 0.01:
                 window = box
+                rect = blockage.getBBox()
+                area = (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
         self.expect(window is not None, f"there is no {KEEPOUT_UM} x {KEEPOUT_UM} um placement blockage")
         if window is None:
             return
+        planned = (self.plan["keepout_llx_um"], self.plan["keepout_lly_um"])
+        self.expect(abs(window[0] - planned[0]) < 0.001 and abs(window[1] - planned[1]) < 0.001,
+                    f"the keep-out starts at ({window[0]:.3f}, {window[1]:.3f}), not at ({planned[0]:.3f}, {planned[1]:.3f}) as planned")
+        self.keepout_contents(area)
         layers = set()
         for obstruction in self.block.getObstructions():
             if self.box(obstruction.getBBox()) == window:
@@ -164,6 +176,180 @@ class Check:
         centre_y = (self.die[1] + self.die[3]) / 2
         self.expect(window[0] >= spine[0] and window[2] <= spine[1], "the keep-out is not inside the spine")
         self.expect(window[1] >= centre_y, "the keep-out is not in the north half")
+
+    # KEEP-OUT CONTENTS
+    # The router has left wires in the window despite the obstructions, so the window is searched for
+    # cells, and for net and supply shapes on M1 to M6 and the cuts below M6. A V6 cut always sits on an
+    # M6 pad, which is found on M6. Shapes that only touch the window's edge are outside it.
+    def keepout_contents(self, area):
+        left, bottom, right, top = area
+
+        def inside(x_min, y_min, x_max, y_max):
+            return x_min < right and x_max > left and y_min < top and y_max > bottom
+
+        order = [layer.getName() for layer in self.tech.getLayers()]
+        metals = {layer.getName() for layer in self.tech.getLayers()
+                  if layer.getType() == "ROUTING" and 1 <= layer.getRoutingLevel() <= KEEPOUT_TOP_LEVEL}
+        cuts = {layer.getName() for layer in self.tech.getLayers()
+                if layer.getType() == "CUT" and layer.getUpperLayer() is not None and layer.getUpperLayer().getName() in metals}
+        layers = metals | cuts
+
+        # CELLS
+        cells = [inst for inst in self.block.getInsts() if inside(*self.rect(inst.getBBox())) and inst.isPlaced()]
+        for inst in cells[:KEEPOUT_LISTED]:
+            self.figure(f"keep-out cell {inst.getName()} ({inst.getMaster().getName()}) at {self.point(inst.getBBox())}")
+        self.expect(not cells, f"{self.count(len(cells), 'cell is', 'cells are')} placed in the keep-out, "
+                               f"such as {', '.join(inst.getName() for inst in cells[:3])}")
+
+        # SIGNAL AND SUPPLY SHAPES
+        widths = [layer.getWidth() for layer in self.tech.getLayers()]
+        for rules in (self.tech.getNonDefaultRules(), self.block.getNonDefaultRules()):
+            widths += [rule.getLayerRule(layer).getWidth() for rule in rules for layer in self.tech.getLayers()
+                       if rule.getLayerRule(layer) is not None]
+        cache = {"margin": max(widths) // 2 + 1,
+                 "reach": max((max(abs(box.xMin()), abs(box.yMin()), abs(box.xMax()), abs(box.yMax()))
+                               for via in self.tech.getVias() for box in via.getBoxes()), default=0)}
+        shapes = {}
+        for net in self.block.getNets():
+            found = []
+            if net.isSpecial():
+                for wire in net.getSWires():
+                    for box in wire.getWires():
+                        if not inside(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+                            continue
+                        if box.isVia():
+                            x, y = box.getViaXY()
+                            found += [(layer, x + x_min, y + y_min, x + x_max, y + y_max) for layer, x_min, y_min, x_max, y_max
+                                      in self.via_shapes(box.getTechVia() or box.getBlockVia(), layers, cache)]
+                        elif box.getTechLayer().getName() in layers:
+                            found.append((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                found = [shape for shape in found if inside(*shape[1:])]
+            elif net.getWire() is not None:
+                found = list(self.wire_shapes(net.getWire(), area, layers, cache))
+            if found:
+                shapes[self.plain(net.getName())] = found
+
+        # The deepest shapes of each net are listed.
+        def overlap(shape):
+            return min(shape[3], right) - max(shape[1], left), min(shape[4], top) - max(shape[2], bottom)
+
+        for name in sorted(shapes)[:KEEPOUT_LISTED]:
+            for shape in sorted(shapes[name], key=lambda shape: -max(overlap(shape)))[:KEEPOUT_SHAPES_PER_NET]:
+                width, height = overlap(shape)
+                self.figure(f"keep-out shape {name} {shape[0]} {self.point_um(*shape[1:3])} to {self.point_um(*shape[3:5])}, "
+                            f"{self.um(width):.3f} x {self.um(height):.3f} um inside")
+        self.figure(f"keep-out {self.point_um(left, bottom)} to {self.point_um(right, top)}: {self.count(len(cells), 'cell', 'cells')}, "
+                    f"{sum(len(found) for found in shapes.values())} shapes of {len(shapes)} nets on "
+                    f"{', '.join(sorted(layers, key=order.index))}")
+        self.expect(not shapes, f"{self.count(len(shapes), 'net is', 'nets are')} routed into the keep-out on M1 to M6")
+        for name in sorted(shapes)[:KEEPOUT_LISTED]:
+            used = sorted({shape[0] for shape in shapes[name]}, key=order.index)
+            self.misses.append(f"net {name} is routed into the keep-out on {', '.join(used)}")
+
+    # Shapes of a routed net on the given layers that overlap area, in database units. A segment's end
+    # extends by half its width unless the wire gives an extension. Patches are RECT operations, which
+    # the path iterators skip, so they are decoded here from their four operands.
+    # A routed top has about six million wire operations, so layers and vias are looked up only near
+    # the area. Block vias are rare in signal wires and are always looked up.
+    def wire_shapes(self, wire, area, layers, cache):
+        left, bottom, right, top = area
+        reach, margin = cache["reach"], cache["margin"]
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        rule, rule_half = None, None
+        x = y = 0
+        extension = None
+        started = False
+
+        def current_layer():
+            layer = decoder.getLayer()
+            name, half = self.layer_entry(layer, cache)
+            if rule_half is not None:
+                half = rule_half
+            elif rule is not None and rule.getLayerRule(layer) is not None:
+                half = rule.getLayerRule(layer).getWidth() // 2
+            return name, half
+
+        while True:
+            operation = decoder.next()
+            if operation == END_DECODE:
+                return
+            if operation == POINT or operation == POINT_EXT:
+                if operation == POINT_EXT:
+                    next_x, next_y, next_extension = decoder.getPoint_ext()
+                else:
+                    (next_x, next_y), next_extension = decoder.getPoint(), None
+                # A repeated point with an extension only sets the extension of the next segment.
+                repeated = operation == POINT_EXT and next_x == x and next_y == y
+                pad = max(margin, extension or 0, next_extension or 0)
+                if (started and not repeated and min(x, next_x) - pad < right and max(x, next_x) + pad > left
+                        and min(y, next_y) - pad < top and max(y, next_y) + pad > bottom):
+                    name, half = current_layer()
+                    start = half if extension is None else extension
+                    end = half if next_extension is None else next_extension
+                    if next_y == y:
+                        low, high = (x - start, next_x + end) if next_x >= x else (next_x - end, x + start)
+                        box = (low, y - half, high, y + half)
+                    else:
+                        low, high = (y - start, next_y + end) if next_y >= y else (next_y - end, y + start)
+                        box = (x - half, low, x + half, high)
+                    if name in layers and box[0] < right and box[2] > left and box[1] < top and box[3] > bottom:
+                        yield (name, *box)
+                x, y, extension, started = next_x, next_y, next_extension, True
+            elif operation == VIA or operation == TECH_VIA:
+                if operation == VIA or (left - reach < x < right + reach and bottom - reach < y < top + reach):
+                    via = decoder.getTechVia() if operation == TECH_VIA else decoder.getVia()
+                    for shape in self.via_shapes(via, layers, cache):
+                        box = (x + shape[1], y + shape[2], x + shape[3], y + shape[4])
+                        if box[0] < right and box[2] > left and box[1] < top and box[3] > bottom:
+                            yield (shape[0], *box)
+                rule_half, extension = None, None
+            elif operation in PATH_STARTS:
+                rule, rule_half, extension, started = None, None, None, False
+            elif operation == RULE:
+                layer_rule = decoder.getRule()
+                rule, rule_half = layer_rule.getNonDefaultRule(), layer_rule.getWidth() // 2
+            elif operation == RECT:
+                index = decoder.getJunctionId()
+                box = tuple(value + wire.getData(index + offset) for offset, value in enumerate((x, y, x, y)))
+                if box[0] < right and box[2] > left and box[1] < top and box[3] > bottom:
+                    name = current_layer()[0]
+                    if name in layers:
+                        yield (name, *box)
+
+    @staticmethod
+    def layer_entry(layer, cache):
+        key = int(layer.this)
+        if key not in cache:
+            cache[key] = (layer.getName(), layer.getWidth() // 2)
+        return cache[key]
+
+    @staticmethod
+    def via_shapes(via, layers, cache):
+        key = int(via.this)
+        if key not in cache:
+            cache[key] = [(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                          for box in via.getBoxes() if box.getTechLayer() is not None
+                          and box.getTechLayer().getName() in layers]
+        return cache[key]
+
+    @staticmethod
+    def rect(rect):
+        return rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()
+
+    def point(self, rect):
+        return self.point_um(rect.xMin(), rect.yMin())
+
+    def point_um(self, x, y):
+        return f"({self.um(x):.3f}, {self.um(y):.3f})"
+
+    @staticmethod
+    def count(number, one, more):
+        return f"{number} {one if number == 1 else more}"
+
+    @staticmethod
+    def plain(name):
+        return name.replace("\\", "")
 
     # SCAN CHAINS
     def scan_chains(self):
@@ -244,6 +430,8 @@ class Check:
             x, y = (self.um(value) for value in inst.getLocation())
             kind = master.getName().split("_ASAP7")[0]
             if inst.getName().startswith("spare_") and not master.getName().startswith("TIE"):
+                # Repair can resize a spare flop (SDFHx2, SDFHx3), so its name gives the type.
+                kind = next((name for name in SPARE_TYPES if f"_{name}_" in inst.getName()), kind)
                 spare_area += area
                 if self.spare_free(inst, kind):
                     spares.setdefault(kind, []).append((x, y))

@@ -29,7 +29,10 @@ dict for {layer adjustment} $adjustments {
 # clock nets therefore route without that rule. With the banks' sparser M6 the placed top of run
 # top_bank_m6 overflowed by 142 after 5 passes and by none after 11, so the router gets 40 passes;
 # it still ends with a database and its overflow, which flow/route.tcl refuses.
-set grt_options [dict get {veleta_lane {-congestion_iterations 30} veleta {-congestion_iterations 40 -allow_congestion}} $level]
+# At the top the router does not favour timing-critical nets (-critical_nets_percentage 0): on the
+# tree database of run top_grt_rebuild the default 5% gave -629.1 ps at the first global route in
+# 22 minutes, and none gave -490.0 ps in 14.7.
+set grt_options [dict get {veleta_lane {-congestion_iterations 30} veleta {-congestion_iterations 40 -allow_congestion -critical_nets_percentage 0}} $level]
 if {$level eq "veleta"} {
   set cleared 0
   foreach net [[ord::get_db_block] getNets] {
@@ -98,17 +101,35 @@ if {$level eq "veleta_lane"} {
   unset_clock_uncertainty -hold $sram_clock_pins
 } else {
   # At the top, setup repair is bounded: on the tree database of run top_freeze, repair_design
-  # took 4.6 minutes and this repair 3.6 on 4 threads, from -415 to -244 ps on the global routes
-  # (-282 ps after the global route was made again).
-  repair_timing -setup -repair_tns 0 -max_iterations 200 -skip_pin_swap
+  # took 4.6 minutes and this repair 3.6 on 4 threads, from -415 to -244 ps on the global routes.
   # Hold at the top is repaired after the tree and again on the routed database, in the ECO stage
   # (flow/eco_electrical.tcl), in both modes. A hold repair here, with at most 5% of buffers, had
   # not ended its first iteration after 40 minutes on the global routes of run top_bank_m6 (2,628
   # endpoints under 15 ps), so there is none.
+  # The top keeps the routes that its repair was judged on. The resizer routes each net it changes
+  # again as it goes; the cells that legalisation moves are then routed incrementally, and only
+  # those, as the stock flow does. In run top_grt_rebuild a fresh global route after repair found
+  # new detours and took setup from -148.4 back to -425.8 ps.
+  proc route_moved_cells {report} {
+    upvar 1 grt_options grt_options
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental {*}$grt_options -congestion_report_file $report -verbose
+  }
+  route_moved_cells $reports/5_2_congestion_repair_design.rpt
+  estimate_parasitics -global_routing
+  puts [format "GLOBAL setup %.1f ps at slow after repair_design" \
+    [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]]
+  repair_timing -setup -repair_tns 0 -max_iterations 200 -skip_pin_swap
 }
-detailed_placement
-check_placement -verbose
-global_route {*}$grt_options -congestion_report_file $reports/5_2_congestion_repair.rpt -verbose
+if {$level eq "veleta_lane"} {
+  detailed_placement
+  check_placement -verbose
+  global_route {*}$grt_options -congestion_report_file $reports/5_2_congestion_repair.rpt -verbose
+} else {
+  route_moved_cells $reports/5_2_congestion_repair.rpt
+  check_placement -verbose
+}
 estimate_parasitics -global_routing
 write_timing_reports 5_2_global_repair {slow fast}
 

@@ -400,12 +400,24 @@ proc roots_of {what word} {
   return $roots
 }
 
+proc output_of {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      return [$term getNet]
+    }
+  }
+  return NULL
+}
+
 proc qn {name} {
   return [[[find_register $name] findITerm QN] getNet]
 }
 
-set slot_net [net_with alloc_slot $alloc_slot 1]
-set second_way_net [net_with "the second row's way" $second_way -1]
+set not_slot_net [net_with "the inverse of alloc_slot" $alloc_slot -1]
+set second_way_nets [concat [nets_with $second_way 1] [nets_with $second_way -1]]
+if {![llength $second_way_nets]} {
+  error "no net carries the second row's way"
+}
 set advance_net [lindex $advance_nets 0]
 set reset_net ""
 foreach {name bits} [array get value_reset_random] {
@@ -418,6 +430,49 @@ if {$reset_net eq ""} {
 }
 set owns_roots [roots_of alloc_owns [choose $alloc_slot [R u_classify.class_insert_enable[1]] [R u_classify.class_insert_enable[0]]]]
 set way_roots [roots_of insert_way $insert_way]
+
+# SECOND ROW'S SET COMPARE
+# Pins in the cone of a net that read a word, each with the word's polarity, and the cells between.
+proc cone_reads {net word} {
+  set reads {}
+  set cells {}
+  set stack [list $net]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[is_source $net]} {
+      continue
+    }
+    set inst [[driver_of $net] getInst]
+    if {$inst in $cells} {
+      continue
+    }
+    lappend cells $inst
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
+        continue
+      }
+      set bits [value_of [$term getNet]]
+      if {$bits == $word} {
+        lappend reads [list $term 1]
+      } elseif {$bits == [inverse $word]} {
+        lappend reads [list $term -1]
+      } else {
+        lappend stack [$term getNet]
+      }
+    }
+  }
+  return [list $reads $cells]
+}
+
+set same_set [expr {$last_valid & [equal [vector u_classify.last_set 0 7] [vector u_classify.class_set 7 7] 7]}]
+set not_same_set_net [net_with "the inverse of the last insert's match with the second row's set" $same_set -1]
+lassign [cone_reads $not_same_set_net $last_valid] last_valid_reads compare_cells
+if {[llength $last_valid_reads] != 1} {
+  error "the second row's set compare reads last_valid on [llength $last_valid_reads] pins, not one"
+}
+lassign [lindex $last_valid_reads 0] last_valid_term last_valid_polarity
+
 foreach slot {0 1} {
   # Synthesis may keep only one polarity of the word; the missing one is made by a spare inverter
   # below, after the routing has started.
@@ -491,30 +546,91 @@ proc age_loads {net polarity} {
 start_eco_routing
 
 # CLASSIFY STAGE
-# The second row is taken when the first row's insert took its way. The second row's way then
-# comes straight from its register, no insert is owned, and the register holds while the stage
-# waits.
-set second_taken_net [gate XOR2x1 [list $second_way_net [qn u_classify.class_insert_way[1]]]]
-set not_taken_net [gate NAND2x1 [list $slot_net $second_taken_net]]
-set taken_net [gate INVx1 [list $not_taken_net]]
-foreach root $owns_roots {
-  lassign $root net polarity
-  set old [redrive $net]
-  if {$polarity > 0} {
-    gate AO22x1 [list $old $not_taken_net "" ""] {} $net
-  } else {
-    gate AO22x1 [list $old $old $taken_net $taken_net] {} $net
+# B0 reads class_insert_way[1] wherever A0 reads the second row's way, in the insert way's select
+# and in the register's own hold. Those pins move to the register, which takes the set compare off
+# the insert way.
+set way_register(-1) [qn u_classify.class_insert_way[1]]
+foreach net $second_way_nets {
+  set polarity [expr {[value_of $net] == $second_way ? 1 : -1}]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal] || [output_of [$term getInst]] in $second_way_nets} {
+      continue
+    }
+    if {![info exists way_register($polarity)]} {
+      set way_register($polarity) [gate INVx1 [list $way_register(-1)]]
+    }
+    move_load $term $way_register($polarity)
   }
 }
-foreach root $way_roots {
-  lassign $root net polarity
-  gate XOR2x1 [list [redrive $net] $taken_net] {} $net
+
+# A cell whose outputs reach no register, macro or port within a few cells.
+proc drives_nothing {inst {depth 6}} {
+  if {$depth == 0 || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    if {[llength [[$output getNet] getBTerms]]} {
+      return 0
+    }
+    foreach term [[$output getNet] getITerms] {
+      if {[$term isInputSignal] && ![drives_nothing [$term getInst] [expr {$depth - 1}]]} {
+        return 0
+      }
+    }
+  }
+  return 1
 }
 
-# The inverse of advance comes from a spare inverter on a clock gate's enable. A net found by its
-# word is not safe here: one in the probe path matched it on every pattern and differs from it only
-# when the code buffer's words compare equal. The enables are buffered copies of advance, and each
-# register reads the copy whose pins lie nearest, so that its spares stay beside it.
+# Every cell from the last_valid pin up to the compare changes its word below, so each may feed only
+# the compare or logic that the moves above left without a load.
+proc check_private {inst compare_net cells} {
+  set net [output_of $inst]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set load [$term getInst]
+    if {$net ne $compare_net && $load in $cells} {
+      check_private $load $compare_net $cells
+    } elseif {![drives_nothing $load]} {
+      error "[$net getName] in the second row's set compare also feeds [$load getName]"
+    }
+  }
+}
+check_private [$last_valid_term getInst] $not_same_set_net $compare_cells
+
+# The compare becomes second_taken where it reads last_valid, which now reads last_valid and the
+# ways' match. Both come from registers, so the set's path gains no gate.
+set compare_cell [$last_valid_term getInst]
+set differ_net [gate XOR2x1 [list [qn u_classify.last_way] [qn u_classify.class_insert_way[1]]] [list $compare_cell]]
+if {$last_valid_polarity > 0} {
+  set ready_net [gate NOR2x1 [list [qn u_classify.last_valid] $differ_net] [list $compare_cell]]
+} else {
+  set ready_net [gate AO22x1 [list [qn u_classify.last_valid] [qn u_classify.last_valid] $differ_net $differ_net] [list $compare_cell]]
+}
+move_load $last_valid_term $ready_net
+set not_taken_net $not_same_set_net
+
+# A taken second row owns no insert. One spare gate joins the compare to alloc_owns in front of
+# insert_fire.
+foreach root $owns_roots {
+  lassign $root net polarity
+  if {$polarity < 0} {
+    error "alloc_owns has an inverted root, [$net getName]"
+  }
+  set old [redrive $net]
+  set loads [lmap term [$net getITerms] {$term getInst}]
+  gate AO22x1 [list $not_taken_net $old $not_slot_net $old] $loads $net
+}
+
+# LAST INSERT
+# advance comes from a clock gate's enable. A net found by its word is not safe here: one in the
+# probe path matched it on every pattern and differs from it only when the code buffer's words
+# compare equal. The enables are buffered copies of advance, and each register reads the copy whose
+# pins lie nearest, so that its spares stay beside it.
 proc advance_near {inst} {
   global advance_nets
   lassign [$inst getLocation] x y
@@ -533,12 +649,6 @@ proc advance_near {inst} {
   }
   return $best
 }
-
-set register [find_register u_classify.class_insert_way[1]]
-set not_advance_net [gate INVx1 [list [advance_near $register]] [list $register]]
-set hold_net [gate AO22x1 [list $not_advance_net $second_taken_net "" ""] [list $register]]
-set data_net [gate XOR2x1 [list [d_net u_classify.class_insert_way[1]] $hold_net] [list $register]]
-move_load [$register findITerm D] $data_net
 
 set register [find_register u_classify.last_valid]
 set hold_net [gate NOR2x1 [list [qn u_classify.last_valid] [advance_near $register]] [list $register]]
@@ -591,10 +701,17 @@ foreach slot {0 1} {
   if {$here_net($slot) eq ""} {
     set here_net($slot) [gate INVx1 [list $not_here_net($slot)] [list $register]]
   }
-  set other_net [gate AO22x1 [list $way_net $flight0 $not_way_net $flight1] [list $register]]
+
+  # Routing workarounds for this A0 database. The enable is a NAND2 and an inverter beside the
+  # register. As an AO22 in the next spare cluster it ran slot 1's insert_enable about 25 um beside
+  # the probe-age logic, and the coupling took a path into u_filter.probe_age[0] from 8.7 ps to
+  # -2.9 ps. either takes its spare before other, because the other order left a router short in
+  # slot 1.
   set either_net [gate AO22x1 [list $flight0 $flight0 $flight1 $flight1] [list $register]]
+  set other_net [gate AO22x1 [list $way_net $flight0 $not_way_net $flight1] [list $register]]
   set free_net [gate AO22x1 [list $here_net($slot) $other_net $not_here_net($slot) $either_net] [list $register]]
-  set enable_net [gate AO22x1 [list [d_net u_classify.class_insert_enable[$slot]] $free_net "" ""] [list $register]]
+  set not_enable_net [gate NAND2x1 [list [d_net u_classify.class_insert_enable[$slot]] $free_net] [list $register]]
+  set enable_net [gate INVx1 [list $not_enable_net] [list $register]]
   move_load [$register findITerm D] $enable_net
 }
 puts "ECO change (a): $gates gates"
@@ -608,6 +725,9 @@ array unset value
 set cone_nets $advance_nets
 foreach name $touched_registers {
   lappend cone_nets [d_net $name]
+}
+foreach root [concat $owns_roots $way_roots] {
+  lappend cone_nets [lindex $root 0]
 }
 simulate $cone_nets
 set advance [value_of $advance_net]
@@ -626,6 +746,19 @@ dict for {name word} $expected {
     error "after the ECO, $name does not follow B0"
   }
 }
-puts "ECO the patched cone follows B0 in [dict size $expected] registers over $patterns patterns"
+
+# The roots of alloc_owns and insert_way also reach the filter's age and way registers, which the
+# registers above do not cover.
+set owns_b0 [choose $alloc_slot [expr {[R u_classify.class_insert_enable[1]] & ~$second_taken & $all_ones}] \
+  [R u_classify.class_insert_enable[0]]]
+foreach {roots word} [list $owns_roots $owns_b0 $way_roots $insert_way_b0] {
+  foreach root $roots {
+    lassign $root net polarity
+    if {[value_of $net] != ($polarity > 0 ? $word : [inverse $word])} {
+      error "after the ECO, [$net getName] does not follow B0"
+    }
+  }
+}
+puts "ECO the patched cone follows B0 in [dict size $expected] registers and [expr {[llength $owns_roots] + [llength $way_roots]}] insert roots over $patterns patterns"
 
 finish_eco

@@ -347,7 +347,12 @@ COL_BASE, OUT_BASE and lane_enable into the core and clears the counters,
 STATUS.lane_done, STATUS.error and, in B0, STATUS.over_limit. busy rises
 in the core cycle after the start reaches the core and falls when every
 enabled lane is done. A lane is done when the write response of its last
-output beat has arrived and its last offset reply has been accepted.
+output beat has arrived and its last offset reply has been accepted. When
+the job's last handshake is an offset reply taken after every write
+response has arrived, busy falls at the first core edge after that reply.
+A start is judged once, in the core cycle that begins at the AXI4-Lite edge
+at which ``cfg_bvalid`` rises for its write, and is taken only if busy is
+low in that cycle.
 
 STATUS.over_limit in B0 is set at the core edge after an offset-table read
 returns a length above the job's LEN_LIMIT copy, and holds until it is

@@ -295,8 +295,9 @@ Data cache
 
 Returns
    Each cache bank returns its results through a two-entry buffer. Each lane
-   takes one return per cycle, round robin over the banks. A bank whose
-   buffer is full stops taking lookups.
+   takes one return per cycle, round robin over the banks from the one
+   after the bank it took last. A bank whose buffer is full stops taking
+   lookups.
 
 Fill engine
    One AXI4 read master serves nine requesters: the four lanes' column pages

@@ -79,3 +79,13 @@ test-check-x-reset: tb/x_reset/veleta_x_reset_tb.sv $(XRESET_TOP_RTL) $(XRESET_M
 	@grep -v ': mem_arvalid is' $(XRESET_DIR)/bad_veleta.log | grep -q '^X-RESET cycle' \
 	  && { echo "the X check failed on outputs other than the planted mem_arvalid"; exit 1; } || true
 	@echo "test-check-x-reset: the check failed on the planted mem_arvalid, as it must"
+
+# EQUIVALENT MUTANTS
+# Proofs that the mutants no test can catch change nothing at the ports (formal/mutants/README.md).
+# Each proof has a planted task that must fail; about 13 minutes.
+.PHONY: check-mutant-proofs
+check-mutant-proofs:
+	@mkdir -p $(CHECKS_DIR)
+	nice formal/mutants/prove.sh $(CHECKS_DIR)/mutant_proofs > $(CHECKS_DIR)/mutant_proofs.log 2>&1 \
+	  || { tail -30 $(CHECKS_DIR)/mutant_proofs.log; exit 1; }
+	@grep -c 'DONE (PASS' $(CHECKS_DIR)/mutant_proofs.log | sed 's/^/mutant proofs passed: /'

@@ -10,7 +10,7 @@ SIGNOFF_LANE_B0 := build/signoff/veleta_lane_b0
 SIGNOFF_TOP_B0 := build/signoff/veleta_b0
 SIGNOFF_FAILED := build/signoff/failed.txt
 OWN_CHECKS := check-scan check-x-reset check-floorplan check-floorplan-top test-check-floorplan-top check-flat-timing check-ir-split \
-  check-b0-gds check-floorplan-b0
+  check-b0-gds check-floorplan-b0 check-mutant-proofs
 
 # Both revisions: A0 from the RTL, B0 by the ECO scripts on A0's routed databases (mk/eco_b0.mk).
 .PHONY: signoff signoff-lane signoff-top signoff-lane-b0 signoff-top-b0 signoff-checks

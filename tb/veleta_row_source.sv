@@ -43,6 +43,7 @@ module veleta_row_source
   end
 
   function automatic void check_reply();
+    replies_taken[LANE]++;
     for (int slot = 0; slot < 2; slot++) begin
       logic [31:0] value = row_ofs[32 * slot +: 32];
       if (!row_ofs_keep[slot])
@@ -66,7 +67,12 @@ module veleta_row_source
       else if (expected_ends[LANE].size() != 0)
         fail("reply_last_early", $sformatf("lane %0d last reply with %0d rows unanswered", LANE, expected_ends[LANE].size()));
       last_replied[LANE] = 1;
+      last_reply_edge[LANE] = core_edge;
     end
+  endfunction
+
+  function automatic bit reply_on_hold();
+    return reply_hold_edges >= 0 && (cfg_write_edge == reply_hold_mark || core_edge < cfg_write_edge + reply_hold_edges);
   endfunction
 
   // EDGE: HANDSHAKES AND CHECKS
@@ -136,7 +142,7 @@ module veleta_row_source
       row_keep <= 2'($urandom);
       row_last <= 1'($urandom);
     end
-    row_ofs_ready <= $urandom_range(99) < ofs_ready_percent;
+    row_ofs_ready <= $urandom_range(99) < ofs_ready_percent && !reply_on_hold();
   end
 
 endmodule

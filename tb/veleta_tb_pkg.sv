@@ -117,6 +117,8 @@ package veleta_tb_pkg;
 
   beat_t beat_queue [4][$];
   int ofs_ready_percent = 100;
+  int reply_hold_edges = -1;    // replies held until this many edges after the next AXI4-Lite write
+  longint reply_hold_mark = 0;  // edge of the write before that one
   int row_valid_percent = 100;
 
   // Row links as sampled at the last edge
@@ -134,6 +136,8 @@ package veleta_tb_pkg;
   bit last_accepted [4];
   bit last_replied [4];
   longint last_accept_edge [4];
+  longint last_reply_edge [4];
+  int replies_taken [4];
   int rows_accepted [4];
   int nonnull_rows [4];
   int distinct_codes [4];
@@ -197,6 +201,7 @@ package veleta_tb_pkg;
     last_accepted[lane] = 0;
     last_replied[lane] = 0;
     last_accept_edge[lane] = -1;
+    last_reply_edge[lane] = -1;
     rows_accepted[lane] = 0;
     nonnull_rows[lane] = 0;
     distinct_codes[lane] = 0;

@@ -974,6 +974,67 @@ package veleta_tb_tests_pkg;
       exact_fetch = '{7, 7, 7, 7};
       exact_dup = '{3, 3, 3, 3};
       finish_job(30000);
+
+      return_order();
+    endtask
+
+    // Returns of two banks at one lane in one cycle. Lane 3 looks up x in
+    // bank 1 and y in bank 0 one cycle apart, and lane 2 looks up z in bank 1
+    // with x, so x waits a cycle in bank 1 and meets y at lane 3. After a
+    // return from bank 0 the lane takes bank 1 first, so x leaves alone,
+    // ahead of y. After a return from bank 3 it takes bank 0 first, and both
+    // rows leave together.
+    static task automatic return_order();
+      logic [29:0] x;
+      logic [29:0] y;
+      logic [29:0] z;
+      logic [29:0] last [4];
+      int replies;
+      memory_fixed(10);
+      x = new_code(1, 3);
+      y = new_code(0, 4);
+      z = new_code(1, 2);
+      last[0] = new_code(0, 1);
+      last[1] = new_code(1, 3);
+      last[3] = new_code(3, 2);
+      set_row(2, 0, x);
+      set_row(2, 1, y);
+      set_row(2, 2, z);
+      set_row(2, 3, last[0]);
+      set_row(2, 4, last[1]);
+      set_row(2, 5, last[3]);
+      set_row(2, 8, z);
+      set_row(3, 0, x);
+      set_row(3, 1, y);
+      set_row(3, 2, last[0]);
+      set_row(3, 4, last[1]);
+      set_row(3, 6, last[3]);
+      set_null(3, 8);
+      start_job(4'b1100);
+
+      // Offset pages, heap lines and column pages in place
+      push_pairs(2, 0, 3);
+      push_beat(3, 8, 0, 2'b01);
+      drain();
+      cycles(100);
+
+      for (int round = 0; round < 2; round++) begin
+        int bank = round == 0 ? 0 : 3;
+        push_beat(3, 4, 0, 2'b01);
+        drain();
+        push_beat(3, bank == 0 ? 2 : 6, 0, 2'b01);
+        drain();
+        replies = replies_taken[3];
+        push_beat(2, 8, 0, 2'b01);
+        push_beat(3, 0, 1);
+        drain();
+        if (replies_taken[3] - replies != 2 - round)
+          fail("return_order", $sformatf("lane 3 replied to the rows of x and y in %0d beats after a return from bank %0d",
+               replies_taken[3] - replies, bank));
+      end
+      push_last(2);
+      push_last(3);
+      finish_job();
     endtask
 
     // FILTER REPLACEMENT AND WAY OWNERSHIP
@@ -1485,6 +1546,44 @@ package veleta_tb_tests_pkg;
       read_register(STATUS, value);
       if (value[9])
         fail("status_error", "STATUS.error still set after a new start");
+
+      // Jobs 6 and 7: a start against the end of a job. The start is judged
+      // when cfg_bvalid rises, two edges after the write's handshake, and busy
+      // falls at the edge after lane 0's last reply, which is held until one
+      // or two edges after that handshake. The first start is taken, the
+      // second ignored.
+      start_at_reply(1, 1);
+      start_at_reply(2, 0);
+    endtask
+
+    // Lane 0 alone, one empty last beat and its reply held for the next start
+    static task automatic start_at_reply(int reply_edges, bit taken);
+      longint reply_edge = -1;
+      memory_fixed(10);
+      reply_hold_edges = reply_edges;
+      start_job(4'b0001);
+      reply_hold_mark = cfg_write_edge;
+      push_last(0);
+      cycles(40);
+      fork
+        write_register(CTRL, {24'h0, 4'b0001, 4'h1}, 4'hf, 1);
+        begin
+          while (!last_replied[0])
+            @(negedge_tick);
+          reply_edge = last_reply_edge[0];
+          if (taken) begin
+            clear_job();
+            job_lane_enable = 4'b0001;
+            push_last(0);
+          end
+        end
+      join
+      reply_hold_edges = -1;
+      if (reply_edge - cfg_write_edge != reply_edges)
+        fail("reply_hold", $sformatf("lane 0 last reply at edge %0d, the start's handshake at %0d", reply_edge,
+             cfg_write_edge));
+      cycles(20);
+      finish_job();
     endtask
 
     // RESETS IN MID-TRAFFIC

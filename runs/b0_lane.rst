@@ -83,3 +83,77 @@ type (the AO22 reach grew from 17.3 um).
 
 Not done: the B0 top, and therefore the B0 hand-off and the flat check of the
 probe path in the four lane copies.
+
+Remapped ECO
+------------
+
+Run ``b0_lane_remap``: the same A0 lane and ``make b0-lane THREADS=4`` at
+commit ``55d4f42``, with the ECO script mapped again for the insert path,
+then ``signoff run signoff/veleta_lane_b0.toml -j 4 --record``.
+
+Change (a) makes B0 simpler than A0 in two places, and the new mapping uses
+that instead of correcting A0's nets with spares:
+
+- The insert way of the second slot is ``class_insert_way[1]`` itself. The
+  way root's input that read A0's ``second_way`` now reads the register, so
+  no spare gate lies on the way path.
+- ``second_taken`` is A0's own set compare with its ``last_valid`` input
+  replaced by ``last_valid & (last_way == class_insert_way[1])``, made from
+  registers by a spare XOR2 and NOR2 off the set's path. One spare AO22 at
+  the owns root then gates the second slot's insert.
+- The hold of ``class_insert_way[1]`` is a rewire of its mux input to the
+  register's own output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0
+     - B0, run ``b0_lane``
+     - B0, run ``b0_lane_remap``
+   * - spare gates
+     -
+     - 26
+     - 23
+   * - worst setup at SS
+     - +2.3 ps
+     - -122.0 ps (295 endpoints)
+     - +2.5 ps
+   * - ``class_set[13]`` to ``u_filter.age[43]``
+     - +32.8 ps
+     - -122.0 ps
+     - +143.3 ps
+   * - worst path through the owns root
+     - +153.4 ps
+     -
+     - +47.7 ps
+   * - hold at FF
+     - +7.2 ps
+     - +7.2 ps
+     - +7.2 ps
+
+The path figures other than the worst come from OpenROAD STA at SS on a
+trial extraction of the same database. The script also refuses to run if a
+compare cell that it changes feeds live logic, and checks the owns and way
+roots against B0 over 1,024 patterns. Both checks were seen to fail on a
+broken copy of the script. Two choices are tied to this A0 database: the
+slot enable is a NAND2 and an inverter beside its register, because as an
+AO22 in the next spare cluster its wire coupled into the
+``u_filter.probe_age[0]`` logic and took that path from 8.7 to -2.9 ps, and
+the spares are taken in an order with which the router left no short.
+
+::
+
+    ECO change (a): 23 gates
+    GDS layer M2 differs in 1 cells (and M3, M4, M5)
+    GDS PASS build/b0/veleta_lane/6_final.gds keeps every base layer and placement of build/veleta_lane/6_final.gds
+    B0 lane abstract equals A0's
+    FLOORPLAN spare AO22x1: 107 free, 10 taken, farthest cell 22.7 um
+    1443 passed, 0 failed
+
+Sign-off ``signoff_lane_b0_2`` failed only on the pending row of the old
+miss, which no longer failed (setup +2.474 ps, hold +7.183 ps), so the row
+was removed and the run repeated as ``signoff_lane_b0_3``. A0's cells
+``_48470_`` (the old ``second_way`` AO21) and ``_48469_`` now drive nothing
+and only load the compare nets. Paths near the filter with under 10 ps in A0
+lost up to 1 ps to coupling from the ECO wires.

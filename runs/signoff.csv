@@ -57,8 +57,8 @@ veleta_lane_b0,excepted_endpoints,0
 veleta_lane_b0,exceptions,4
 veleta_lane_b0,hold_slack_ns,0.007183
 veleta_lane_b0,period_ns,0.943
-veleta_lane_b0,power_mw,46.8184
-veleta_lane_b0,setup_slack_ns,-0.122033
+veleta_lane_b0,power_mw,46.8179
+veleta_lane_b0,setup_slack_ns,0.002474
 veleta_lane_b0,synth_cells,28529
 veleta_lane_b0,timed_endpoints,29676
-veleta_lane_b0,wire_length_um,286247
+veleta_lane_b0,wire_length_um,286069

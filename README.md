@@ -12,7 +12,8 @@ master. The lane holds four SRAMs and the top eight.
 
 <img src="runs/veleta_routed.png" alt="routed top (run top_gate_split)" width="420">
 
-**Status: the lane is signed off (SIGNOFF PASS, sign-off run `signoff_lane9`);
+**Status: the lane is signed off (SIGNOFF PASS, sign-off run `signoff_lane9`,
+and again `signoff_lane10` with the bench's new tests);
 the top is not, and there is no release.** Full RTL, bench, models,
 constraints and our own flow at both levels. The RTL froze at commit
 `385ca9e` (run `rtl_freeze`) and has since changed twice, each time with a
@@ -20,10 +21,12 @@ sign-off report as its reason: the lane intake's ID and skid registers load
 on the registered ready, and every handshake output of the top is a register
 with no synchronizer output in front of it (commit `77260c1`). B0 exists as
 RTL patches in `eco/` with their own bench runs, and as ECO scripts that
-`make b0` runs on A0's final databases. The B0 lane of run `b0_lane`
-(`runs/b0_lane.rst`) passes 28 sign-off checks, frozen base layers and
-placement and equivalence with the B0 RTL among them, but misses setup by
-122 ps (sign-off `signoff_lane_b0_1`).
+`make b0` runs on A0's final databases. The B0 lane of run `b0_lane_remap`
+(`runs/b0_lane.rst`) takes 23 spare gates and meets setup with 2.5 ps to
+spare (122 ps short in run `b0_lane`, whose mapping put four spares in
+series on the insert path). Its sign-off `signoff_lane_b0_2` passed every
+check but one, the pending row of the old miss, which no longer failed; the
+row was removed, and the repeated run is recorded under Open items.
 
 - The lane was built again from synthesis in run `lane_tree_split`
   (`runs/lane_tree_split.rst`) with the shared tree stage, which cuts every
@@ -42,13 +45,15 @@ placement and equivalence with the B0 RTL among them, but misses setup by
 - The top was placed and globally routed again on the lane's early views
   with the banks' straps kept 1.2 um from every pin edge and the data banks'
   M6 at 21.6 um (`runs/top_bank_m6.rst`), and then once more from global
-  placement in run `top_grt_rebuild` (`runs/top_grt_rebuild.rst`). Global
-  routing ends with no overflow (1,238 in run `top_gate_split`), but setup
-  there is -425.8 ps: repair brings it to -148 ps, and the full global
-  route that follows the repair finds new detours around the bank columns
-  and loses it again. The top was therefore not routed in detail. Its last
-  full sign-off is still `signoff_top5` of run `top_gate_split`
-  (`runs/top_gate_split.rst`):
+  placement in run `top_grt_rebuild` (`runs/top_grt_rebuild.rst`). Its
+  global route stage now keeps the routes that its repair was judged on
+  (run `top_grt_incremental`, `runs/top_grt_incremental.rst`): it ends with
+  no overflow and -140.8 ps of setup (-425.8 ps when it routed everything
+  again after repair). Detailed routing of that database went from 37,975
+  violations after its first pass to 8,296 and 7,397 after the next two, at
+  about 30 to 55 minutes a pass on 10 threads, and was stopped unfinished
+  when the session's time ran out. Its last full sign-off is still
+  `signoff_top5` of run `top_gate_split` (`runs/top_gate_split.rst`):
   setup -112.2 ps at SS, hold -20.8 ps at SS and -43.4 ps at FF, port skew
   69.6 ps, 608 router violations.
 
@@ -71,7 +76,7 @@ configurations are current. Bench figures come from the head.
 | lane starting utilization | 54% | 54.38% at the floorplan in the frozen outline, 68.5% routed | `runs/lane_eco_electrical.rst` |
 | channels between partitions | <= 12 um | 9.98 um | `scripts/check_floorplan.py` on the top's final database of run `top_gate_split` |
 | top aspect | near 1.3:1 | 1.301 (362.448 x 278.640 um) | `runs/make_signoff.rst` |
-| monitor keep-out | 25 x 25 um, no cells, no routing below M7 | placement and M1 to M6 routing blockages placed | `scripts/check_floorplan.py` |
+| monitor keep-out | 25 x 25 um, no cells, no routing below M7 | placement and M1 to M6 routing blockages placed; no cell in the window on the placed top of this netlist; the routed top of `top_gate_split` has 2 nets in it, a miss, and no top of this netlist is routed | `scripts/check_floorplan.py` |
 | static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.461%, within its 0.5%; top 1.86% on VDD and 2.25% on VSS, within its 2.5%. `make check-ir-split` passed on `signoff_lane6` and `signoff_top5` (2.32% and 2.89%) and was not run on `signoff_lane9` | `signoff_lane9`, `signoff_top5` |
 | spares | >= 2% of cell area, 25 um to each type | lane 2.05% on its final database, farthest cell 17.3 um; top 2.34% and up to 31.2 um in run `top_gate_split`, a miss. The spare stage now adds clusters until every sampled point lies within 21 um of one: on the new top's placement 10 were added (reach 20.9 um, 2.41%), not yet checked on a final database | `scripts/check_floorplan.py` on the final databases of runs `lane_eco_electrical` and `top_gate_split` |
 | lane size | about 27,000 cells | 26,324 logic cells in sign-off's count (28,695 synthesized) at PENDING_DEPTH 21 | `signoff_lane9` |
@@ -104,6 +109,8 @@ Other targets:
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `make pictures` | layout pictures into `runs/` (the routed ones need ImageMagick's `convert`) |
 | `make check-scan`, `make check-x-reset` | scan shift through every chain; four-state reset simulation |
+| `make check-mutant-proofs` | sby proofs that the mutants which no test can catch change nothing at the ports, each with a planted task that must fail (about 13 minutes) |
+| `make test-check-floorplan-top` | the floorplan check on a placed top with a wire, a strap and a cell planted in the monitor keep-out, which must fail |
 | `make check-flat-timing`, `make check-ir-split` | flat timing over both levels, with the B0 probe-path margin in each lane copy, and the IR-drop sum, from full sign-off runs |
 | `make handoff`, `make handoff-all`, `make test-check-handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF, SDC per mode and a pin order per level into `build/handoff/A0/` (`REVISION=B0` for `build/handoff/B0/`, `handoff-all` for both), checked by `scripts/check_handoff.py`; its planted failures |
 | `make b0-rtl`, `make sim-all-b0`, `make signoff-b0-function` | the B0 RTL (A0's with the patches of `eco/`), the bench on it, and sign-off's design and bench checks on B0 |
@@ -145,15 +152,19 @@ The full list, each item with its figure, is `signoff/pending`. In short:
   of a routed A0 and B0 of this RTL, and a run of `make signoff` from a clean
   checkout to its end in one go (every result above was built stage by stage
   in one build folder).
-- Lane: signed off (`signoff_lane9`), with 2.3 ps of setup and 7.2 ps of
-  hold to spare. Flat timing has not been run on it.
-- Top: global routing reaches zero overflow, but setup at global route is
-  -425.8 ps (run `top_grt_rebuild`), so detailed routing was not started.
-  Traced causes: the stage's fresh global route after repair undoes it; the
-  data cache's tail registers drive output-stage gates across a bank column,
-  which blocks M1 to M4, and their nets detour by up to 100 um; the clock
-  root carries 54 to 61 fF on the global routes against 16 fF at the tree
-  stage. repair_design on global-route parasitics took 52 minutes.
+- Lane: signed off (`signoff_lane9`, repeated as `signoff_lane10` on the
+  same database with the bench's new tests), with 2.3 ps of setup and
+  7.2 ps of hold to spare. Flat timing has not been run on it.
+- Top: the global route stage ends with zero overflow and -140.8 ps of
+  setup (run `top_grt_incremental`); the worst path is now bank arbitration
+  logic in the data cache, and 4,656 endpoints miss. Its detailed route
+  did not finish within the session (7,397 violations after three passes),
+  so there is no routed top of this netlist. repair_design on global-route
+  parasitics takes 80 minutes and the router 30 to 55 minutes a pass, so a
+  top build is longer than a working session allows. Also traced: the clock
+  root runs over the offset banks (its first level takes 110 to 160 ps on
+  the global routes), and the data cache's tail registers drive
+  output-stage gates across the bank columns, which block M1 to M4.
 - Top (last sign-off `signoff_top5`): setup -112.2 ps, hold -20.8 ps at SS
   and -43.4 ps at FF, port skew 69.6 ps against 47.2 ps, 434 slew pins,
   608 router violations, 67 LVS shorts and 84 DRC markers. Since then the
@@ -166,24 +177,26 @@ The full list, each item with its figure, is `signoff/pending`. In short:
 - Flat timing (`make check-flat-timing`) failed on `signoff_lane6` and
   `signoff_top5` by 137.5 ps of setup, 25.3 ps worse at the lane pin than
   sign-off reads on the lane's views; the cause is not traced.
-- B0 lane (`signoff_lane_b0_1`): setup -122.0 ps at SS on 295 endpoints.
-  Change (a) puts four spare gates in series on the insert path from the
-  classify registers to the filter's age and way registers, which has only
-  32.8 ps in A0; the A0 ECO stage keeps margin on the probe path alone, and
-  a trial showed that threshold swaps cannot make that room (the classify
-  register is clocked 130 ps after the age register). Everything else
-  passes, the GDS comparison too.
+- B0 lane (run `b0_lane_remap`): setup +2.5 ps and hold +7.2 ps; sign-off
+  `signoff_lane_b0_2` failed only on the stale pending row of the old
+  miss. The repeat without that row is given below under the session's
+  sign-off runs. The remapped ECO depends on this A0 database in two
+  choices (the slot enable's gates and the order of spares), which a
+  rebuilt A0 may need again.
 - B0 lane ECO weakness: the script's cone check runs with scan off, so it
   could not see a rewired scan pin; `move_load` now refuses one, which
   guards the known case only.
 - B0 top: not built, since no routed top of the current netlist exists. Its
   ECO script left 12 route violations on the previous A0 top.
-- Lane mutants reach 28 of 30 and 18 of 20; the survivors are believed
-  unreachable (`u_intake.closed`'s reset, terms of the lane's `idle`). Top
-  mutants reach 29 of 30 and 17 of 20; survivor 102 (`start_seen`) has no
-  test, since the documents do not give the cycle at which `busy` falls.
-- The monitor keep-out is not checked for routing that enters it: in the
-  routed top of `top_gate_split`, `ret_offset[19]` runs 0.62 um into it on M2
-  (found while writing the hand-off views).
+- Mutants: the top's control set reaches 19 of 20 with new tests for the
+  start judged against `busy` and the return round robin, and 29 of 30 in
+  all; the lane stays at 28 of 30 and 18 of 20. Five survivors are proved
+  to change nothing at the ports (`make check-mutant-proofs`,
+  `formal/mutants/README.md`), which sign-off does not read. The `out_valid`
+  term of the lane's `idle` is still a survivor with neither test nor proof.
+- The monitor keep-out check (`scripts/check_floorplan.py`) now fails on any
+  cell or M1 to M6 shape in the window; it finds 2 nets in the routed top of
+  `top_gate_split` and up to 20 in older tops, so the obstructions alone do
+  not keep the router out. No top of this netlist has been routed to check.
 - Memory: the top's detailed router peaked at 31 to 40 GB of the machine's
   47 GB, so the two levels' routers cannot always run side by side.

@@ -158,8 +158,10 @@ foreach inst [$block getInsts] {
 # BUFFERS
 set buffers 0
 set skipped {}
+set routing_started 0
 if {[dict size $nets] || $hold_func < 0 || $hold_shift < 0} {
   start_eco_routing
+  set routing_started 1
 }
 dict for {net_name entry} $nets {
   lassign $entry driver_over over_loads
@@ -291,6 +293,26 @@ foreach inst $changed {
   dict set changed_names [$inst getName] 1
 }
 
+# NETS LEFT WITH A ROUTING VIOLATION
+# The router's last passes can stall on a few nets, such as two top nets at the keep-out's edge in
+# run top_grt_incremental. Those nets are routed again here with the others held.
+set route_report $build/reports/5_2_route_drc.rpt
+set file [open $route_report]
+foreach name [regexp -all -inline {net:(\S+)} [read $file]] {
+  if {[string match net:* $name]} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "ECO electrical: net $name of $route_report is not in the database"
+  }
+  touch_net $net
+}
+close $file
+
 # LEGALISATION AND ROUTING
 set violations 0
 if {[llength $changed]} {
@@ -307,6 +329,11 @@ if {[llength $changed]} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+}
+if {[llength $touched]} {
+  if {!$routing_started} {
+    start_eco_routing
+  }
   set violations [route_touched $touched $build/reports/5_3_eco_electrical_drc.rpt 10]
 }
 puts "ECO electrical: $buffers slew and capacitance buffers, [llength $changed] cells added or resized, [llength $touched] nets routed again, $violations routing violations"

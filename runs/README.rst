@@ -303,7 +303,7 @@ Results
      - 0
      - not finished
      - 12,311
-   * - ``b0_lane_remap`` B0 lane by the remapped ECO script on the lane of ``lane_eco_electrical``, sign-off ``signoff_lane_b0_2`` (``runs/b0_lane.rst``)
+   * - ``b0_lane_remap`` B0 lane by the remapped ECO script on the lane of ``lane_eco_electrical``, sign-off ``signoff_lane_b0_4``, SIGNOFF PASS (``runs/b0_lane.rst``)
      - GDS, 23 spare gates, 56 nets routed again
      - +0.002 (sign-off)
      - 0

@@ -153,7 +153,12 @@ the spares are taken in an order with which the router left no short.
 
 Sign-off ``signoff_lane_b0_2`` failed only on the pending row of the old
 miss, which no longer failed (setup +2.474 ps, hold +7.183 ps), so the row
-was removed and the run repeated as ``signoff_lane_b0_3``. A0's cells
+was removed. The repeat ``signoff_lane_b0_3`` was ended by the kernel's
+out-of-memory killer beside the top's detailed route, and
+``signoff_lane_b0_4`` then gave::
+
+    SIGNOFF PASS veleta_lane_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+ A0's cells
 ``_48470_`` (the old ``second_way`` AO21) and ``_48469_`` now drive nothing
 and only load the compare nets. Paths near the filter with under 10 ps in A0
 lost up to 1 ps to coupling from the ECO wires.

@@ -22,11 +22,10 @@ on the registered ready, and every handshake output of the top is a register
 with no synchronizer output in front of it (commit `77260c1`). B0 exists as
 RTL patches in `eco/` with their own bench runs, and as ECO scripts that
 `make b0` runs on A0's final databases. The B0 lane of run `b0_lane_remap`
-(`runs/b0_lane.rst`) takes 23 spare gates and meets setup with 2.5 ps to
-spare (122 ps short in run `b0_lane`, whose mapping put four spares in
-series on the insert path). Its sign-off `signoff_lane_b0_2` passed every
-check but one, the pending row of the old miss, which no longer failed; the
-row was removed, and the repeated run is recorded under Open items.
+(`runs/b0_lane.rst`) takes 23 spare gates and is signed off (SIGNOFF PASS,
+sign-off `signoff_lane_b0_4`, 29 checks), with setup +2.5 ps and hold
++7.2 ps (122 ps short in run `b0_lane`, whose mapping put four spares in
+series on the insert path).
 
 - The lane was built again from synthesis in run `lane_tree_split`
   (`runs/lane_tree_split.rst`) with the shared tree stage, which cuts every
@@ -66,7 +65,7 @@ configurations are current. Bench figures come from the head.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane +2.3 ps, met; top -112.2 ps (1,625 of 29,948 endpoints), and -65.9 ps on 8 outputs before the port handshakes became registers; estimates (typical-only SRAM views, lane views) | sign-off runs `signoff_lane9` (`runs/lane_eco_electrical.rst`) and `signoff_top5` (`runs/top_gate_split.rst`) |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane +2.3 ps, met; B0 lane +2.5 ps, met (`signoff_lane_b0_4`); top -112.2 ps (1,625 of 29,948 endpoints), and -65.9 ps on 8 outputs before the port handshakes became registers; estimates (typical-only SRAM views, lane views) | sign-off runs `signoff_lane9` (`runs/lane_eco_electrical.rst`) and `signoff_top5` (`runs/top_gate_split.rst`) |
 | hold at SS and FF | slack >= 0 | lane +7.2 ps at FF, met; top -20.8 ps at SS (25 endpoints), -43.4 ps at FF (226 endpoints) | `signoff_lane9`, `signoff_top5` |
 | rows per cycle on hits | >= 8 | 8.000 | bench run `workload` |
 | string bytes per cycle | >= 32 | 32.000 | bench run `bytes` |
@@ -94,8 +93,9 @@ placement with its checks, `signoff run --early` on both levels, and
 `scripts/check_floorplan.py` with its planted failure, and
 `scripts/b0_config.py --check` with its planted stale configuration, four
 jobs at a time (`.ci/run` calls `make -k -j4 THREADS=4 ci`). A clean CI run
-of commit `6e424f5` took 867 s (14 minutes) on this machine beside a top
-placement on 8 threads (817 s for `529d66d` with nothing else running).
+of commit `dbb7adb` took 860 s (14 minutes) on this machine beside the
+top's ECO stage on 10 threads and a sign-off run (817 s for `529d66d` with
+nothing else running).
 Other targets:
 
 | target | what it does |
@@ -177,11 +177,9 @@ The full list, each item with its figure, is `signoff/pending`. In short:
 - Flat timing (`make check-flat-timing`) failed on `signoff_lane6` and
   `signoff_top5` by 137.5 ps of setup, 25.3 ps worse at the lane pin than
   sign-off reads on the lane's views; the cause is not traced.
-- B0 lane (run `b0_lane_remap`): setup +2.5 ps and hold +7.2 ps; sign-off
-  `signoff_lane_b0_2` failed only on the stale pending row of the old
-  miss. The repeat without that row is given below under the session's
-  sign-off runs. The remapped ECO depends on this A0 database in two
-  choices (the slot enable's gates and the order of spares), which a
+- B0 lane (run `b0_lane_remap`): signed off (`signoff_lane_b0_4`), setup
+  +2.5 ps and hold +7.2 ps. The remapped ECO depends on this A0 database in
+  two choices (the slot enable's gates and the order of spares), which a
   rebuilt A0 may need again.
 - B0 lane ECO weakness: the script's cone check runs with scan off, so it
   could not see a rewired scan pin; `move_load` now refuses one, which

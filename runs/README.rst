@@ -296,12 +296,12 @@ Results
      - 0 (sign-off)
      - 5,605
    * - ``top_grt_incremental`` top from its tree database with the global route stage keeping its repaired routes (``runs/top_grt_incremental.rst``)
-     - route stage, detailed route stopped after three passes (7,397 violations)
+     - detailed route, 2 violations after 20 passes; ECO stage not finished
      - -0.141 (global route)
      - -266.9
      - -44.2 ps at FF
      - 0
-     - not finished
+     - 2 (router)
      - 12,311
    * - ``b0_lane_remap`` B0 lane by the remapped ECO script on the lane of ``lane_eco_electrical``, sign-off ``signoff_lane_b0_4``, SIGNOFF PASS (``runs/b0_lane.rst``)
      - GDS, 23 spare gates, 56 nets routed again

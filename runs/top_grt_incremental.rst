@@ -55,6 +55,54 @@ run ``top_grt_rebuild`` were buffered by repair_design and kept their routes.
 
 repair_design is still the slow step: 80 minutes for 1,027 buffers.
 
+Detailed route
+--------------
+
+``make top-route THREADS=10`` on this database, beside two sign-off runs and
+a formal run, with the router's pass limit at 20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - time
+   * - first
+     - 37,975
+     - 52 min
+   * - 1 to 3
+     - 8,296, 7,397, 435
+     - 55, 32, 15 min
+   * - 4 to 6
+     - 18, 5, 5
+     - 6 min in all
+   * - 7 to 20
+     - 2
+     - a few minutes
+   * - stage
+     - 2
+     - 2 h 53 min, peak 37.9 GB
+
+The two left are at the west edge of the monitor keep-out (x = 168.48 um)::
+
+    violation type: Metal Spacing  net:net24141  (168.4670, 198.8640) - (168.4800, 198.8820) on Layer M2
+    violation type: Short          net:net23737  (168.4800, 196.2240) - (168.4910, 196.2560) on Layer M6
+
+The ECO stage now routes again, with every other net held, each net that the
+router left with a violation. Its electrical session found on the extracted
+routes::
+
+    ECO electrical: 161 pin checks over 95% of their limit, on 28 nets
+    ECO electrical: worst hold -73.4 ps in the functional mode, -28.1 ps in shift
+    ECO electrical: after hold repair, worst hold 5.0 ps in the functional mode, 5.2 ps in shift (unextracted new nets)
+
+and then routed 2,329 touched nets. The stage had not finished when this
+record was written, so its setup figure and the final stage are not here.
+An earlier invocation of the same stage was stopped by ending make alone,
+which left its OpenROAD sessions running beside the new ones, writing the
+same files; those sessions were ended by their process ids, and the
+electrical session's log holds output of both.
+
 Trial: clock root above the offset banks
 ----------------------------------------
 

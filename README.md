@@ -48,11 +48,15 @@ series on the insert path).
   global route stage now keeps the routes that its repair was judged on
   (run `top_grt_incremental`, `runs/top_grt_incremental.rst`): it ends with
   no overflow and -140.8 ps of setup (-425.8 ps when it routed everything
-  again after repair). Detailed routing of that database went from 37,975
-  violations after its first pass to 8,296 and 7,397 after the next two, at
-  about 30 to 55 minutes a pass on 10 threads, and was stopped unfinished
-  when the session's time ran out. Its last full sign-off is still
-  `signoff_top5` of run `top_gate_split` (`runs/top_gate_split.rst`):
+  again after repair). Detailed routing then went from 37,975 violations
+  after its first pass to 435 after the fourth and 2 after the seventh,
+  where it stayed to the 20th (2 h 53 min on 10 threads); both lie at the
+  edge of the monitor keep-out. On the extracted routes only 28 nets came
+  near a slew or capacitance limit (434 pins over it in `signoff_top5`),
+  and hold missed by 73.4 ps before the ECO stage's repair. The ECO stage
+  was still running when this was written, so the top has no final
+  database and no sign-off of this netlist yet. Its last full sign-off is
+  still `signoff_top5` of run `top_gate_split` (`runs/top_gate_split.rst`):
   setup -112.2 ps at SS, hold -20.8 ps at SS and -43.4 ps at FF, port skew
   69.6 ps, 608 router violations.
 
@@ -157,11 +161,13 @@ The full list, each item with its figure, is `signoff/pending`. In short:
   7.2 ps of hold to spare. Flat timing has not been run on it.
 - Top: the global route stage ends with zero overflow and -140.8 ps of
   setup (run `top_grt_incremental`); the worst path is now bank arbitration
-  logic in the data cache, and 4,656 endpoints miss. Its detailed route
-  did not finish within the session (7,397 violations after three passes),
-  so there is no routed top of this netlist. repair_design on global-route
-  parasitics takes 80 minutes and the router 30 to 55 minutes a pass, so a
-  top build is longer than a working session allows. Also traced: the clock
+  logic in the data cache, and 4,656 endpoints miss. Detailed routing left
+  2 violations at the keep-out's edge after 20 passes; the ECO stage now
+  routes such nets again, and had not finished when this was written, so
+  the top of this netlist has no final database or sign-off.
+  repair_design on global-route parasitics takes 80 minutes and the
+  router's first two passes about 50 minutes each, so a top build from
+  global placement is longer than a working session allows. Also traced: the clock
   root runs over the offset banks (its first level takes 110 to 160 ps on
   the global routes), and the data cache's tail registers drive
   output-stage gates across the bank columns, which block M1 to M4.

@@ -296,13 +296,13 @@ Results
      - 0 (sign-off)
      - 5,605
    * - ``top_grt_incremental`` top from its tree database with the global route stage keeping its repaired routes (``runs/top_grt_incremental.rst``)
-     - detailed route, 2 violations after 20 passes; ECO stage not finished
-     - -0.141 (global route)
-     - -266.9
-     - -44.2 ps at FF
+     - GDS; detailed route 2 violations after 20 passes, 109 after the ECO stage's route of 2,329 nets, 11,267 cells swapped
+     - -0.149 (ECO stage, extracted; -0.141 at global route)
+     - -106.7
+     - +0.1 ps at FF
      - 0
-     - 2 (router)
-     - 12,311
+     - 109 (router)
+     - 12,402
    * - ``b0_lane_remap`` B0 lane by the remapped ECO script on the lane of ``lane_eco_electrical``, sign-off ``signoff_lane_b0_4``, SIGNOFF PASS (``runs/b0_lane.rst``)
      - GDS, 23 spare gates, 56 nets routed again
      - +0.002 (sign-off)

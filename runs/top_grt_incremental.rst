@@ -96,8 +96,24 @@ routes::
     ECO electrical: worst hold -73.4 ps in the functional mode, -28.1 ps in shift
     ECO electrical: after hold repair, worst hold 5.0 ps in the functional mode, 5.2 ps in shift (unextracted new nets)
 
-and then routed 2,329 touched nets. The stage had not finished when this
-record was written, so its setup figure and the final stage are not here.
+It added 27 buffers for slew and capacitance and 1,204 hold buffers and
+resized cells (1,231 in all), and routed the 2,329 touched nets again with
+every other net held. That route went from 2,719 violations after its first
+pass to 109 after its tenth and last: 89 shorts between a touched net and
+another, 10 end-of-line keep-out, 7 spacing, 2 end-of-line spacing and one
+cut short, spread over x = 100 to 300 um. The two nets at the keep-out's
+edge still have their violations. The threshold swaps then ran on the
+extracted database:
+
+::
+
+    ECO before: setup -266.5 ps at slow, hold 0.1 ps at fast and 4.4 ps at slow
+    ECO setup round 1: 5365 paths under 5 ps, 8088 cells swapped, setup -174.1 ps at slow, hold -4.7 ps at fast and 4.4 ps at slow
+    ECO after: 11267 cells swapped to SLVT (31 undone for hold), SLVT 27.20% of cells, setup -148.9 ps at slow, hold 0.1 ps at fast and 4.4 ps at slow
+
+The stage took 62 minutes. Extracted setup before the swaps (-266.5 ps) is
+125 ps worse than the global route's -140.8 ps, and the swaps end 8 ps short
+of it.
 An earlier invocation of the same stage was stopped by ending make alone,
 which left its OpenROAD sessions running beside the new ones, writing the
 same files; those sessions were ended by their process ids, and the

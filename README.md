@@ -10,7 +10,7 @@ into output offsets, returns them on the row links, and writes the strings
 through a 256-bit AXI4 write master; page fills use a 256-bit AXI4 read
 master. The lane holds four SRAMs and the top eight.
 
-<img src="runs/veleta_routed.png" alt="routed top (run top_gate_split)" width="420">
+<img src="runs/veleta_routed.png" alt="routed top (run top_grt_incremental)" width="420">
 
 **Status: the lane is signed off (SIGNOFF PASS, sign-off run `signoff_lane9`,
 and again `signoff_lane10` with the bench's new tests);
@@ -54,9 +54,12 @@ series on the insert path).
   edge of the monitor keep-out. On the extracted routes only 28 nets came
   near a slew or capacitance limit (434 pins over it in `signoff_top5`),
   and hold missed by 73.4 ps before the ECO stage's repair. The ECO stage
-  was still running when this was written, so the top has no final
-  database and no sign-off of this netlist yet. Its last full sign-off is
-  still `signoff_top5` of run `top_gate_split` (`runs/top_gate_split.rst`):
+  repaired hold to +0.1 ps at FF and took setup from -266.5 ps on the
+  extracted routes to -148.9 ps with SLVT swaps (27.2% SLVT), but its
+  incremental route of 2,329 nets left 109 violations. The final stage
+  wrote the GDS; its sign-off had not ended when this was written. The
+  last full sign-off of a top is still `signoff_top5` of run
+  `top_gate_split` (`runs/top_gate_split.rst`):
   setup -112.2 ps at SS, hold -20.8 ps at SS and -43.4 ps at FF, port skew
   69.6 ps, 608 router violations.
 
@@ -75,13 +78,13 @@ configurations are current. Bench figures come from the head.
 | string bytes per cycle | >= 32 | 32.000 | bench run `bytes` |
 | latency, row ID to first byte on a hit | <= 13 cycles | 13 | bench run `bytes` |
 | probe-path slack kept for B0 change (a) | >= 120 ps | 180.5 ps from the probe registers and filter regfiles to the classify registers in the lane's ECO stage of run `lane_eco_electrical` (104.9 ps before its swaps, under the 120 ps); flat timing over the four lane copies gave 170.3 ps on `signoff_lane6` and `signoff_top5` and was not run on the new lane | `runs/lane_eco_electrical.rst`, `runs/top_gate_split.rst` |
-| SLVT share | <= 32% of cells | lane 13.86% and top 23.67% after the ECO stage | `runs/lane_eco_electrical.rst`, `runs/top_gate_split.rst` |
+| SLVT share | <= 32% of cells | lane 13.86% and top 27.20% after the ECO stage | `runs/lane_eco_electrical.rst`, `runs/top_grt_incremental.rst` |
 | lane starting utilization | 54% | 54.38% at the floorplan in the frozen outline, 68.5% routed | `runs/lane_eco_electrical.rst` |
 | channels between partitions | <= 12 um | 9.98 um | `scripts/check_floorplan.py` on the top's final database of run `top_gate_split` |
 | top aspect | near 1.3:1 | 1.301 (362.448 x 278.640 um) | `runs/make_signoff.rst` |
-| monitor keep-out | 25 x 25 um, no cells, no routing below M7 | placement and M1 to M6 routing blockages placed; no cell in the window on the placed top of this netlist; the routed top of `top_gate_split` has 2 nets in it, a miss, and no top of this netlist is routed | `scripts/check_floorplan.py` |
+| monitor keep-out | 25 x 25 um, no cells, no routing below M7 | placement and M1 to M6 routing blockages placed; no cell in the window; on the final top of run `top_grt_incremental` one M6 shape of net23737 lies 0.011 um inside it, a miss | `scripts/check_floorplan.py` |
 | static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.461%, within its 0.5%; top 1.86% on VDD and 2.25% on VSS, within its 2.5%. `make check-ir-split` passed on `signoff_lane6` and `signoff_top5` (2.32% and 2.89%) and was not run on `signoff_lane9` | `signoff_lane9`, `signoff_top5` |
-| spares | >= 2% of cell area, 25 um to each type | lane 2.05% on its final database, farthest cell 17.3 um; top 2.34% and up to 31.2 um in run `top_gate_split`, a miss. The spare stage now adds clusters until every sampled point lies within 21 um of one: on the new top's placement 10 were added (reach 20.9 um, 2.41%), not yet checked on a final database | `scripts/check_floorplan.py` on the final databases of runs `lane_eco_electrical` and `top_gate_split` |
+| spares | >= 2% of cell area, 25 um to each type | lane 2.05% on its final database, farthest cell 17.3 um; top 1.95% on the final database of run `top_grt_incremental`, a miss (the ECO stage's hold buffers grew the cell area), with every cell within 22.1 um of each type (31.2 um in run `top_gate_split`) | `scripts/check_floorplan.py` on the final databases of runs `lane_eco_electrical` and `top_grt_incremental` |
 | lane size | about 27,000 cells | 26,324 logic cells in sign-off's count (28,695 synthesized) at PENDING_DEPTH 21 | `signoff_lane9` |
 | top's own size | about 18,000 cells, corrected to about 55,600 in the specification | 55,637 synthesized | `runs/make_signoff.rst`, `runs/top_unit_sizes.rst` |
 
@@ -162,9 +165,10 @@ The full list, each item with its figure, is `signoff/pending`. In short:
 - Top: the global route stage ends with zero overflow and -140.8 ps of
   setup (run `top_grt_incremental`); the worst path is now bank arbitration
   logic in the data cache, and 4,656 endpoints miss. Detailed routing left
-  2 violations at the keep-out's edge after 20 passes; the ECO stage now
-  routes such nets again, and had not finished when this was written, so
-  the top of this netlist has no final database or sign-off.
+  2 violations at the keep-out's edge after 20 passes, and the ECO stage's
+  incremental route of its 2,329 touched nets (mostly hold buffers) left
+  109 more, 89 of them shorts. After the ECO stage setup is -148.9 ps at
+  SS and hold +0.1 ps at FF on the stage's own extraction.
   repair_design on global-route parasitics takes 80 minutes and the
   router's first two passes about 50 minutes each, so a top build from
   global placement is longer than a working session allows. Also traced: the clock

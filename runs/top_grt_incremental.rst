@@ -119,6 +119,26 @@ which left its OpenROAD sessions running beside the new ones, writing the
 same files; those sessions were ended by their process ids, and the
 electrical session's log holds output of both.
 
+Final stage and sign-off
+------------------------
+
+The final stage wrote the GDS (81,451 cells, 12,402 um2 of cells, setup
+-148.9 ps at SS on its own extraction). ``signoff run signoff/veleta.toml
+-j 12 --record`` (sign-off ``signoff_top6``) had reported 20 checks 60
+minutes in, when this record was written: lock, size, design, bench,
+structure, placement, coverage, crossings, equivalence, grid, mutants,
+gate-level simulation, RTL, power, macros, parasitics and corners pass, DRC
+passes in its windows and fails only on the pending row of the old
+markers, which was removed, and IR drop fails::
+
+    fail drop/VDD: 3.0554 % (at most 2.5), 21.4 mV at u_cache.u_data_cache.u_data3.u_macro (225.96, 85.104)
+    fail drop/VSS: 2.77 % (at most 2.5), 19.4 mV at u_cache.u_data_cache.u_data0.u_macro (135.8, 85.104)
+
+LVS, routing, slack, clocks, electrical, SDC and levels had not reported.
+``scripts/check_floorplan.py`` on the final database fails on the spare
+share (1.95%) and on one M6 shape of net23737 0.011 um inside the keep-out;
+the spare reach passes (22.1 um).
+
 Trial: clock root above the offset banks
 ----------------------------------------
 

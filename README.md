@@ -57,9 +57,13 @@ series on the insert path).
   repaired hold to +0.1 ps at FF and took setup from -266.5 ps on the
   extracted routes to -148.9 ps with SLVT swaps (27.2% SLVT), but its
   incremental route of 2,329 nets left 109 violations. The final stage
-  wrote the GDS; its sign-off had not ended when this was written. The
-  last full sign-off of a top is still `signoff_top5` of run
-  `top_gate_split` (`runs/top_gate_split.rst`):
+  wrote the GDS. Its sign-off `signoff_top6` had reported 20 checks when
+  this was written: DRC passes in the deck's windows (84 markers in
+  `signoff_top5`), IR drop fails (3.06% on VDD and 2.77% on VSS against
+  2.5%), and LVS, routing and the timing checks had not reported. B0 of
+  this top is built (`runs/b0_top.rst`). The last complete sign-off of a
+  top is still `signoff_top5` of run `top_gate_split`
+  (`runs/top_gate_split.rst`):
   setup -112.2 ps at SS, hold -20.8 ps at SS and -43.4 ps at FF, port skew
   69.6 ps, 608 router violations.
 

@@ -134,7 +134,8 @@ markers, which was removed, and IR drop fails::
     fail drop/VDD: 3.0554 % (at most 2.5), 21.4 mV at u_cache.u_data_cache.u_data3.u_macro (225.96, 85.104)
     fail drop/VSS: 2.77 % (at most 2.5), 19.4 mV at u_cache.u_data_cache.u_data0.u_macro (135.8, 85.104)
 
-LVS, routing, slack, clocks, electrical, SDC and levels had not reported.
+SDC, exceptions and constrained then passed; LVS, routing, slack, clocks,
+electrical and levels had not reported 75 minutes in.
 ``scripts/check_floorplan.py`` on the final database fails on the spare
 share (1.95%) and on one M6 shape of net23737 0.011 um inside the keep-out;
 the spare reach passes (22.1 um).

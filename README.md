@@ -57,10 +57,11 @@ series on the insert path).
   repaired hold to +0.1 ps at FF and took setup from -266.5 ps on the
   extracted routes to -148.9 ps with SLVT swaps (27.2% SLVT), but its
   incremental route of 2,329 nets left 109 violations. The final stage
-  wrote the GDS. Its sign-off `signoff_top6` had reported 20 checks when
+  wrote the GDS. Its sign-off `signoff_top6` had reported 23 checks when
   this was written: DRC passes in the deck's windows (84 markers in
   `signoff_top5`), IR drop fails (3.06% on VDD and 2.77% on VSS against
-  2.5%), and LVS, routing and the timing checks had not reported. B0 of
+  2.5%), SDC and exceptions pass, and LVS, routing, slack, clocks and
+  electrical had not reported. B0 of
   this top is built (`runs/b0_top.rst`). The last complete sign-off of a
   top is still `signoff_top5` of run `top_gate_split`
   (`runs/top_gate_split.rst`):

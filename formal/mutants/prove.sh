@@ -7,7 +7,7 @@ root=$(cd "$here/../.." && pwd)
 mkdir -p "$1"
 out=$(cd "$1" && pwd)
 shift
-proofs=${*:-"lane_rows control_start intake_closed bank_retry return_mask filter_read filter_cone classify_slot"}
+proofs=${*:-"lane_rows control_start intake_closed bank_retry return_mask filter_read filter_cone classify_slot start_quiet"}
 
 # MUTANT SOURCES
 # The intake of the mutant in which closed ignores the reset

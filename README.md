@@ -203,10 +203,13 @@ The full list, each item with its figure, is `signoff/pending`. In short:
   ECO script left 12 route violations on the previous A0 top.
 - Mutants: the top's control set reaches 19 of 20 with new tests for the
   start judged against `busy` and the return round robin, and 29 of 30 in
-  all; the lane stays at 28 of 30 and 18 of 20. Five survivors are proved
-  to change nothing at the ports (`make check-mutant-proofs`,
-  `formal/mutants/README.md`), which sign-off does not read. The `out_valid`
-  term of the lane's `idle` is still a survivor with neither test nor proof.
+  all; the lane stays at 28 of 30 and 18 of 20. Every survivor is proved
+  to change nothing at the top's ports (`make check-mutant-proofs`, nine
+  proofs in about 5 minutes on an idle machine, `formal/mutants/README.md`),
+  which sign-off does not read. The last one, the `out_valid` term of the
+  lane's `idle`, is proved by `start_quiet`: no lane holds an output beat
+  while a start is pending. Its model leaves the cache, write master and
+  register block free, so it covers more behaviour than the top has.
 - The monitor keep-out check (`scripts/check_floorplan.py`) now fails on any
   cell or M1 to M6 shape in the window; it finds 2 nets in the routed top of
   `top_gate_split` and up to 20 in older tops, so the obstructions alone do

@@ -134,8 +134,36 @@ markers, which was removed, and IR drop fails::
     fail drop/VDD: 3.0554 % (at most 2.5), 21.4 mV at u_cache.u_data_cache.u_data3.u_macro (225.96, 85.104)
     fail drop/VSS: 2.77 % (at most 2.5), 19.4 mV at u_cache.u_data_cache.u_data0.u_macro (135.8, 85.104)
 
-SDC, exceptions and constrained then passed; LVS, routing, slack, clocks,
-electrical and levels had not reported 75 minutes in.
+SDC, exceptions and constrained then passed. The run was stopped 65 minutes
+in (3,893 s) with routing and levels still running; by then it had
+reported these misses::
+
+    fail shorts: 84 shorts: _00070_ to net32151, _00270_ to net11721, _07925_ to net31731, _11492_ to net32929, _12538_ to net33126 and 79 more
+    fail slew/func/SS: 25 pins over; worst _68174_/B 0.4037 ns (at most 0.32), _57445_/B 0.4036 ns (at most 0.32)
+    fail slew/func/TT: 17 pins over; worst clkbuf_leaf_111_clk/A 0.3912 ns (at most 0.32), u_output1.u_reply_out_clock_gate.u_cell_split8/CLK 0.3911 ns (at most 0.32)
+    fail setup/func/SS: -0.14892 ns (at least 0), u_cache.u_bank1.read_pointer$_SDFF_PN0_/QN to u_lane3/ret_tag[4]; 2671 of 29975 endpoints miss, by 106.3 ns in all
+    fail hold/func/SS: -0.065909 ns (at least 0), u_regs.g_lane_base[2].g_col_byte[1].col_byte[2]$_DFF_P_/QN to u_regs.g_lane_base[2].g_col_byte[1].col_byte[1]$_DFF_P_/SI; 4 of 29975 endpoints miss, by 0.1009 ns in all
+    fail hold/func/FF: -0.054995 ns (at least 0), u_regs.g_lane_base[2].g_col_byte[1].col_byte[2]$_DFF_P_/QN to u_regs.g_lane_base[2].g_col_byte[1].col_byte[1]$_DFF_P_/SI; 38 of 29975 endpoints miss, by 0.3374 ns in all
+    fail port_skew/func/SS/clk: 0.12793 ns (at most 0.04715), u_output1.ofs[39]$_SDFF_PP0_/CLK at 0.736, mean 0.608; 332 of 904 port registers over
+
+Each has a cause that the ECO stage can reach on this routed database:
+
+- The 84 shorts are the ECO route's own: 89 of its 109 violations were M2
+  shorts between a new hold buffer's net and a held net that runs over the
+  new cell's pins, which the router could not move.
+- Every hold miss is into cfg_clk, a scan input of a configuration register
+  whose launch and capture flops hang on different copies of the split
+  cfg_clk gate (175 ps apart at SS). The flow's two-corner sessions leave
+  hold into cfg_clk to sign-off, so the ECO stage's hold repair never saw
+  them.
+- The clock pins over the slew limit are the loads of one clock net,
+  driven by wire26468 (a BUFx16f at x = 110 um) across 105 um to the
+  output stages' reply clock gates and four leaf buffers at the west edge.
+  The electrical session skips clock nets.
+
+Setup (-148.9 ps, as the ECO stage read it) and port skew (127.9 ps, up from
+69.6 ps in ``signoff_top5``) are not ECO work: the first is the return path
+of the data cache, the second the tree's clock to the output stages.
 ``scripts/check_floorplan.py`` on the final database fails on the spare
 share (1.95%) and on one M6 shape of net23737 0.011 um inside the keep-out;
 the spare reach passes (22.1 um).

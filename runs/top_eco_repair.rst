@@ -1,0 +1,112 @@
+Top ECO repair in one-corner sessions (run top_eco_repair)
+==========================================================
+
+The top of run ``top_grt_incremental`` reached sign-off (``signoff_top6``)
+with four classes of miss that the ECO stage can reach on the routed
+database (``runs/top_grt_incremental.rst``): 84 LVS shorts from the ECO
+stage's own route, hold into cfg_clk (-65.9 ps at SS, -55.0 ps at FF), 25
+pins over the slew limit at SS with a clock net among them, and spares at
+1.95% of cell area. This run keeps that top's routed database and the first
+two parts of its ECO stage (the electrical session and the SLVT swaps, whose
+result is now ``5_3_eco_swaps.odb``) and adds a third part,
+``flow/veleta/eco_repair.tcl``, run by make once with the fast corner alone
+and once with the slow corner alone.
+
+Causes and fixes
+----------------
+
+- Hold into cfg_clk. The flow's two-corner sessions leave every hold check
+  into cfg_clk to sign-off (``constraints/veleta.func.sdc``), because
+  OpenSTA gives the generated clock the slow latency at the fast corner too
+  when both are loaded. The misses are scan inputs of configuration
+  registers whose launch and capture flops hang on different copies of the
+  split cfg_clk gate, 175 ps apart at SS. Each one-corner session repairs
+  hold in both modes to 5 ps without that false path.
+- Route. 89 of the electrical session's 109 violations were M2 shorts
+  between a new hold buffer's net and a held net over the new cell's pins.
+  Every net named in a violation, on either side, is routed again, and new
+  or resized cells are legalised with a free site on each side. Where a
+  round leaves a new cell on a net in violation, it is placed again with two
+  free sites on each side.
+- Clock slew. The clock net from ``wire26468`` (a BUFx16f at x = 110 um) ran
+  105 um west to 13 reply clock gates of the output stages and four leaf
+  buffers (391 ps at ``clkbuf_leaf_111_clk/A`` at TT). The slow session
+  gives each clock net with a pin over the limit a leaf buffer at the centre
+  of its far loads, and then runs ``repair_design`` for the data nets.
+- Keep-out. ``net23737`` runs from ``wire23753`` at (152.87, 197.91) um west
+  of the monitor keep-out to one load at (185.81, 178.47) um under it. Its
+  global route, which the incremental global router keeps because the net's
+  pins do not change, takes M6 through the gcell column that holds the
+  window's west edge, and the V6 via on the nearest M7 track puts the M6 end
+  0.011 um into the window. The net gets a buffer 3 um outside the window's
+  south-west corner, so that both new nets route clear of it. While the
+  stage routes, a strip around the window is blocked on M1 to M6 as well.
+- Spares. The slow session adds sets of the six gate types, each at the
+  placeable point farthest from a free NAND2x1, until spares are 2.1% of
+  cell area.
+
+Results
+-------
+
+The fast session took 29 minutes and the slow one 15, beside nothing else::
+
+    ECO 5_3_eco_repair_fast: before, setup 86.6 ps, hold -55.0 ps in the functional mode and -19.5 ps in shift, at fast
+    [INFO RSZ-0032] Inserted 71 hold buffers.
+    ECO 5_3_eco_repair_fast: keep-out net net23737, 1 of 1 loads moved to eco_keepout_133367 at 165.48 191.40 um
+    ECO 5_3_eco_repair_fast: routing rounds (nets routed, violations left): 311 2 4 3
+    ECO 5_3_eco_repair_slow: before, setup -148.5 ps, hold 14.0 ps in the functional mode and 18.8 ps in shift, at slow
+    ECO 5_3_eco_repair_slow: 28 slew and 0 capacitance pins over their limits before repair
+    ECO 5_3_eco_repair_slow: clock net net26452 from wire26468, 17 of 18 loads moved to eco_clock_133368 at 4.08 187.25 um
+    ECO 5_3_eco_repair_slow: 11 slew and 0 capacitance pins over their limits after (new nets unextracted)
+    ECO 5_3_eco_repair_slow: 30 spare sets added, spare share 2.10% of cell area, from 1.95%
+    ECO 5_3_eco_repair_slow: routing rounds (nets routed, violations left): 47 3 5 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (``top_grt_incremental``)
+     - after
+   * - router violations
+     - 109 (89 shorts)
+     - 3 (2 shorts, 1 spacing)
+   * - shapes in the keep-out
+     - 1 (net23737 on M6)
+     - 0
+   * - spare share, farthest cell from a free spare
+     - 1.95%, 22.1 um
+     - 2.10%, 22.0 um
+   * - cells
+     - 81,451
+     - 81,741
+
+``scripts/check_floorplan.py`` on the final database passes all 2,688
+items. The three violations left are:
+
+- two M2 shorts between the tie nets of added spare sets
+  (``spare_eco_27_zero_0`` at (180.8, 190.5) um, ``spare_eco_29_zero_0`` at
+  (181.4, 8.7) um) and signal nets beside them. The sets went to the
+  placeable points farthest from a free spare, which here are crowded rows
+  at the keep-out's south edge and at the die's south edge; moving their
+  cells again with two free sites on each side did not clear them;
+- one M3 spacing violation between ``_07922_`` and VSS at (164.51,
+  185.22) um, left over from the electrical session's route and unchanged by
+  three rounds.
+
+A second round routes the same nets again and can end worse than the first
+(2 violations after the fast session's first round, 3 after its second), and
+the stage keeps the last round. Both are weaknesses of the script.
+
+Attempts
+--------
+
+Three earlier invocations of this part were stopped before they ended. The
+first, with a 0.1 um strip and without the detour and the padding, left 9
+violations after its first round of 310 nets, 5 of them M2 shorts beside new
+hold buffers and 4 on the keep-out nets, and its second round routed the
+same nets to the same boxes. The second stopped on a missing net name after
+``insert_buffer``, which appends a number to the name it is given (a dry run
+of the slow session found it). The third, with the wider strip and the
+padding but no detour, left 8 and then 16 violations on ``net23737``, which
+showed that its guide had not changed, and its slow session stopped on
+``ODB-0370`` when the dirty mark took off a dont_touch spare's pin.

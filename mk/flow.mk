@@ -241,16 +241,22 @@ $(TOP)/5_3_eco_swaps.odb: $(TOP)/stamps/eco
 # The top's ECO stage ends with a repair in two sessions of one corner each, fast and then slow
 # (flow/veleta/eco_repair.tcl): hold into cfg_clk, which the two-corner sessions cannot judge, clock
 # and data slew, and the routing violations that the earlier parts left. The fast session's result
-# is extracted for the slow one; 5_3_eco.odb exists only once both have ended.
+# is extracted for the slow one; 5_3_eco_repair_slow.odb exists only once both have ended.
 ECO_REPAIR = CORNER=$(1) ECO_NAME=5_3_eco_repair_$(1) ECO_INPUT=$(PROJECT_ROOT)/$(2) \
   ECO_SPEF=$(PROJECT_ROOT)/$(3) ECO_DRC_IN=$(PROJECT_ROOT)/$(4) ECO_OUTPUT=$(PROJECT_ROOT)/$(5)
 $(TOP)/stamps/eco_repair: $(TOP)/5_3_eco_swaps.odb $(LANE_VIEWS) $(COMMON_TCL) flow/eco_route.tcl \
     flow/veleta/eco_repair.tcl constraints/veleta.func.sdc FORCE
 	$(stamp)
-$(TOP)/5_3_eco.odb: $(TOP)/stamps/eco_repair
+$(TOP)/5_3_eco_repair_slow.odb: $(TOP)/stamps/eco_repair
 	@rm -f $@
 	$(call openroad,veleta,flow/veleta/eco_repair.tcl,5_3_eco_repair_fast,$(call ECO_REPAIR,fast,$(TOP)/5_3_eco_swaps.odb,$(TOP)/5_3_eco_electrical.spef,$(TOP)/reports/5_3_eco_electrical_drc.rpt,$(TOP)/5_3_eco_repair_fast.odb) ECO_EXTRACT=$(PROJECT_ROOT)/$(TOP)/5_3_eco_repair_fast.spef)
-	$(call openroad,veleta,flow/veleta/eco_repair.tcl,5_3_eco_repair_slow,$(call ECO_REPAIR,slow,$(TOP)/5_3_eco_repair_fast.odb,$(TOP)/5_3_eco_repair_fast.spef,$(TOP)/reports/5_3_eco_repair_fast_drc.rpt,$(TOP)/5_3_eco.odb))
+	$(call openroad,veleta,flow/veleta/eco_repair.tcl,5_3_eco_repair_slow,$(call ECO_REPAIR,slow,$(TOP)/5_3_eco_repair_fast.odb,$(TOP)/5_3_eco_repair_fast.spef,$(TOP)/reports/5_3_eco_repair_fast_drc.rpt,$(TOP)/5_3_eco_repair_slow.odb))
+
+# Nets that the repair's rounds left without a wire are routed last (flow/veleta/eco_opens.tcl).
+$(TOP)/stamps/eco_opens: $(TOP)/5_3_eco_repair_slow.odb $(COMMON_TCL) flow/eco_route.tcl flow/veleta/eco_opens.tcl FORCE
+	$(stamp)
+$(TOP)/5_3_eco.odb: $(TOP)/stamps/eco_opens
+	$(call openroad,veleta,flow/veleta/eco_opens.tcl,5_3_eco_opens)
 
 # The top's GDS takes the lane's own GDS for the four lane instances.
 TOP_FINAL := $(foreach type,odb def v spef gds,$(TOP)/6_final.$(type))

@@ -97,6 +97,45 @@ A second round routes the same nets again and can end worse than the first
 (2 violations after the fast session's first round, 3 after its second), and
 the stage keeps the last round. Both are weaknesses of the script.
 
+Open nets
+---------
+
+Sign-off ``signoff_top7`` on this final database, stopped 24 minutes in
+once the cause below was found, read::
+
+    fail opens: 95 of 82928 nets open: _00070_ (_72287_/A on M1 at 238.653 184.275 um does not reach _67547_/A), ...
+    fail shorts: 6 shorts: net13239 to spare_eco_7_zero_0, net22731 to spare_eco_8_zero_0, net11664 to spare_eco_21_zero_0, ...
+    fail pins: 420 supply pins are on no net of their kind (global_connect ties cells that were added late): spare_eco_0_tie_0/VDD, ...
+    fail setup/func/SS: -0.14849 ns (at least 0), u_cache.u_bank1.read_pointer$_SDFF_PN0_/QN to u_lane3/ret_tag[4]; 2677 of 29975 endpoints miss
+    fail hold/func/FF: -0.042259 ns (at least 0), spare_1_4_SDFHx1_0/QN to spare_0_5_SDFHx1_0/SI; 6 of 29975 endpoints miss
+    fail slew/func/SS: 11 pins over; worst _68174_/B 0.4037 ns (at most 0.32), _57445_/B 0.4036 ns (at most 0.32)
+
+The 95 open nets had no wire at all. Every one of them was a net that an
+earlier route had held and that a routing round then routed again because a
+report named it: ``route_touched`` in ``flow/eco_route.tcl`` clears the
+guides of every held net, and the incremental global router gives no new
+guide to a net whose pins did not change, so the detailed router skipped
+them without a message. The 420 supply pins belong to the 210 cells of the
+added spare sets, which were dont_touch before ``global_connect`` ran, and
+``global_connect`` skips dont_touch cells.
+
+A stage after the repair, ``flow/veleta/eco_opens.tcl``, connects the
+supplies of such cells and gives every signal net with two pins or more and
+no wire a guide over the box of its pins on M1 to M7, then routes those nets
+with the others held::
+
+    ECO opens: supplies connected on 210 cells
+    ECO opens: 95 nets routed, 0 still without a wire, 3 routing violations
+
+It took 17 minutes. Its three violations are two shorts between a newly
+routed net and a held one and a spacing violation of a clock net
+(``u_cache.u_lookup_xbar.g_lane[0].g_queue[3].u_queue.g_entry[0].u_clock_gate.gated_clk_split7``)
+against the keep-out's west edge, since the box guides reach into the
+window. The repair's own three violations remain as well. The lasting fix
+belongs in ``flow/eco_route.tcl``, which should keep the guides of the nets
+that it holds; that file is shared with the lane's ECO stage and was left as
+it is in this run.
+
 Attempts
 --------
 

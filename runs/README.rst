@@ -303,6 +303,22 @@ Results
      - 0
      - 109 (router)
      - 12,402
+   * - ``top_eco_repair`` top of ``top_grt_incremental`` from its ECO stage with the one-corner repair and the open-net route, sign-off ``signoff_top8`` (``runs/top_eco_repair.rst``)
+     - GDS; 72 + 218 cells added or resized, 95 open nets routed on box guides
+     - -0.149 (sign-off)
+     - -107.4
+     - -42.4 ps at FF
+     - 0
+     - 6 (router), 8 LVS shorts
+     - 12,428
+   * - ``b0_top`` B0 top by the ECO script on the top of ``top_eco_repair``, sign-off ``signoff_top_b0_3`` killed for memory after 17 checks (``runs/b0_top.rst``)
+     - GDS, 20 spare gates and one spare flop
+     - -0.149 (sign-off)
+     - -107.5
+     - -42.4 ps at FF
+     - 0
+     - 0 (ECO route)
+     - 12,428
    * - ``b0_lane_remap`` B0 lane by the remapped ECO script on the lane of ``lane_eco_electrical``, sign-off ``signoff_lane_b0_4``, SIGNOFF PASS (``runs/b0_lane.rst``)
      - GDS, 23 spare gates, 56 nets routed again
      - +0.002 (sign-off)

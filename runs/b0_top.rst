@@ -29,3 +29,26 @@ The net at the keep-out's edge is A0's and is also there.
 
 The B0 top inherits A0's figures (setup -148.9 ps at SS and 109 route
 violations after the ECO stage), so it cannot pass where A0 fails.
+
+Built again on the top of run top_eco_repair
+--------------------------------------------
+
+``make b0-top THREADS=4`` on the final database of run ``top_eco_repair``
+took the same 20 spare gates and spare flop and routed its nets to no
+violation. ``make check-b0-gds`` passes again at both levels (the top
+differs on M2 to M7 only). ``make check-floorplan-b0-top`` still misses on
+reach: the spare share is now 2.10%, but with 7 NAND2 and 7 NOR2 spares
+taken near the register block, cells lie up to 38.2 um from a free NAND2x1
+and 37.3 um from a free NOR2x1. The 30 sets that A0's ECO stage added went
+to the points farthest from any free spare in A0, and none of them came
+near the register block.
+
+Its sign-off ``signoff run signoff/veleta_b0.toml -j 6 --record``
+(``signoff_top_b0_3``) was killed by the kernel for memory 30 minutes in,
+beside A0's sign-off and a CI run, after 17 checks. Frozen (no cell added,
+moved or resized, clock tree, placement, base layers, pins and outline
+kept), equivalence, gate-level simulation, mutants, grid and power pass;
+slack, electrical and LVS fail with A0's figures (setup -148.7 ps at SS,
+hold -42.4 ps at FF on the spare flop scan path, 11 slew pins at SS, 8
+shorts). The checks it had not reached were started again alone (``--only``
+with an output folder of its own); see the runs table for what they gave.

@@ -10,7 +10,7 @@ into output offsets, returns them on the row links, and writes the strings
 through a 256-bit AXI4 write master; page fills use a 256-bit AXI4 read
 master. The lane holds four SRAMs and the top eight.
 
-<img src="runs/veleta_routed.png" alt="routed top (run top_grt_incremental)" width="420">
+<img src="runs/veleta_routed.png" alt="routed top (run top_eco_repair)" width="420">
 
 **Status: the lane is signed off (SIGNOFF PASS, sign-off run `signoff_lane9`,
 and again `signoff_lane10` with the bench's new tests);
@@ -41,32 +41,33 @@ series on the insert path).
   302.5 ps, IR drop 0.461% of its 0.5%, clock slew 50.7 ps, zero router
   violations, LVS and DRC. The margins are small, and flat timing has not
   been run on this lane.
-- The top was placed and globally routed again on the lane's early views
-  with the banks' straps kept 1.2 um from every pin edge and the data banks'
-  M6 at 21.6 um (`runs/top_bank_m6.rst`), and then once more from global
-  placement in run `top_grt_rebuild` (`runs/top_grt_rebuild.rst`). Its
-  global route stage now keeps the routes that its repair was judged on
-  (run `top_grt_incremental`, `runs/top_grt_incremental.rst`): it ends with
-  no overflow and -140.8 ps of setup (-425.8 ps when it routed everything
-  again after repair). Detailed routing then went from 37,975 violations
-  after its first pass to 435 after the fourth and 2 after the seventh,
-  where it stayed to the 20th (2 h 53 min on 10 threads); both lie at the
-  edge of the monitor keep-out. On the extracted routes only 28 nets came
-  near a slew or capacitance limit (434 pins over it in `signoff_top5`),
-  and hold missed by 73.4 ps before the ECO stage's repair. The ECO stage
-  repaired hold to +0.1 ps at FF and took setup from -266.5 ps on the
-  extracted routes to -148.9 ps with SLVT swaps (27.2% SLVT), but its
-  incremental route of 2,329 nets left 109 violations. The final stage
-  wrote the GDS. Its sign-off `signoff_top6` had reported 23 checks when
-  this was written: DRC passes in the deck's windows (84 markers in
-  `signoff_top5`), IR drop fails (3.06% on VDD and 2.77% on VSS against
-  2.5%), SDC and exceptions pass, and LVS, routing, slack, clocks and
-  electrical had not reported. B0 of
-  this top is built (`runs/b0_top.rst`). The last complete sign-off of a
-  top is still `signoff_top5` of run `top_gate_split`
-  (`runs/top_gate_split.rst`):
-  setup -112.2 ps at SS, hold -20.8 ps at SS and -43.4 ps at FF, port skew
-  69.6 ps, 608 router violations.
+- The top of run `top_grt_incremental` (`runs/top_grt_incremental.rst`)
+  was placed and globally routed with the banks' straps kept clear of every
+  pin edge; its global route stage keeps the routes that its repair was
+  judged on and ends with no overflow and -140.8 ps of setup, and detailed
+  routing left 2 violations at the keep-out's edge after 20 passes (2 h
+  53 min on 10 threads). Its ECO stage now has three more parts after the
+  electrical repair and the SLVT swaps (run `top_eco_repair`,
+  `runs/top_eco_repair.rst`): hold repair in one session per corner, which
+  is the only way the flow sees hold into cfg_clk; a leaf buffer on the
+  105 um clock net to the output stages' reply gates; `repair_design`; a
+  detour buffer for the one net routed into the monitor keep-out; 30 more
+  spare sets (spares 2.10% of cell area); routing in rounds with the new
+  cells padded; and a last stage that routes the 95 nets that those rounds
+  had left without a wire. The ECO stage's route violations went from 109
+  to 6, and `scripts/check_floorplan.py` passes on the final top (keep-out
+  clean, spare reach 22.0 um). Its sign-off
+  `signoff_top8` reads: DRC, SDC, exceptions, constrained, grid, power,
+  parasitics and 16 more checks pass; hold into cfg_clk passes; LVS has no
+  open and 8 shorts (6 between the added spares' tie nets and their
+  neighbours, 2 from the last route); port skew 80.0 ps against 47.2 ps
+  (127.9 ps in `signoff_top6`); 11 pins over the slew limit at SS; hold
+  misses by 42.4 ps at FF on one spare flop scan path; setup -148.7 ps;
+  IR drop 3.06% on VDD. Its routing and levels checks had not reported when this was written.
+  Setup (-148.5 ps at SS, the data cache's return path into the lanes) and
+  port skew (127.9 ps in `signoff_top6`) need the top built again from its
+  RTL or tree, and IR drop (3.06% on VDD at data bank 3 in `signoff_top6`)
+  from its power grid.
 
 The partial runs that CI makes (lock, design, bench and mutants at both
 levels, design and bench on B0, and `--early` on the lane's placed database
@@ -77,19 +78,19 @@ configurations are current. Bench figures come from the head.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane +2.3 ps, met; B0 lane +2.5 ps, met (`signoff_lane_b0_4`); top -112.2 ps (1,625 of 29,948 endpoints), and -65.9 ps on 8 outputs before the port handshakes became registers; estimates (typical-only SRAM views, lane views) | sign-off runs `signoff_lane9` (`runs/lane_eco_electrical.rst`) and `signoff_top5` (`runs/top_gate_split.rst`) |
-| hold at SS and FF | slack >= 0 | lane +7.2 ps at FF, met; top -20.8 ps at SS (25 endpoints), -43.4 ps at FF (226 endpoints) | `signoff_lane9`, `signoff_top5` |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane +2.3 ps, met; B0 lane +2.5 ps, met (`signoff_lane_b0_4`); top -148.7 ps (2,704 of 29,975 endpoints), a miss; estimates (typical-only SRAM views, lane views) | sign-off runs `signoff_lane9` (`runs/lane_eco_electrical.rst`) and `signoff_top8` (`runs/top_eco_repair.rst`) |
+| hold at SS and FF | slack >= 0 | lane +7.2 ps at FF, met; top -14.3 ps at SS (1 endpoint) and -42.4 ps at FF (6 endpoints), all on one spare flop scan path, a miss (into cfg_clk -65.9 ps in `signoff_top6`, now met) | `signoff_lane9`, `signoff_top8` |
 | rows per cycle on hits | >= 8 | 8.000 | bench run `workload` |
 | string bytes per cycle | >= 32 | 32.000 | bench run `bytes` |
 | latency, row ID to first byte on a hit | <= 13 cycles | 13 | bench run `bytes` |
-| probe-path slack kept for B0 change (a) | >= 120 ps | 180.5 ps from the probe registers and filter regfiles to the classify registers in the lane's ECO stage of run `lane_eco_electrical` (104.9 ps before its swaps, under the 120 ps); flat timing over the four lane copies gave 170.3 ps on `signoff_lane6` and `signoff_top5` and was not run on the new lane | `runs/lane_eco_electrical.rst`, `runs/top_gate_split.rst` |
+| probe-path slack kept for B0 change (a) | >= 120 ps | 180.5 ps from the probe registers and filter regfiles to the classify registers in the lane's ECO stage of run `lane_eco_electrical` (104.9 ps before its swaps); flat timing over the four lane copies gives 180.6 ps in each on `signoff_lane10` and `signoff_top8` | `runs/lane_eco_electrical.rst`, `make check-flat-timing` |
 | SLVT share | <= 32% of cells | lane 13.86% and top 27.20% after the ECO stage | `runs/lane_eco_electrical.rst`, `runs/top_grt_incremental.rst` |
 | lane starting utilization | 54% | 54.38% at the floorplan in the frozen outline, 68.5% routed | `runs/lane_eco_electrical.rst` |
-| channels between partitions | <= 12 um | 9.98 um | `scripts/check_floorplan.py` on the top's final database of run `top_gate_split` |
+| channels between partitions | <= 12 um | 9.98 um | `scripts/check_floorplan.py` on the top's final database of run `top_eco_repair` |
 | top aspect | near 1.3:1 | 1.301 (362.448 x 278.640 um) | `runs/make_signoff.rst` |
-| monitor keep-out | 25 x 25 um, no cells, no routing below M7 | placement and M1 to M6 routing blockages placed; no cell in the window; on the final top of run `top_grt_incremental` one M6 shape of net23737 lies 0.011 um inside it, a miss | `scripts/check_floorplan.py` |
-| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.461%, within its 0.5%; top 1.86% on VDD and 2.25% on VSS, within its 2.5%. `make check-ir-split` passed on `signoff_lane6` and `signoff_top5` (2.32% and 2.89%) and was not run on `signoff_lane9` | `signoff_lane9`, `signoff_top5` |
-| spares | >= 2% of cell area, 25 um to each type | lane 2.05% on its final database, farthest cell 17.3 um; top 1.95% on the final database of run `top_grt_incremental`, a miss (the ECO stage's hold buffers grew the cell area), with every cell within 22.1 um of each type (31.2 um in run `top_gate_split`) | `scripts/check_floorplan.py` on the final databases of runs `lane_eco_electrical` and `top_grt_incremental` |
+| monitor keep-out | 25 x 25 um, no cells, no routing below M7 | no cell and no M1 to M6 shape in the window on the final top of run `top_eco_repair`, whose ECO stage gave the one net routed into it (0.011 um on M6 in run `top_grt_incremental`) a detour buffer | `scripts/check_floorplan.py` |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.461%, within its 0.5%; top 3.06% on VDD at data bank 3 and 2.77% on VSS at data bank 0, over its 2.5%, a miss | `signoff_lane9`, `signoff_top8` |
+| spares | >= 2% of cell area, 25 um to each type | lane 2.05% on its final database, farthest cell 17.3 um; top 2.10% after its ECO stage added 30 sets (1.95% before), farthest cell 22.0 um; B0 top 2.10%, but 38.2 um to a free NAND2x1 once B0 has taken its spares, a miss | `scripts/check_floorplan.py` on the final databases of runs `lane_eco_electrical`, `top_eco_repair` and `b0_top` |
 | lane size | about 27,000 cells | 26,324 logic cells in sign-off's count (28,695 synthesized) at PENDING_DEPTH 21 | `signoff_lane9` |
 | top's own size | about 18,000 cells, corrected to about 55,600 in the specification | 55,637 synthesized | `runs/make_signoff.rst`, `runs/top_unit_sizes.rst` |
 
@@ -160,38 +161,45 @@ with pytest, rumur for `make model`, and ImageMagick for the routed pictures.
 
 The full list, each item with its figure, is `signoff/pending`. In short:
 
-- Not done yet: a clean route of the top, B0 of the top, the hand-off views
-  of a routed A0 and B0 of this RTL, and a run of `make signoff` from a clean
-  checkout to its end in one go (every result above was built stage by stage
-  in one build folder).
+- Not done yet: a top that passes sign-off, and a run of `make signoff`
+  from a clean checkout to its end in one go (every result above was built
+  stage by stage in one build folder). The top alone takes more than seven
+  hours from global placement (global route 2 h, detailed route 2 h 53 min,
+  ECO stage about 2 h), longer than the five hours aimed at.
 - Lane: signed off (`signoff_lane9`, repeated as `signoff_lane10` on the
   same database with the bench's new tests), with 2.3 ps of setup and
-  7.2 ps of hold to spare. Flat timing has not been run on it.
-- Top: the global route stage ends with zero overflow and -140.8 ps of
-  setup (run `top_grt_incremental`); the worst path is now bank arbitration
-  logic in the data cache, and 4,656 endpoints miss. Detailed routing left
-  2 violations at the keep-out's edge after 20 passes, and the ECO stage's
-  incremental route of its 2,329 touched nets (mostly hold buffers) left
-  109 more, 89 of them shorts. After the ECO stage setup is -148.9 ps at
-  SS and hold +0.1 ps at FF on the stage's own extraction.
-  repair_design on global-route parasitics takes 80 minutes and the
-  router's first two passes about 50 minutes each, so a top build from
-  global placement is longer than a working session allows. Also traced: the clock
-  root runs over the offset banks (its first level takes 110 to 160 ps on
-  the global routes), and the data cache's tail registers drive
-  output-stage gates across the bank columns, which block M1 to M4.
-- Top (last sign-off `signoff_top5`): setup -112.2 ps, hold -20.8 ps at SS
-  and -43.4 ps at FF, port skew 69.6 ps against 47.2 ps, 434 slew pins,
-  608 router violations, 67 LVS shorts and 84 DRC markers. Since then the
-  port handshakes are registers and gate copies that clock port registers
-  take their clock one level up the tree; neither has been through
-  sign-off.
-- The top's hold repair has moved from its global route stage, where it
-  did not end its first iteration in 40 minutes, to the ECO stage on the
-  routed database. No routed top has been through that stage yet.
-- Flat timing (`make check-flat-timing`) failed on `signoff_lane6` and
-  `signoff_top5` by 137.5 ps of setup, 25.3 ps worse at the lane pin than
-  sign-off reads on the lane's views; the cause is not traced.
+  7.2 ps of hold to spare.
+- Top (sign-off `signoff_top8` of run `top_eco_repair`): 8 LVS shorts, hold -42.4 ps
+  at FF (6 endpoints) and -14.3 ps at SS (1) on the scan path from
+  `spare_1_4_SDFHx1_0` to `spare_0_5_SDFHx1_0`, whose capture clock moved
+  when the ECO stage's slow session buffered the output stages' clock net
+  after its fast session had repaired hold, and 11 slew pins at SS that
+  `repair_design` left as they were. The routing and levels checks of `signoff_top8` had not reported when this was written.
+- Top, needing a rebuild from an earlier stage: setup at SS (-148.5 ps, the
+  return path from the data cache's bank read pointers to the lanes'
+  `ret_*` pins, 2,677 endpoints); port skew (127.9 ps in `signoff_top6`,
+  the tree's clock to the output stages); IR drop at the data banks
+  (3.06% on VDD and 2.77% on VSS in `signoff_top6`, over 2.5%); the spare
+  share at global placement (2.4% there fell to 1.95% after the ECO stage's
+  hold buffers, and the ECO stage now tops it up). repair_design on
+  global-route parasitics takes 80 minutes and the router's first two
+  passes about 50 minutes each. Also traced: the clock root runs over the
+  offset banks (its first level takes 110 to 160 ps on the global routes),
+  and the data cache's tail registers drive output-stage gates across the
+  bank columns, which block M1 to M4.
+- ECO routing: `route_touched` in `flow/eco_route.tcl` clears the guides of
+  every net it holds, so a net held once and routed again later has no
+  guide; the top's last ECO part routes such nets on box guides. The lasting
+  fix belongs in that file, which the lane's ECO stage shares.
+- Flat timing (`make check-flat-timing`): fails on `signoff_lane10` and
+  `signoff_top8` by -184.8 ps of setup at slow, into the clock gate enables
+  of `u_lane3`'s pending table, 36 ps worse than sign-off reads at the lane
+  pin on the lane's views. The lane's part of that path is 423.5 ps of data
+  and 507.4 ps of capture clock, which the views carry in one setup arc
+  without the 5% derates; this reading has not been confirmed by a
+  controlled run. Across the lane boundary hold misses by 5.3 ps at fast
+  (`u_lane3/u_order.out_data` into `u_output3`), which sign-off on the views
+  does not see. The B0 probe-path margin is 180.6 ps in every lane copy.
 - B0 lane (run `b0_lane_remap`): signed off (`signoff_lane_b0_4`), setup
   +2.5 ps and hold +7.2 ps. The remapped ECO depends on this A0 database in
   two choices (the slot enable's gates and the order of spares), which a
@@ -199,8 +207,12 @@ The full list, each item with its figure, is `signoff/pending`. In short:
 - B0 lane ECO weakness: the script's cone check runs with scan off, so it
   could not see a rewired scan pin; `move_load` now refuses one, which
   guards the known case only.
-- B0 top: not built, since no routed top of the current netlist exists. Its
-  ECO script left 12 route violations on the previous A0 top.
+- B0 top (run `b0_top`, built again on the top of `top_eco_repair`): 20
+  spare gates and one spare flop, 0 route violations. The GDS comparison passes at
+  both levels. Spare reach after B0 misses (38.2 um to a free NAND2x1,
+  37.3 um to a free NOR2x1). Its sign-off `signoff_top_b0_3` was killed by
+  the kernel for memory after 17 checks; frozen and equivalence pass, and
+  slack, electrical and LVS fail with A0's figures.
 - Mutants: the top's control set reaches 19 of 20 with new tests for the
   start judged against `busy` and the return round robin, and 29 of 30 in
   all; the lane stays at 28 of 30 and 18 of 20. Every survivor is proved
@@ -210,9 +222,9 @@ The full list, each item with its figure, is `signoff/pending`. In short:
   lane's `idle`, is proved by `start_quiet`: no lane holds an output beat
   while a start is pending. Its model leaves the cache, write master and
   register block free, so it covers more behaviour than the top has.
-- The monitor keep-out check (`scripts/check_floorplan.py`) now fails on any
-  cell or M1 to M6 shape in the window; it finds 2 nets in the routed top of
-  `top_gate_split` and up to 20 in older tops, so the obstructions alone do
-  not keep the router out. No top of this netlist has been routed to check.
+- The monitor keep-out check (`scripts/check_floorplan.py`) fails on any
+  cell or M1 to M6 shape in the window. The obstructions alone do not keep
+  the router out (one net of `top_grt_incremental`, 2 in `top_gate_split`);
+  the ECO stage now gives such a net a detour buffer.
 - Memory: the top's detailed router peaked at 31 to 40 GB of the machine's
   47 GB, so the two levels' routers cannot always run side by side.

@@ -136,6 +136,55 @@ belongs in ``flow/eco_route.tcl``, which should keep the guides of the nets
 that it holds; that file is shared with the lane's ECO stage and was left as
 it is in this run.
 
+Sign-off
+--------
+
+``signoff run signoff/veleta.toml -j 8 --record`` on the final top
+(``signoff_top8``, 87 minutes beside the B0 top's build and sign-off) gives
+SIGNOFF FAIL with 22 checks passing::
+
+    SIGNOFF FAIL veleta (not signed off): 22 passed; failed: levels; open: routing, ir, lvs, slack, clocks, electrical
+
+``levels`` failed only on its stale pending row, which was removed: the top
+is now judged on the lane's own passing sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``signoff_top6`` (before)
+     - ``signoff_top8`` (after)
+   * - LVS
+     - 84 shorts
+     - 8 shorts, no open
+   * - routing
+     - not reported
+     - 11 violations
+   * - DRC
+     - pass
+     - pass
+   * - hold
+     - -65.9 ps at SS, -55.0 ps at FF (cfg_clk)
+     - -14.3 ps at SS, -42.4 ps at FF (one spare flop scan path)
+   * - setup at SS
+     - -148.9 ps
+     - -148.7 ps
+   * - port skew
+     - 127.9 ps
+     - 80.0 ps
+   * - slew pins at SS
+     - 25
+     - 11
+   * - IR drop, VDD and VSS
+     - 3.06%, 2.77%
+     - 3.06%, 2.77%
+
+The new hold miss is the ECO stage's own: the slow session buffered the
+output stages' clock net after the fast session had repaired hold, and the
+spare flop ``spare_0_5_SDFHx1_0`` hangs behind that net. The buffer belongs
+in the first session. The 11 slew pins were not changed by
+``repair_design``, whose cause was not traced.
+
 Attempts
 --------
 

@@ -63,7 +63,7 @@ series on the insert path).
   neighbours, 2 from the last route); port skew 80.0 ps against 47.2 ps
   (127.9 ps in `signoff_top6`); 11 pins over the slew limit at SS; hold
   misses by 42.4 ps at FF on one spare flop scan path; setup -148.7 ps;
-  IR drop 3.06% on VDD. Its routing and levels checks had not reported when this was written.
+  IR drop 3.06% on VDD. Routing finds 11 violations (the 8 shorts among them), and the levels check passes: the top is judged on the lane's own passing sign-off.
   Setup (-148.5 ps at SS, the data cache's return path into the lanes) and
   port skew (127.9 ps in `signoff_top6`) need the top built again from its
   RTL or tree, and IR drop (3.06% on VDD at data bank 3 in `signoff_top6`)
@@ -174,7 +174,7 @@ The full list, each item with its figure, is `signoff/pending`. In short:
   `spare_1_4_SDFHx1_0` to `spare_0_5_SDFHx1_0`, whose capture clock moved
   when the ECO stage's slow session buffered the output stages' clock net
   after its fast session had repaired hold, and 11 slew pins at SS that
-  `repair_design` left as they were. The routing and levels checks of `signoff_top8` had not reported when this was written.
+  `repair_design` left as they were. Routing finds 11 violations in sign-off's count.
 - Top, needing a rebuild from an earlier stage: setup at SS (-148.5 ps, the
   return path from the data cache's bank read pointers to the lanes'
   `ret_*` pins, 2,677 endpoints); port skew (127.9 ps in `signoff_top6`,

@@ -106,9 +106,8 @@ placement with its checks, `signoff run --early` on both levels, and
 `scripts/check_floorplan.py` with its planted failure, and
 `scripts/b0_config.py --check` with its planted stale configuration, four
 jobs at a time (`.ci/run` calls `make -k -j4 THREADS=4 ci`). A clean CI run
-of commit `dbb7adb` took 860 s (14 minutes) on this machine beside the
-top's ECO stage on 10 threads and a sign-off run (817 s for `529d66d` with
-nothing else running).
+of commit `c6c33c7` took 604 s (10 minutes) on this machine with an empty
+HOME, beside a sign-off run of the B0 top.
 Other targets:
 
 | target | what it does |

@@ -89,7 +89,7 @@ configurations are current. Bench figures come from the head.
 | channels between partitions | <= 12 um | 9.98 um | `scripts/check_floorplan.py` on the top's final database of run `top_eco_repair` |
 | top aspect | near 1.3:1 | 1.301 (362.448 x 278.640 um) | `runs/make_signoff.rst` |
 | monitor keep-out | 25 x 25 um, no cells, no routing below M7 | no cell and no M1 to M6 shape in the window on the final top of run `top_eco_repair`, whose ECO stage gave the one net routed into it (0.011 um on M6 in run `top_grt_incremental`) a detour buffer | `scripts/check_floorplan.py` |
-| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.461%, within its 0.5%; top 3.06% on VDD at data bank 3 and 2.77% on VSS at data bank 0, over its 2.5%, a miss | `signoff_lane9`, `signoff_top8` |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.461%, within its 0.5%; top 3.06% on VDD at data bank 3 and 2.77% on VSS at data bank 0, over its 2.5%, a miss; `make check-ir-split` on `signoff_lane10` and `signoff_top8` fails (3.50% and 3.23%) | `signoff_lane9`, `signoff_top8` |
 | spares | >= 2% of cell area, 25 um to each type | lane 2.05% on its final database, farthest cell 17.3 um; top 2.10% after its ECO stage added 30 sets (1.95% before), farthest cell 22.0 um; B0 top 2.10%, but 38.2 um to a free NAND2x1 once B0 has taken its spares, a miss | `scripts/check_floorplan.py` on the final databases of runs `lane_eco_electrical`, `top_eco_repair` and `b0_top` |
 | lane size | about 27,000 cells | 26,324 logic cells in sign-off's count (28,695 synthesized) at PENDING_DEPTH 21 | `signoff_lane9` |
 | top's own size | about 18,000 cells, corrected to about 55,600 in the specification | 55,637 synthesized | `runs/make_signoff.rst`, `runs/top_unit_sizes.rst` |

@@ -39,8 +39,9 @@ series on the insert path).
   Its sign-off run `signoff_lane9` gives SIGNOFF PASS with all 28 applicable
   checks passing: setup +2.3 ps at SS, hold +7.2 ps at FF, worst slew
   302.5 ps, IR drop 0.461% of its 0.5%, clock slew 50.7 ps, zero router
-  violations, LVS and DRC. The margins are small, and flat timing has not
-  been run on this lane.
+  violations, LVS and DRC. The margins are small. Flat timing over this
+  lane and the top of `signoff_top8` fails at the top's paths (see Open
+  items).
 - The top of run `top_grt_incremental` (`runs/top_grt_incremental.rst`)
   was placed and globally routed with the banks' straps kept clear of every
   pin edge; its global route stage keeps the routes that its repair was
@@ -57,17 +58,17 @@ series on the insert path).
   had left without a wire. The ECO stage's route violations went from 109
   to 6, and `scripts/check_floorplan.py` passes on the final top (keep-out
   clean, spare reach 22.0 um). Its sign-off
-  `signoff_top8` reads: DRC, SDC, exceptions, constrained, grid, power,
-  parasitics and 16 more checks pass; hold into cfg_clk passes; LVS has no
+  `signoff_top8` reads: 22 checks pass, DRC, SDC, exceptions, grid, power
+  and parasitics among them; hold into cfg_clk passes; LVS has no
   open and 8 shorts (6 between the added spares' tie nets and their
   neighbours, 2 from the last route); port skew 80.0 ps against 47.2 ps
   (127.9 ps in `signoff_top6`); 11 pins over the slew limit at SS; hold
   misses by 42.4 ps at FF on one spare flop scan path; setup -148.7 ps;
-  IR drop 3.06% on VDD. Routing finds 11 violations (the 8 shorts among them), and the levels check passes: the top is judged on the lane's own passing sign-off.
-  Setup (-148.5 ps at SS, the data cache's return path into the lanes) and
-  port skew (127.9 ps in `signoff_top6`) need the top built again from its
-  RTL or tree, and IR drop (3.06% on VDD at data bank 3 in `signoff_top6`)
-  from its power grid.
+  IR drop 3.06% on VDD. Routing finds 11 violations (the 8 shorts among
+  them), and the levels check passes: the top is judged on the lane's own
+  passing sign-off. Setup (the data cache's return path into the lanes)
+  and port skew need the top built again from its RTL or tree, and IR drop
+  (at the data banks) from its power grid.
 
 The partial runs that CI makes (lock, design, bench and mutants at both
 levels, design and bench on B0, and `--early` on the lane's placed database

@@ -51,4 +51,6 @@ kept), equivalence, gate-level simulation, mutants, grid and power pass;
 slack, electrical and LVS fail with A0's figures (setup -148.7 ps at SS,
 hold -42.4 ps at FF on the spare flop scan path, 11 slew pins at SS, 8
 shorts). The checks it had not reached were started again alone (``--only``
-with an output folder of its own); see the runs table for what they gave.
+with an output folder of its own): SDC, exceptions, constrained and macros
+pass, and clocks (port skew 80.0 ps) and IR drop (3.06% on VDD) fail with
+A0's figures.

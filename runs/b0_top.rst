@@ -53,4 +53,6 @@ hold -42.4 ps at FF on the spare flop scan path, 11 slew pins at SS, 8
 shorts). The checks it had not reached were started again alone (``--only``
 with an output folder of its own): SDC, exceptions, constrained and macros
 pass, and clocks (port skew 80.0 ps) and IR drop (3.06% on VDD) fail with
-A0's figures.
+A0's figures. DRC, routing and levels had not reported after 64 minutes,
+when that run was stopped at the end of the working session; they have not
+been run on this B0 top.

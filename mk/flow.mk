@@ -238,22 +238,31 @@ $(TOP)/5_3_eco_swaps.odb: $(TOP)/stamps/eco
 	$(call openroad,veleta,flow/eco.tcl,5_3_eco,VELETA_TWO_CORNERS=1)
 	@mv $(TOP)/5_3_eco.odb $@
 
-# The top's ECO stage ends with a repair in two sessions of one corner each, fast and then slow
-# (flow/veleta/eco_repair.tcl): hold into cfg_clk, which the two-corner sessions cannot judge, clock
-# and data slew, and the routing violations that the earlier parts left. The fast session's result
-# is extracted for the slow one; 5_3_eco_repair_slow.odb exists only once both have ended.
-ECO_REPAIR = CORNER=$(1) ECO_NAME=5_3_eco_repair_$(1) ECO_INPUT=$(PROJECT_ROOT)/$(2) \
-  ECO_SPEF=$(PROJECT_ROOT)/$(3) ECO_DRC_IN=$(PROJECT_ROOT)/$(4) ECO_OUTPUT=$(PROJECT_ROOT)/$(5)
-$(TOP)/stamps/eco_repair: $(TOP)/5_3_eco_swaps.odb $(LANE_VIEWS) $(COMMON_TCL) flow/eco_route.tcl \
-    flow/veleta/eco_repair.tcl constraints/veleta.func.sdc FORCE
+# The routed database's guides, which the later parts put back (flow/veleta/eco_guides.tcl).
+$(TOP)/stamps/route_guides: $(TOP)/5_2_route.odb $(COMMON_TCL) flow/veleta/route_guides.tcl FORCE
 	$(stamp)
-$(TOP)/5_3_eco_repair_slow.odb: $(TOP)/stamps/eco_repair
+$(TOP)/5_2_route.guide: $(TOP)/stamps/route_guides
+	$(call openroad,veleta,flow/veleta/route_guides.tcl,5_2_route_guides)
+
+# The top's ECO stage ends with a repair in two sessions of one corner each, slow and then fast
+# (flow/veleta/eco_repair.tcl): clock and data slew, hold into cfg_clk, which the two-corner sessions
+# cannot judge, and the routing violations that the earlier parts left. The slow session's result is
+# extracted for the fast one, so that hold is repaired on the routes of the slow session's clock
+# buffers; 5_3_eco_repair_fast.odb exists only once both have ended.
+ECO_REPAIR = CORNER=$(1) ECO_NAME=5_3_eco_repair_$(1) ECO_INPUT=$(PROJECT_ROOT)/$(2) \
+  ECO_SPEF=$(PROJECT_ROOT)/$(3) ECO_DRC_IN=$(PROJECT_ROOT)/$(4) ECO_OUTPUT=$(PROJECT_ROOT)/$(5) \
+  ECO_GUIDES=$(PROJECT_ROOT)/$(TOP)/5_2_route.guide
+$(TOP)/stamps/eco_repair: $(TOP)/5_3_eco_swaps.odb $(TOP)/5_2_route.guide $(LANE_VIEWS) $(COMMON_TCL) \
+    flow/eco_route.tcl flow/veleta/eco_guides.tcl flow/veleta/eco_repair.tcl constraints/veleta.func.sdc FORCE
+	$(stamp)
+$(TOP)/5_3_eco_repair_fast.odb: $(TOP)/stamps/eco_repair
 	@rm -f $@
-	$(call openroad,veleta,flow/veleta/eco_repair.tcl,5_3_eco_repair_fast,$(call ECO_REPAIR,fast,$(TOP)/5_3_eco_swaps.odb,$(TOP)/5_3_eco_electrical.spef,$(TOP)/reports/5_3_eco_electrical_drc.rpt,$(TOP)/5_3_eco_repair_fast.odb) ECO_EXTRACT=$(PROJECT_ROOT)/$(TOP)/5_3_eco_repair_fast.spef)
-	$(call openroad,veleta,flow/veleta/eco_repair.tcl,5_3_eco_repair_slow,$(call ECO_REPAIR,slow,$(TOP)/5_3_eco_repair_fast.odb,$(TOP)/5_3_eco_repair_fast.spef,$(TOP)/reports/5_3_eco_repair_fast_drc.rpt,$(TOP)/5_3_eco_repair_slow.odb))
+	$(call openroad,veleta,flow/veleta/eco_repair.tcl,5_3_eco_repair_slow,$(call ECO_REPAIR,slow,$(TOP)/5_3_eco_swaps.odb,$(TOP)/5_3_eco_electrical.spef,$(TOP)/reports/5_3_eco_electrical_drc.rpt,$(TOP)/5_3_eco_repair_slow.odb) ECO_EXTRACT=$(PROJECT_ROOT)/$(TOP)/5_3_eco_repair_slow.spef)
+	$(call openroad,veleta,flow/veleta/eco_repair.tcl,5_3_eco_repair_fast,$(call ECO_REPAIR,fast,$(TOP)/5_3_eco_repair_slow.odb,$(TOP)/5_3_eco_repair_slow.spef,$(TOP)/reports/5_3_eco_repair_slow_drc.rpt,$(TOP)/5_3_eco_repair_fast.odb))
 
 # Nets that the repair's rounds left without a wire are routed last (flow/veleta/eco_opens.tcl).
-$(TOP)/stamps/eco_opens: $(TOP)/5_3_eco_repair_slow.odb $(COMMON_TCL) flow/eco_route.tcl flow/veleta/eco_opens.tcl FORCE
+$(TOP)/stamps/eco_opens: $(TOP)/5_3_eco_repair_fast.odb $(COMMON_TCL) flow/eco_route.tcl flow/veleta/eco_guides.tcl \
+    flow/veleta/eco_opens.tcl FORCE
 	$(stamp)
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco_opens
 	$(call openroad,veleta,flow/veleta/eco_opens.tcl,5_3_eco_opens)

@@ -36,6 +36,37 @@ test-check-flat-timing: tests/cases/bad_flat_timing/plant.sh tests/cases/bad_fla
 	$(call flat_timing,$(FLAT_DIR)/bad/$(FLAT_LEVEL).func.sdc,$(FLAT_DIR)/bad,slow)
 	@$(PYTHON) tests/cases/bad_flat_timing/expect.py $(FLAT_DIR)/bad/slow.log $(FLAT_DIR)/bad/slow.status
 
+# The lane's path behind flat timing's worst endpoint, with and without the derates that the lane's
+# views leave out (a report, not a check).
+VIEW_INPUT ?= ret_tag[4]
+VIEW_ENDPOINT ?= u_pending.g_entry[3].u_result_gate.u_cell_split33/ENA
+.PHONY: lane-view-derates
+lane-view-derates: $(LANE)/6_final.odb $(LANE)/6_final.spef
+	$(call openroad,veleta_lane,flow/veleta_lane/view_derates.tcl,view_derates,VIEW_INPUT='$(VIEW_INPUT)' VIEW_ENDPOINT='$(VIEW_ENDPOINT)' VELETA_NO_DRIVER=1 VELETA_FLOW=1)
+	@grep -E '^DERATES|data arrival|library setup|slack' build/veleta_lane/logs/view_derates.log
+
+# The top's setup misses by register family, with the clock skew that they carry (a report).
+.PHONY: top-setup-causes
+top-setup-causes: $(TOP)/6_final.odb $(TOP)/6_final.spef
+	$(call openroad,veleta,flow/veleta/setup_causes.tcl,setup_causes)
+	@grep -E '^SETUP' build/veleta/logs/setup_causes.log | head -40
+
+# A tree trial from the top's placed database, in build/trials/TRIAL: the tree stage up to its
+# repair with CTS_EXTRA added to the builder's options, then a global route without repair.
+TRIAL ?= tree
+CTS_EXTRA ?=
+TRIAL_DIR := build/trials/$(TRIAL)
+.PHONY: top-tree-trial
+top-tree-trial: $(TOP)/4_place.odb scripts/tree_trial.py flow/cts.tcl
+	@mkdir -p $(TRIAL_DIR)/veleta/logs $(TRIAL_DIR)/veleta/reports
+	$(PYTHON) scripts/tree_trial.py flow/cts.tcl $(TRIAL_DIR)/tree_trial.tcl
+	cp $(TOP)/4_place.odb $(TRIAL_DIR)/veleta/4_place.odb
+	LEVEL=veleta BUILD_DIR=$(PROJECT_ROOT)/$(TRIAL_DIR)/veleta CTS_EXTRA='$(CTS_EXTRA)' nice $(OPENROAD) -no_splash \
+	  -threads $(THREADS) -exit $(TRIAL_DIR)/tree_trial.tcl > $(TRIAL_DIR)/veleta/logs/tree.log 2>&1
+	LEVEL=veleta BUILD_DIR=$(PROJECT_ROOT)/$(TRIAL_DIR)/veleta nice $(OPENROAD) -no_splash -threads $(THREADS) \
+	  -exit flow/veleta/trials/tree_route.tcl > $(TRIAL_DIR)/veleta/logs/route.log 2>&1
+	@grep -h '^TREE' $(TRIAL_DIR)/veleta/logs/tree.log $(TRIAL_DIR)/veleta/logs/route.log
+
 # IR-DROP SPLIT
 IR_LANE_REPORT ?= build/signoff/veleta_lane/report.json
 IR_TOP_REPORT ?= build/signoff/veleta/report.json

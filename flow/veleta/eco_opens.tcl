@@ -1,16 +1,16 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
 
 # ECO STAGE AT THE TOP: NETS LEFT WITHOUT A WIRE
-# The routing rounds of flow/veleta/eco_repair.tcl destroy the wire of every net named in a router
-# report, but a net that an earlier route held has lost its guide (flow/eco_route.tcl clears the
-# guides of held nets), and the incremental global router gives no new guide to a net whose pins
-# did not change. The detailed router then leaves such a net without a wire: sign-off's LVS found 95
-# open nets on the top of run top_eco_repair (signoff_top7). Every signal net with two pins or more
-# and no wire gets a guide over the box of its pins, 1 um wider on each side, on M1 to M7, and is
-# routed with every other net held. Cells added late get their supplies first.
+# The last check of the ECO stage's routes. In run top_eco_repair, the routing rounds of
+# flow/veleta/eco_repair.tcl left 95 nets without a wire (signoff_top7), because route_touched had
+# cleared their guides when it held them; the rounds now keep every net's guides
+# (flow/veleta/eco_guides.tcl). Any signal net with two pins or more and no wire still gets a guide
+# over the box of its pins, 1 um wider on each side, on M1 to M7, and is routed with every other
+# net held. Cells added late get their supplies first.
 
-read_db $build/5_3_eco_repair_slow.odb
+read_db $build/5_3_eco_repair_fast.odb
 source $project/flow/eco_route.tcl
+source $project/flow/veleta/eco_guides.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 file mkdir $build/reports
@@ -86,6 +86,7 @@ set violations 0
 set report $build/reports/5_3_eco_opens_drc.rpt
 if {[llength $opens]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
+  set held_guides [save_guides [lmap net [guide_nets] {expr {$net in $opens ? [continue] : $net}}]]
   set held {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || $net in $opens} {
@@ -132,6 +133,7 @@ if {[llength $opens]} {
       $wire attach $net
     }
   }
+  restore_guides $held_guides 1
   set file [open $report]
   foreach line [split [read $file] \n] {
     if {[string match "*violation type:*" $line]} {

@@ -1,9 +1,9 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
 
 # ECO STAGE, LAST PART AT THE TOP: ONE-CORNER REPAIR AND ROUTE CLEAN-UP
-# Runs after flow/eco.tcl, once with CORNER=fast and then once with CORNER=slow, each in a session
-# with that corner alone (mk/flow.mk). It exists for three findings on the top of run
-# top_grt_incremental (sign-off run signoff_top6):
+# Runs after flow/eco.tcl, once with CORNER=slow and then once with CORNER=fast, each in a session
+# with that corner alone (mk/flow.mk). It exists for findings on the top of run top_grt_incremental
+# (sign-off run signoff_top6) and of run top_eco_repair (signoff_top7 and signoff_top8):
 #  - Hold into cfg_clk: the two-corner sessions of the flow leave hold checks into cfg_clk to
 #    sign-off (constraints/veleta.func.sdc, VELETA_TWO_CORNERS), because with both corners loaded
 #    OpenSTA gives the generated clock the slow latency at the fast corner too. Sign-off, one corner
@@ -11,12 +11,17 @@ source $::env(PROJECT_ROOT)/flow/common.tcl
 #    all scan inputs of configuration registers whose launch and capture flops hang on different
 #    copies of the split cfg_clk gate. Here, with one corner loaded and without that false path,
 #    repair_timing sees and repairs them, in both modes.
-#  - Slew: 25 pins over the 320 ps limit at SS after the earlier ECO parts. The slow session runs
-#    repair_design on the extracted routes first.
+#  - Slew: 25 pins over the 320 ps limit at SS after the earlier ECO parts. The slow session buffers
+#    the clock nets among them and runs repair_design on the extracted routes.
+#  - Order: the slow session comes first, so that the fast session repairs hold on the extracted
+#    routes of the slow session's clock buffer. In the reverse order the buffer came after the hold
+#    repair and delayed a capture clock (-42.4 ps at FF in signoff_top8).
 #  - Routing: the electrical part's route of 2,329 touched nets, with every other net held, ended
 #    with 109 violations, 89 of them M2 shorts between a new hold buffer's net and a held net that
 #    runs over the new cell's pins. Every net named in a violation, held or not, is routed again
-#    here with its wires destroyed, in rounds, so that the router may move both sides.
+#    here with its wires destroyed, in rounds, so that the router may move both sides. Every net
+#    keeps its guides through the rounds (flow/veleta/eco_guides.tcl), and every net whose wire
+#    reaches into a new cell's pin layers is routed again with it.
 #  - The keep-out: two nets whose M6 and M2 ends touch the monitor keep-out's left edge (at
 #    x = 168.48 um) stayed in violation through 20 router passes. The global route of net23737 runs
 #    M6 through the gcell column that holds the window's edge, so its V6 via lands on the M7 track
@@ -34,7 +39,8 @@ source $::env(PROJECT_ROOT)/flow/common.tcl
 # the electrical part that ended in M2 shorts sat against a neighbour whose pin access took the
 # same M2 track.
 # Inputs come from the environment: ECO_INPUT (database), ECO_SPEF (its extraction), ECO_DRC_IN
-# (the previous part's router report), ECO_OUTPUT (database written), ECO_NAME (report prefix).
+# (the previous part's router report), ECO_GUIDES (the routed database's guides), ECO_OUTPUT
+# (database written), ECO_NAME (report prefix).
 
 set corner $::env(CORNER)
 set name $::env(ECO_NAME)
@@ -44,6 +50,7 @@ set ::clock_tree_built 1
 read_constraints func
 read_spef $::env(ECO_SPEF)
 source $project/flow/eco_route.tcl
+source $project/flow/veleta/eco_guides.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 file mkdir $build/reports
@@ -103,6 +110,10 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
     lappend strips [odb::dbObstruction_create $block $tech_layer {*}$box]
   }
 }
+
+# GUIDES
+set unguided [restore_route_guides $::env(ECO_GUIDES) $name]
+puts "ECO $name: [guides_from_wires $unguided] nets without guides get them from their wires"
 
 start_eco_routing
 set_dont_use $dont_use_cells
@@ -255,6 +266,17 @@ if {$corner eq "slow"} {
       lappend free_nands [list [microns $x] [microns $y]]
     }
   }
+  # B0 takes seven NAND2x1 and seven NOR2x1 near the status register's read path, and the reach
+  # after B0 missed there (38.2 um to a free NAND2x1 on the top of run top_eco_repair). The eight
+  # free NAND2x1 nearest to that path's tie count as taken here.
+  set b0_tie [$block findInst u_control.u_over_limit_tie]
+  if {$b0_tie eq "NULL"} {
+    error "ECO $name: no tie u_control.u_over_limit_tie"
+  }
+  lassign [$b0_tie getLocation] tie_x tie_y
+  set free_nands [lrange [lsort -real -index 2 [lmap point $free_nands {
+    list {*}$point [expr {hypot([lindex $point 0] - [microns $tie_x], [lindex $point 1] - [microns $tie_y])}]
+  }]] 8 end]
   set core [$block getCoreArea]
   set samples {}
   for {set y [expr {[microns [$core yMin]] + 3.0}]} {$y < [microns [$core yMax]] - 3.0} {set y [expr {$y + 2.0}]} {
@@ -461,21 +483,6 @@ foreach net $previous {
   touch_net $net
 }
 
-# A net that keeps its pins has no dirty mark for the incremental global router, which would leave
-# it without a guide once its wire is destroyed; one pin taken off and put back marks it. A spare's
-# pins are dont_touch and are not used for this.
-proc mark_dirty {nets} {
-  foreach net $nets {
-    foreach term [$net getITerms] {
-      if {![[$term getInst] isDoNotTouch]} {
-        $term disconnect
-        $term connect $net
-        break
-      }
-    }
-  }
-}
-
 # LEGALISATION
 if {[llength $changed]} {
   connect_supplies
@@ -501,6 +508,11 @@ if {[llength $changed]} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  set over [nets_over_cells $changed]
+  puts "ECO $name: [llength $over] nets run into the pin layers of new or resized cells and are routed again"
+  foreach net $over {
+    touch_net $net
+  }
 }
 
 # ROUTING IN ROUNDS
@@ -509,8 +521,7 @@ set history {}
 set report $build/reports/${name}_drc.rpt
 set violations -1
 if {[llength $touched]} {
-  mark_dirty $touched
-  set violations [route_touched $touched $build/reports/${name}_drc_1.rpt 10]
+  set violations [route_keeping_guides $touched $build/reports/${name}_drc_1.rpt 10]
   lappend history [llength $touched] $violations
   file copy -force $build/reports/${name}_drc_1.rpt $report
   for {set round 2} {$round <= $rounds && $violations > 0} {incr round} {
@@ -520,11 +531,16 @@ if {[llength $touched]} {
       break
     }
     set last_again $again
+    # The global router records moves only while it is in incremental mode.
+    start_eco_routing
+    # Buffers of the earlier ECO parts move too: the electrical part's hold32914 sat with its input
+    # pin beside a VSS via stack, and the M3 spacing to it stayed through every round.
     set moved {}
     foreach net $again {
       foreach term [$net getITerms] {
         set inst [$term getInst]
-        if {$inst in $changed && $inst ni $moved} {
+        set earlier [expr {[string match hold* [$inst getName]] || [string match eco_* [$inst getName]]}]
+        if {($inst in $changed || $earlier) && ![$inst isDoNotTouch] && $inst ni $moved} {
           lappend moved $inst
         }
       }
@@ -555,11 +571,21 @@ if {[llength $touched]} {
           }
         }
       }
+      foreach net [nets_over_cells $moved] {
+        if {$net ni $again} {
+          lappend again $net
+        }
+      }
       puts "ECO $name: round $round places [llength $moved] new cells again with two free sites on each side"
     }
-    start_eco_routing
-    mark_dirty $again
-    set violations [route_touched $again $build/reports/${name}_drc_$round.rpt 10]
+    # Every net of a later round has a wire from the round before, and takes its guides from that
+    # wire: in run top_eco_guides the second round stopped on two such nets whose guides the
+    # router found unconnected (DRT-0218), and the incremental global router had given them none.
+    foreach net $again {
+      $net clearGuides
+    }
+    guides_from_wires $again
+    set violations [route_keeping_guides $again $build/reports/${name}_drc_$round.rpt 10]
     lappend history [llength $again] $violations
     file copy -force $build/reports/${name}_drc_$round.rpt $report
   }

@@ -188,18 +188,24 @@ The full list, each item with its figure, is `signoff/pending`. In short:
   and the data cache's tail registers drive output-stage gates across the
   bank columns, which block M1 to M4.
 - ECO routing: `route_touched` in `flow/eco_route.tcl` clears the guides of
-  every net it holds, so a net held once and routed again later has no
-  guide; the top's last ECO part routes such nets on box guides. The lasting
-  fix belongs in that file, which the lane's ECO stage shares.
+  every net it holds, and the incremental global router gives no new guide
+  to a net whose pins keep their place, so a held net routed again later got
+  no wire. The top's ECO parts now read back the routed database's guides
+  and keep every net's guides through each round
+  (`flow/veleta/eco_guides.tcl`, run `top_eco_guides`). The lane's ECO
+  stage routes once and is unchanged.
 - Flat timing (`make check-flat-timing`): fails on `signoff_lane10` and
   `signoff_top8` by -184.8 ps of setup at slow, into the clock gate enables
   of `u_lane3`'s pending table, 36 ps worse than sign-off reads at the lane
-  pin on the lane's views. The lane's part of that path is 423.5 ps of data
-  and 507.4 ps of capture clock, which the views carry in one setup arc
-  without the 5% derates; this reading has not been confirmed by a
-  controlled run. Across the lane boundary hold misses by 5.3 ps at fast
-  (`u_lane3/u_order.out_data` into `u_output3`), which sign-off on the views
-  does not see. The B0 probe-path margin is 180.6 ps in every lane copy.
+  pin on the lane's views. The views carry no derates:
+  `write_timing_model` leaves `set_timing_derate` out, the view's setup arc
+  for `ret_tag[4]` (281.3 ps) equals the routed lane's path without them,
+  and with the SDC's 5% derates that path has 36.2 ps less slack
+  (`make lane-view-derates`, `runs/top_setup_causes.rst`). Every path into
+  a lane is therefore 20 to 40 ps better on the views than flat. Across the
+  lane boundary hold misses by 5.3 ps at fast (`u_lane3/u_order.out_data`
+  into `u_output3`), which sign-off on the views does not see. The B0
+  probe-path margin is 180.6 ps in every lane copy.
 - B0 lane (run `b0_lane_remap`): signed off (`signoff_lane_b0_4`), setup
   +2.5 ps and hold +7.2 ps. The remapped ECO depends on this A0 database in
   two choices (the slot enable's gates and the order of spares), which a

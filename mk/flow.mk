@@ -260,7 +260,8 @@ $(TOP)/5_3_eco_repair_fast.odb: $(TOP)/stamps/eco_repair
 	$(call openroad,veleta,flow/veleta/eco_repair.tcl,5_3_eco_repair_slow,$(call ECO_REPAIR,slow,$(TOP)/5_3_eco_swaps.odb,$(TOP)/5_3_eco_electrical.spef,$(TOP)/reports/5_3_eco_electrical_drc.rpt,$(TOP)/5_3_eco_repair_slow.odb) ECO_EXTRACT=$(PROJECT_ROOT)/$(TOP)/5_3_eco_repair_slow.spef)
 	$(call openroad,veleta,flow/veleta/eco_repair.tcl,5_3_eco_repair_fast,$(call ECO_REPAIR,fast,$(TOP)/5_3_eco_repair_slow.odb,$(TOP)/5_3_eco_repair_slow.spef,$(TOP)/reports/5_3_eco_repair_slow_drc.rpt,$(TOP)/5_3_eco_repair_fast.odb))
 
-# Nets that the repair's rounds left without a wire are routed last (flow/veleta/eco_opens.tcl).
+# Nets that the repair's rounds left without a wire, and the nets of the fast session's router
+# report, are routed last (flow/veleta/eco_opens.tcl).
 $(TOP)/stamps/eco_opens: $(TOP)/5_3_eco_repair_fast.odb $(COMMON_TCL) flow/eco_route.tcl flow/veleta/eco_guides.tcl \
     flow/veleta/eco_opens.tcl FORCE
 	$(stamp)

@@ -49,7 +49,8 @@ lane-view-derates: $(LANE)/6_final.odb $(LANE)/6_final.spef
 .PHONY: top-setup-causes
 top-setup-causes: $(TOP)/6_final.odb $(TOP)/6_final.spef
 	$(call openroad,veleta,flow/veleta/setup_causes.tcl,setup_causes)
-	@grep -E '^SETUP' build/veleta/logs/setup_causes.log | head -40
+	@grep -E '^SETUP' build/veleta/logs/setup_causes.log | grep -v 'the lane' | head -30
+	@grep -E '^SETUP .* the lane' build/veleta/logs/setup_causes.log
 
 # A tree trial from the top's placed database, in build/trials/TRIAL: the tree stage up to its
 # repair with CTS_EXTRA added to the builder's options, then a global route without repair.
@@ -66,6 +67,13 @@ top-tree-trial: $(TOP)/4_place.odb scripts/tree_trial.py flow/cts.tcl
 	LEVEL=veleta BUILD_DIR=$(PROJECT_ROOT)/$(TRIAL_DIR)/veleta nice $(OPENROAD) -no_splash -threads $(THREADS) \
 	  -exit flow/veleta/trials/tree_route.tcl > $(TRIAL_DIR)/veleta/logs/route.log 2>&1
 	@grep -h '^TREE' $(TRIAL_DIR)/veleta/logs/tree.log $(TRIAL_DIR)/veleta/logs/route.log
+
+# Leaf balancing on a trial tree's global routes (flow/veleta/trials/tree_balance.tcl).
+.PHONY: top-tree-balance
+top-tree-balance: flow/veleta/trials/tree_balance.tcl
+	LEVEL=veleta BUILD_DIR=$(PROJECT_ROOT)/$(TRIAL_DIR)/veleta nice $(OPENROAD) -no_splash -threads $(THREADS) \
+	  -exit flow/veleta/trials/tree_balance.tcl > $(TRIAL_DIR)/veleta/logs/balance.log 2>&1
+	@grep -h '^TREE\|^BALANCE' $(TRIAL_DIR)/veleta/logs/balance.log
 
 # IR-DROP SPLIT
 IR_LANE_REPORT ?= build/signoff/veleta_lane/report.json

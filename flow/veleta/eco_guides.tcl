@@ -94,9 +94,9 @@ proc guides_from_wires {nets} {
   return $count
 }
 
-# A net to be routed whose guides miss one of its cells gets a guide over the box of its pins, 1 um
+# A net to be routed whose guides miss one of its pins gets a guide over the box of its pins, 1 um
 # wider on each side, on M1 to M6, beside the guides it has. The router stops on such a net
-# (DRT-0218) when a cell moved outside the global router's incremental mode.
+# (DRT-0218): in run top_eco_guides the second round stopped on two nets whose cells had moved.
 proc cover_pins {nets} {
   set tech [[ord::get_db] getTech]
   set margin [dbu 1.0]
@@ -112,7 +112,7 @@ proc cover_pins {nets} {
     set x2 -1e18
     set y2 -1e18
     foreach term [$net getITerms] {
-      set box [[$term getInst] getBBox]
+      set box [$term getBBox]
       set x1 [expr {min($x1, [$box xMin])}]
       set y1 [expr {min($y1, [$box yMin])}]
       set x2 [expr {max($x2, [$box xMax])}]

@@ -1,12 +1,14 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
 
-# ECO STAGE AT THE TOP: NETS LEFT WITHOUT A WIRE
+# ECO STAGE AT THE TOP: NETS LEFT WITHOUT A WIRE, AND A LAST ROUTE
 # The last check of the ECO stage's routes. In run top_eco_repair, the routing rounds of
 # flow/veleta/eco_repair.tcl left 95 nets without a wire (signoff_top7), because route_touched had
 # cleared their guides when it held them; the rounds now keep every net's guides
 # (flow/veleta/eco_guides.tcl). Any signal net with two pins or more and no wire still gets a guide
-# over the box of its pins, 1 um wider on each side, on M1 to M7, and is routed with every other
-# net held. Cells added late get their supplies first.
+# over the box of its pins, 1 um wider on each side, on M1 to M7. The nets named in the fast
+# session's router report are routed again too, on their own guides and with no cell moved, since
+# each repair session routes once. Every other net is held. Cells added late get their supplies
+# first.
 
 read_db $build/5_3_eco_repair_fast.odb
 source $project/flow/eco_route.tcl
@@ -79,17 +81,44 @@ foreach net $opens {
   }
 }
 
+# LAST ROUTE
+set again {}
+set file [open $build/reports/5_3_eco_repair_fast_drc.rpt]
+set text [read $file]
+close $file
+foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "ECO opens: net $name of the fast session's report is not in the database"
+  }
+  if {[$net getSigType] ni {POWER GROUND} && $net ni $again && $net ni $opens} {
+    lappend again $net
+  }
+}
+cover_pins $again
+puts "ECO opens: [llength $again] nets of the fast session's router report routed again"
+
 # ROUTING
 # As in route_touched of flow/eco_route.tcl, but with the guides above in place of an incremental
 # global route.
 set violations 0
 set report $build/reports/5_3_eco_opens_drc.rpt
-if {[llength $opens]} {
+set routed [concat $opens $again]
+if {[llength $routed]} {
+  foreach net $again {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  set held_guides [save_guides [lmap net [guide_nets] {expr {$net in $opens ? [continue] : $net}}]]
+  set held_guides [save_guides [lmap net [guide_nets] {expr {$net in $routed ? [continue] : $net}}]]
   set held {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || $net in $opens} {
+    if {[$net isSpecial] || $net in $routed} {
       continue
     }
     $net clearGuides
@@ -146,15 +175,16 @@ if {[llength $opens]} {
 }
 
 set still 0
-foreach net $opens {
+foreach net $routed {
   if {[$net getWire] eq "NULL"} {
     incr still
     puts "ECO opens: [$net getName] still has no wire"
   }
 }
-puts "ECO opens: [llength $opens] nets routed, $still still without a wire, $violations routing violations"
+puts "ECO opens: [llength $opens] open nets and [llength $again] reported nets routed, $still still without a wire,\
+  $violations routing violations"
 write_json $build/5_3_eco_opens.json [list level $level supply_cells [llength $unconnected] \
-  open_nets [llength $opens] still_open $still \
+  open_nets [llength $opens] reported_nets [llength $again] still_open $still \
   route_violations $violations seconds [expr {[clock seconds] - $::stage_start}]]
 if {$still} {
   error "ECO opens: $still nets still have no wire"

@@ -56,7 +56,10 @@ set tech [[ord::get_db] getTech]
 file mkdir $build/reports
 
 set hold_margin 5
-set rounds 3
+# One round: in run top_eco_guides a second round, after a cell on a net in violation had moved,
+# stopped on nets whose guides missed its pins (DRT-0218). Each session routes once, and the fast
+# session routes again what the slow one left.
+set rounds 1
 
 proc worst {side} {
   return [expr {[sta::worst_slack_cmd $side] * 1e12}]

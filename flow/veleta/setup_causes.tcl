@@ -44,4 +44,14 @@ foreach {bin count} [lsort -integer -stride 2 -index 0 $skew_bins] {
 foreach {key value} [lsort -stride 2 -real -index {1 1} $groups] {
   puts [format "SETUP %5d endpoints, worst %7.1f ps: %s" {*}$value $key]
 }
+foreach lane [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}] {
+  set name [get_full_name $lane]
+  foreach {side pins} [list into [get_pins -of_objects $lane -filter "direction == input"] \
+                            out_of [get_pins -of_objects $lane -filter "direction == output"]] {
+    set options [expr {$side eq "into" ? "-to" : "-from"}]
+    set path [lindex [find_timing_paths $options $pins -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    puts [format "SETUP %s %s the lane: worst %.1f ps at %s" $name [string map {_ " "} $side] \
+      [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
+  }
+}
 report_clock_latency -clock clk

@@ -27,10 +27,11 @@ proc register_paths {tag} {
   set paths [find_timing_paths -from $registers -to $registers -path_delay max -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0 -scenes slow]
   set total 0.0
+  set worst 0.0
   foreach path $paths {
     set total [expr {$total + [$path slack]}]
+    set worst [expr {min($worst, [$path slack] * 1e12)}]
   }
-  set worst [expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e12 : 0.0}]
   puts [format "TREE %s register to register: %d failing, WNS %.1f ps, TNS %.1f ns" $tag [llength $paths] \
     $worst [expr {$total * 1e9}]]
 }

@@ -327,6 +327,30 @@ Results
      - 0
      - 0 (sign-off)
      - 5,605
+   * - ``top_eco_guides`` top of ``top_grt_incremental`` from its ECO stage with kept guides, slow session first, sign-off ``signoff_top9`` (``runs/top_eco_guides.rst``)
+     - GDS; 227 + 134 cells added or resized, 29 reported nets routed again
+     - -0.152 (sign-off)
+     - -107.1
+     - met at SS, TT and FF
+     - 0
+     - 4 (router), 1 LVS short
+     - 12,433
+   * - ``top_ret_head`` top from synthesis with the registered return head and the data bank grid of ``top_ir_grid``, in a scratch folder (``runs/top_setup_causes.rst``)
+     - global route
+     - -0.103
+     - -127.4
+     - -64.6 ps at SS (before the ECO stage's hold repair)
+     - 0
+     - not run
+     - 12,040
+   * - ``top_setup_causes`` tree trials from the placed top of ``top_grt_incremental``, global routes without repair (``runs/top_setup_causes.rst``)
+     - global route
+     - -0.371 (the flow's tree), -0.445 (buffered tree), -0.522 (padded leaves)
+     - -728.8, -1,034.1, -1,146.9
+     - not judged
+     - not read
+     - not run
+     - not read
 
 Sizes
 -----

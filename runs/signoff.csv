@@ -10,19 +10,19 @@ veleta,bench_random_banks_rows_per_cycle,1.907
 veleta,bench_random_parity_rows_per_cycle,5.265
 veleta,bench_rows_per_cycle,8
 veleta,bench_xbar_codes_per_cycle,4
-veleta,cell_area_um2,12427.8
+veleta,cell_area_um2,12432.9
 veleta,core_area_um2,98241.7
 veleta,die_area_um2,100993
 veleta,excepted_endpoints,16
 veleta,exceptions,8
-veleta,hold_slack_ns,-0.042367
+veleta,hold_slack_ns,0.003579
 veleta,max_delays_ns,0.943
 veleta,period_ns,0.943
-veleta,power_mw,281.056
-veleta,setup_slack_ns,-0.14869
+veleta,power_mw,281.064
+veleta,setup_slack_ns,-0.151791
 veleta,synth_cells,58587
 veleta,timed_endpoints,61300
-veleta,wire_length_um,1.20071e+06
+veleta,wire_length_um,1.20111e+06
 veleta_lane,bench_after_held_rows_per_cycle,8
 veleta_lane,bench_bytes_per_cycle,32
 veleta_lane,bench_lane_long_string_bytes_per_cycle,23.832

@@ -10,7 +10,7 @@ into output offsets, returns them on the row links, and writes the strings
 through a 256-bit AXI4 write master; page fills use a 256-bit AXI4 read
 master. The lane holds four SRAMs and the top eight.
 
-<img src="runs/veleta_routed.png" alt="routed top (run top_eco_repair)" width="420">
+<img src="runs/veleta_routed.png" alt="routed top (run top_eco_guides)" width="420">
 
 **Status: the lane is signed off (SIGNOFF PASS, sign-off run `signoff_lane9`,
 and again `signoff_lane10` with the bench's new tests);
@@ -40,35 +40,32 @@ series on the insert path).
   checks passing: setup +2.3 ps at SS, hold +7.2 ps at FF, worst slew
   302.5 ps, IR drop 0.461% of its 0.5%, clock slew 50.7 ps, zero router
   violations, LVS and DRC. The margins are small. Flat timing over this
-  lane and the top of `signoff_top8` fails at the top's paths (see Open
+  lane and the top of `signoff_top9` fails at the top's paths (see Open
   items).
 - The top of run `top_grt_incremental` (`runs/top_grt_incremental.rst`)
   was placed and globally routed with the banks' straps kept clear of every
-  pin edge; its global route stage keeps the routes that its repair was
-  judged on and ends with no overflow and -140.8 ps of setup, and detailed
-  routing left 2 violations at the keep-out's edge after 20 passes (2 h
-  53 min on 10 threads). Its ECO stage now has three more parts after the
-  electrical repair and the SLVT swaps (run `top_eco_repair`,
-  `runs/top_eco_repair.rst`): hold repair in one session per corner, which
-  is the only way the flow sees hold into cfg_clk; a leaf buffer on the
-  105 um clock net to the output stages' reply gates; `repair_design`; a
-  detour buffer for the one net routed into the monitor keep-out; 30 more
-  spare sets (spares 2.10% of cell area); routing in rounds with the new
-  cells padded; and a last stage that routes the 95 nets that those rounds
-  had left without a wire. The ECO stage's route violations went from 109
-  to 6, and `scripts/check_floorplan.py` passes on the final top (keep-out
-  clean, spare reach 22.0 um). Its sign-off
-  `signoff_top8` reads: 22 checks pass, DRC, SDC, exceptions, grid, power
-  and parasitics among them; hold into cfg_clk passes; LVS has no
-  open and 8 shorts (6 between the added spares' tie nets and their
-  neighbours, 2 from the last route); port skew 80.0 ps against 47.2 ps
-  (127.9 ps in `signoff_top6`); 11 pins over the slew limit at SS; hold
-  misses by 42.4 ps at FF on one spare flop scan path; setup -148.7 ps;
-  IR drop 3.06% on VDD. Routing finds 11 violations (the 8 shorts among
-  them), and the levels check passes: the top is judged on the lane's own
-  passing sign-off. Setup (the data cache's return path into the lanes)
-  and port skew need the top built again from its RTL or tree, and IR drop
-  (at the data banks) from its power grid.
+  pin edge; its global route stage ends with no overflow and -140.8 ps of
+  setup, and detailed routing left 2 violations at the keep-out's edge
+  after 20 passes (2 h 53 min on 10 threads). Its ECO stage repairs the
+  electrical misses and swaps cells to SLVT, then repairs in one session
+  per corner, slow first (a leaf buffer on the 105 um clock net to the
+  output stages, `repair_design`, a detour buffer at the monitor keep-out,
+  30 spare sets), then fast (hold in both modes, cfg_clk included), and
+  ends with a last route. In run `top_eco_guides`
+  (`runs/top_eco_guides.rst`) every net keeps its guides through the
+  stage, so no net is left without a wire, and nets whose wires reach into
+  a new cell's pins are routed again. Its sign-off `signoff_top9` reads
+  SIGNOFF OPEN with 23 checks passing: hold now passes at every corner, LVS has 1 short and no
+  open (8 shorts in `signoff_top8`), DRC passes, and routing finds 4 violations; setup misses by
+  151.8 ps at SS, port skew is 80.2 ps against 47.2 ps, 11 pins exceed the
+  slew limit at SS, and IR drop is 3.06% on VDD. Setup and port skew need
+  the top built again from its RTL or tree, and IR drop from its grid.
+- What the top needs next is in `runs/top_setup_causes.rst`: the failing
+  setup paths carry a mean clock skew of 141 ps against them, the lanes'
+  views leave out the 5% derates (36 ps on the worst path into a lane),
+  and a registered head in the banks' return buffer, with the data bank
+  grid of `runs/top_ir_grid.rst`, takes the top from -140.8 to -103.4 ps
+  at global route (branch `ret-head`, run `top_ret_head`, not yet routed).
 
 The partial runs that CI makes (lock, design, bench and mutants at both
 levels, design and bench on B0, and `--early` on the lane's placed database
@@ -79,19 +76,19 @@ configurations are current. Bench figures come from the head.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane +2.3 ps, met; B0 lane +2.5 ps, met (`signoff_lane_b0_4`); top -148.7 ps (2,704 of 29,975 endpoints), a miss; estimates (typical-only SRAM views, lane views) | sign-off runs `signoff_lane9` (`runs/lane_eco_electrical.rst`) and `signoff_top8` (`runs/top_eco_repair.rst`) |
-| hold at SS and FF | slack >= 0 | lane +7.2 ps at FF, met; top -14.3 ps at SS (1 endpoint) and -42.4 ps at FF (6 endpoints), all on one spare flop scan path, a miss (into cfg_clk -65.9 ps in `signoff_top6`, now met) | `signoff_lane9`, `signoff_top8` |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane +2.3 ps, met; B0 lane +2.5 ps, met (`signoff_lane_b0_4`); top -151.8 ps (2,698 of 29,975 endpoints), a miss; estimates (typical-only SRAM views, lane views without derates) | sign-off runs `signoff_lane9` (`runs/lane_eco_electrical.rst`) and `signoff_top9` (`runs/top_eco_guides.rst`) |
+| hold at SS and FF | slack >= 0 | lane +7.2 ps at FF, met; top met at SS, TT and FF (-42.4 ps at FF in `signoff_top8`) | `signoff_lane9`, `signoff_top9` |
 | rows per cycle on hits | >= 8 | 8.000 | bench run `workload` |
 | string bytes per cycle | >= 32 | 32.000 | bench run `bytes` |
 | latency, row ID to first byte on a hit | <= 13 cycles | 13 | bench run `bytes` |
-| probe-path slack kept for B0 change (a) | >= 120 ps | 180.5 ps from the probe registers and filter regfiles to the classify registers in the lane's ECO stage of run `lane_eco_electrical` (104.9 ps before its swaps); flat timing over the four lane copies gives 180.6 ps in each on `signoff_lane10` and `signoff_top8` | `runs/lane_eco_electrical.rst`, `make check-flat-timing` |
+| probe-path slack kept for B0 change (a) | >= 120 ps | 180.5 ps from the probe registers and filter regfiles to the classify registers in the lane's ECO stage of run `lane_eco_electrical` (104.9 ps before its swaps); flat timing over the four lane copies gives 180.6 ps in each on `signoff_lane10` and `signoff_top9` | `runs/lane_eco_electrical.rst`, `make check-flat-timing` |
 | SLVT share | <= 32% of cells | lane 13.86% and top 27.20% after the ECO stage | `runs/lane_eco_electrical.rst`, `runs/top_grt_incremental.rst` |
 | lane starting utilization | 54% | 54.38% at the floorplan in the frozen outline, 68.5% routed | `runs/lane_eco_electrical.rst` |
-| channels between partitions | <= 12 um | 9.98 um | `scripts/check_floorplan.py` on the top's final database of run `top_eco_repair` |
+| channels between partitions | <= 12 um | 9.98 um | `scripts/check_floorplan.py` on the top's final database of run `top_eco_guides` |
 | top aspect | near 1.3:1 | 1.301 (362.448 x 278.640 um) | `runs/make_signoff.rst` |
-| monitor keep-out | 25 x 25 um, no cells, no routing below M7 | no cell and no M1 to M6 shape in the window on the final top of run `top_eco_repair`, whose ECO stage gave the one net routed into it (0.011 um on M6 in run `top_grt_incremental`) a detour buffer | `scripts/check_floorplan.py` |
-| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.461%, within its 0.5%; top 3.06% on VDD at data bank 3 and 2.77% on VSS at data bank 0, over its 2.5%, a miss; `make check-ir-split` on `signoff_lane10` and `signoff_top8` fails (3.50% and 3.23%) | `signoff_lane9`, `signoff_top8` |
-| spares | >= 2% of cell area, 25 um to each type | lane 2.05% on its final database, farthest cell 17.3 um; top 2.10% after its ECO stage added 30 sets (1.95% before), farthest cell 22.0 um; B0 top 2.10%, but 38.2 um to a free NAND2x1 once B0 has taken its spares, a miss | `scripts/check_floorplan.py` on the final databases of runs `lane_eco_electrical`, `top_eco_repair` and `b0_top` |
+| monitor keep-out | 25 x 25 um, no cells, no routing below M7 | no cell and no M1 to M6 shape in the window on the final top of run `top_eco_guides`, whose ECO stage gives the one net routed into it (0.011 um on M6 in run `top_grt_incremental`) a detour buffer | `scripts/check_floorplan.py` |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.461%, within its 0.5%; top 3.06% on VDD at data bank 3 and 2.77% on VSS at data bank 0, over its 2.5%, a miss; `make check-ir-split` on `signoff_lane10` and `signoff_top9` fails (3.50% and 3.23%); a data bank grid that reads 1.78% and 1.70% at the banks is ready for the next build (`runs/top_ir_grid.rst`) | `signoff_lane9`, `signoff_top9` |
+| spares | >= 2% of cell area, 25 um to each type | lane 2.05% on its final database, farthest cell 17.3 um; top 2.10% after its ECO stage added 30 sets (1.95% before), farthest cell 22.0 um; B0 top 2.10%, but 38.2 um to a free NAND2x1 and 32.3 um to a free NOR2x1 once B0 has taken its spares, a miss | `scripts/check_floorplan.py` on the final databases of runs `lane_eco_electrical`, `top_eco_guides` and its B0 top |
 | lane size | about 27,000 cells | 26,324 logic cells in sign-off's count (28,695 synthesized) at PENDING_DEPTH 21 | `signoff_lane9` |
 | top's own size | about 18,000 cells, corrected to about 55,600 in the specification | 55,637 synthesized | `runs/make_signoff.rst`, `runs/top_unit_sizes.rst` |
 
@@ -107,8 +104,8 @@ placement with its checks, `signoff run --early` on both levels, and
 `scripts/check_floorplan.py` with its planted failure, and
 `scripts/b0_config.py --check` with its planted stale configuration, four
 jobs at a time (`.ci/run` calls `make -k -j4 THREADS=4 ci`). A clean CI run
-of commit `c6c33c7` took 604 s (10 minutes) on this machine with an empty
-HOME, beside a sign-off run of the B0 top.
+of commit `6fa1b5a` took 611 s (10 minutes) on this machine with an empty
+HOME, beside the sign-off runs of both tops.
 Other targets:
 
 | target | what it does |
@@ -169,24 +166,26 @@ The full list, each item with its figure, is `signoff/pending`. In short:
 - Lane: signed off (`signoff_lane9`, repeated as `signoff_lane10` on the
   same database with the bench's new tests), with 2.3 ps of setup and
   7.2 ps of hold to spare.
-- Top (sign-off `signoff_top8` of run `top_eco_repair`): 8 LVS shorts, hold -42.4 ps
-  at FF (6 endpoints) and -14.3 ps at SS (1) on the scan path from
-  `spare_1_4_SDFHx1_0` to `spare_0_5_SDFHx1_0`, whose capture clock moved
-  when the ECO stage's slow session buffered the output stages' clock net
-  after its fast session had repaired hold, and 11 slew pins at SS that
-  `repair_design` left as they were. Routing finds 11 violations in sign-off's count.
-- Top, needing a rebuild from an earlier stage: setup at SS (-148.5 ps, the
-  return path from the data cache's bank read pointers to the lanes'
-  `ret_*` pins, 2,677 endpoints); port skew (127.9 ps in `signoff_top6`,
-  the tree's clock to the output stages); IR drop at the data banks
-  (3.06% on VDD and 2.77% on VSS in `signoff_top6`, over 2.5%); the spare
-  share at global placement (2.4% there fell to 1.95% after the ECO stage's
-  hold buffers, and the ECO stage now tops it up). repair_design on
-  global-route parasitics takes 80 minutes and the router's first two
-  passes about 50 minutes each. Also traced: the clock root runs over the
-  offset banks (its first level takes 110 to 160 ps on the global routes),
-  and the data cache's tail registers drive output-stage gates across the
-  bank columns, which block M1 to M4.
+- Top (sign-off `signoff_top9` of run `top_eco_guides`): 1 LVS short
+  (`net18068` to `net32601`, from the ECO stage's last route), 4 routing violations in sign-off's
+  count,
+  and 11 slew pins at SS on the net of a data cache tail register that the
+  fast session's hold buffer loaded after the slow session's
+  `repair_design`. The ECO stage routes once per session: a second round
+  stopped on DRT-0218 after it moved a cell (`runs/top_eco_guides.rst`).
+- Top, needing a rebuild from an earlier stage: setup at SS (-151.8 ps,
+  2,698 endpoints), of which the clock tree is the largest single cause
+  (the failing paths carry a mean skew of 141 ps against them, and the
+  registers' latency spreads from 498.7 to 736.6 ps); port skew (80.2 ps,
+  the same tree); IR drop at the data banks (3.06% on VDD and 2.77% on
+  VSS, over 2.5%). Branch `ret-head` holds the registered return head and
+  the new data bank grid for that build, with -103.4 ps at global route
+  (`runs/top_setup_causes.rst`, `runs/top_ir_grid.rst`). Two tree trials,
+  the builder's own buffering and a padding of the early leaves, made the
+  skew worse. The data cache's tail registers drive output-stage gates
+  across the bank columns, which block M1 to M4.
+- The B0 top's spare coverage misses after B0 (38.2 um to a free
+  NAND2x1): the ECO stage's top-up does not know which spares B0 takes.
 - ECO routing: `route_touched` in `flow/eco_route.tcl` clears the guides of
   every net it holds, and the incremental global router gives no new guide
   to a net whose pins keep their place, so a held net routed again later got
@@ -195,17 +194,17 @@ The full list, each item with its figure, is `signoff/pending`. In short:
   (`flow/veleta/eco_guides.tcl`, run `top_eco_guides`). The lane's ECO
   stage routes once and is unchanged.
 - Flat timing (`make check-flat-timing`): fails on `signoff_lane10` and
-  `signoff_top8` by -184.8 ps of setup at slow, into the clock gate enables
+  `signoff_top9` by -185.0 ps of setup at slow, into the clock gate enables
   of `u_lane3`'s pending table, 36 ps worse than sign-off reads at the lane
   pin on the lane's views. The views carry no derates:
   `write_timing_model` leaves `set_timing_derate` out, the view's setup arc
   for `ret_tag[4]` (281.3 ps) equals the routed lane's path without them,
   and with the SDC's 5% derates that path has 36.2 ps less slack
-  (`make lane-view-derates`, `runs/top_setup_causes.rst`). Every path into
-  a lane is therefore 20 to 40 ps better on the views than flat. Across the
-  lane boundary hold misses by 5.3 ps at fast (`u_lane3/u_order.out_data`
-  into `u_output3`), which sign-off on the views does not see. The B0
-  probe-path margin is 180.6 ps in every lane copy.
+  (`make lane-view-derates`, `runs/top_setup_causes.rst`). Hold inside the
+  top now passes; across the lane boundary it misses by 3.7 ps at slow and
+  5.1 ps at fast (`u_lane3/u_order.out_data` into `u_output3`), which
+  sign-off on the views does not see. The B0 probe-path margin is 180.6 ps
+  in every lane copy.
 - B0 lane (run `b0_lane_remap`): signed off (`signoff_lane_b0_4`), setup
   +2.5 ps and hold +7.2 ps. The remapped ECO depends on this A0 database in
   two choices (the slot enable's gates and the order of spares), which a
@@ -213,12 +212,15 @@ The full list, each item with its figure, is `signoff/pending`. In short:
 - B0 lane ECO weakness: the script's cone check runs with scan off, so it
   could not see a rewired scan pin; `move_load` now refuses one, which
   guards the known case only.
-- B0 top (run `b0_top`, built again on the top of `top_eco_repair`): 20
-  spare gates and one spare flop, 0 route violations. The GDS comparison passes at
-  both levels. Spare reach after B0 misses (38.2 um to a free NAND2x1,
-  37.3 um to a free NOR2x1). Its sign-off `signoff_top_b0_3` was killed by
-  the kernel for memory after 17 checks; frozen and equivalence pass, and
-  slack, electrical and LVS fail with A0's figures.
+- B0 top (run `b0_top`, built again on the top of `top_eco_guides`): 20
+  spare gates and one spare flop. The GDS comparison passes at both levels,
+  and `make handoff` passes for A0 and B0 on these tops. Spare reach after
+  B0 misses (38.2 um to a free NAND2x1, 32.3 um to a free NOR2x1). Its
+  sign-off `signoff_top_b0_4` was killed by the kernel for memory after 27
+  checks, when flat timing started beside it: frozen and equivalence pass,
+  and LVS finds A0's short and one of B0's own, between `net15979`,
+  `net26961` and `spare_8_5_SDFHx1_0_scan_QN`; DRC, routing and levels were
+  not reached.
 - Mutants: the top's control set reaches 19 of 20 with new tests for the
   start judged against `busy` and the return round robin, and 29 of 30 in
   all; the lane stays at 28 of 30 and 18 of 20. Every survivor is proved

@@ -113,7 +113,7 @@ Other targets:
 | `make lane` | the lane from synthesis through clock tree, routing, GDS and its routed views (`ROUTE_PASSES` bounds the router's repair passes, 20 by default at the top and 10 at the lane, and `LANE_ROUTE_PASSES` or `TOP_ROUTE_PASSES` sets it for one level) |
 | `make top` | the top from synthesis through GDS. Up to routing it is built on the lane's early views (`TOP_LANE_VIEWS=early`, the default) or on its routed views (`TOP_LANE_VIEWS=routed`); the final stage takes the routed lane and checks that both abstracts are the same |
 | `make lane-views-early` | the lane's early views in `build/veleta_lane/early/`, from its tree database, so that `make -j2` builds the top beside the lane's routing. The lane's pins come from the committed table `flow/veleta_lane/pin_table.txt` |
-| `make signoff` | every level built in A0 and B0 (use `make -j2`), then `signoff run` on each level of both revisions and our own checks, all of them even when one fails; the target fails at the end if any did. `make signoff-lane`, `signoff-top`, `signoff-lane-b0` and `signoff-top-b0` run one |
+| `make signoff` | every level built in A0 and B0 (use `make -j2`), then `signoff run` on each level of both revisions and our own checks, all of them even when one fails; the target fails at the end unless every run reads SIGNOFF PASS (an OPEN verdict fails it too) and every own check passes. `make signoff-lane`, `signoff-top`, `signoff-lane-b0` and `signoff-top-b0` run one and fail likewise |
 | `make sim TEST=workload`, `make sim-all` | the bench in Verilator |
 | `make model-test` | the reference model's tests |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |

@@ -7,10 +7,12 @@ hardened lane ``veleta_lane``, 99.792 x 110.160 um (run ``lane_freeze``). The
 top routes signals on M1 to M7 and the lane on M1 to M5. M8 and M9 carry
 power only. The first revision is A0. B0 is a metal-only respin of A0.
 
-Neither level is signed off. The lane's sign-off run ``signoff_lane6`` and
-the top's ``signoff_top5`` both end SIGNOFF OPEN, and every open item is
-listed with its figure in ``signoff/pending``. The views described here are
-those of the layout as it stands, misses included.
+The lane is signed off: sign-off run ``signoff_lane9``, on the final lane
+of run ``lane_eco_electrical``, gives SIGNOFF PASS. The top is not: sign-off
+run ``signoff_top9``, on the final top of run ``top_eco_guides``, ends
+SIGNOFF OPEN, and every open item is listed with its figure in
+``signoff/pending``. The views described here are those of these two
+layouts, misses included.
 
 Hand-off views
 --------------
@@ -142,14 +144,14 @@ Note that the budgets count from the mean clock arrival at the top's
 registers, not from the ``clk`` port. The SDC takes the register nearest that
 mean as the reference pin of every input and output delay, so the chip's tree
 must deliver the outside registers' clock in step with the top's registers.
-In the final database of run ``top_gate_split`` the mean is 535.7 ps after
-the port at SS, with 150.5 ps of skew over all registers. The Liberty files
+In the final top of run ``top_eco_guides`` the port registers' mean is
+607.7 ps after the port at SS, and the registers' latency spreads from
+498.7 to 736.6 ps. The Liberty files
 carry the minimum and maximum clock tree path at ``clk`` for that balance.
 
-Two misses bear on the ports (run ``signoff_top5``). The registers that serve
-ports lie up to 69.6 ps from the mean at SS, against sign-off's limit of
-47.2 ps, and eight outputs miss setup by up to 65.9 ps at SS, the worst from
-the core reset synchronizer to ``row_ofs_valid[2]``.
+One miss bears on the ports (``signoff_top9``). The registers that serve
+ports lie up to 80.2 ps from the mean at SS (``u_output1.ofs[13]``), against
+sign-off's limit of 47.2 ps.
 
 The lane's own budgets are held by the top's timing and matter here only for
 the lane's views.
@@ -272,20 +274,20 @@ figures per rail against the 3%.
    :header-rows: 1
 
    * - rail
-     - lane (limit 0.5%), ``signoff_lane6``
-     - top (limit 2.5%), ``signoff_top5``
+     - lane (limit 0.5%), ``signoff_lane10``
+     - top (limit 2.5%), ``signoff_top9``
      - sum (limit 3%)
    * - VDD
-     - 0.451%
-     - 1.86%
-     - 2.315%
+     - 0.447%
+     - 3.055%, over, at data bank 3
+     - 3.50%, over
    * - VSS
-     - 0.645%, over, at ``sram_clock_buffer_3``
-     - 2.25%
-     - 2.891%
+     - 0.461%
+     - 2.770%, over, at data bank 0
+     - 3.23%, over
 
-The lane misses its share on VSS. The sum still passes on both rails, as
-recorded in run ``top_gate_split``.
+The lane meets its share. The top misses its share at the data banks, and
+the sum fails on both rails.
 
 Monitor keep-out
 ----------------
@@ -295,13 +297,10 @@ chip's monitor, from (168.480, 194.400) to (193.480, 219.400) um in the top's
 coordinates. The window holds a placement blockage and routing obstructions
 on M1 to M6, and the monitor is fed from M7 and above.
 
-In the final database of run ``top_gate_split`` no cell stands in the window.
-Above it lie the grid's M7, M8 and M9 straps and three signal nets on M7, and
-the monitor's feed can use the M7 tracks that these leave free. One signal
-net of the top, ``ret_offset[19]`` (the return path to ``u_lane0``), enters
-the window by 0.62 um at its west edge on M2 with a via stack up to M7 at
-x = 169.07 to 169.10 um, y = 199.7 um. That intrusion must be kept clear of the monitor or
-routed out.
+In the final top of run ``top_eco_guides`` no cell and no M1 to M6 shape
+stands in the window (``scripts/check_floorplan.py``). The monitor's feed
+can use the M7 tracks that the grid and the top's M7 signal wires leave
+free there.
 
 The top's abstract blocks every layer over the whole die, the window
 included, so a chip flow that places the monitor from the abstract has to
@@ -368,19 +367,20 @@ What the views rest on
 - The lane's views come from the routed lane, the final database of run
   ``lane_eco_electrical`` (sign-off ``signoff_lane9``, SIGNOFF PASS). They leave ``scan_en`` and ``test_mode`` free, so that they
   also hold the shift-mode arcs. The top's timing and its views rest on
-  these views, not on the lane's netlist. Flat timing over both levels found
-  the worst setup path 25.3 ps worse than sign-off on the views (run
-  ``top_gate_split``).
-- The top's views come from the final database of run ``top_gate_split`` in
+  these views, not on the lane's netlist. The lane's views carry no
+  derates, so flat timing over both levels finds the worst path into a lane
+  36 ps worse than sign-off on the views (``make check-flat-timing`` on
+  ``signoff_lane10`` and ``signoff_top9``).
+- The top's views come from the final database of run ``top_eco_guides`` in
   the functional mode, with ``scan_en`` and ``test_mode`` at 0, and include
   the clock tree. Those two ports have no arc in them, and neither have the
   outputs that sign-off allows as constant (``mem_arlen``, ``cfg_bresp`` and
   the like) and the unread low address bits of ``cfg_araddr`` and
   ``cfg_awaddr``.
 - The lane meets timing with 2.3 ps of setup at SS and 7.2 ps of hold at
-  FF (``signoff_lane9``). The top misses setup by 112.2 ps at SS and hold
-  by 20.8 ps at SS and 43.4 ps at FF (``signoff_top5``). The Liberty files
-  describe the layout as built, misses included.
+  FF (``signoff_lane9``). The top misses setup by 151.8 ps at SS and meets
+  hold at every corner (``signoff_top9``). The Liberty files describe the
+  layout as built, misses included.
 - The lane's layout is clean (zero router violations, LVS and DRC pass in
-  ``signoff_lane9``). The top's last routed layout leaves 67 LVS shorts and
-  84 DRC markers (``signoff_top5``).
+  ``signoff_lane9``). The top's layout leaves one LVS short and four router
+  violations, and passes DRC (``signoff_top9``).

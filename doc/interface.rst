@@ -111,7 +111,9 @@ One link per lane, ``l`` = 0 to 3. Bits for lane ``l`` sit at
    * - ``row_ofs_last``
      - out
      - 4
-     - The reply holds the last row of the lane's job.
+     - The reply holds the last row of the lane's job. After an empty last
+       beat (keep 00) it comes with the last row if that has not left, else
+       on a reply with keep 00.
 
 The end offset of a row is the byte count of all strings of the lane's job up
 to and including that row, so the first row's string starts at offset 0 of
@@ -276,8 +278,8 @@ Test
 Registers
 ---------
 
-Addresses are byte offsets on the AXI4-Lite slave. Unlisted addresses read 0
-and ignore writes.
+Addresses are byte offsets on the AXI4-Lite slave. Address bits [1:0] are
+ignored. Unlisted addresses read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +340,8 @@ and ignore writes.
      - OVER_LIMIT_COUNT
      - RO
      - 0
-     - Offset-table reads whose length was above the limit.
+     - Lookups whose offset-table entry has a length above the limit, each
+       counted once.
 
 CTRL, LEN_LIMIT, the bases and lane_enable are reset by ``cfg_rst_n``.
 STATUS, the counters and the copies of the bases used by a job are in the
@@ -352,10 +355,15 @@ the job's last handshake is an offset reply taken after every write
 response has arrived, busy falls at the first core edge after that reply.
 A start is judged once, in the core cycle that begins at the AXI4-Lite edge
 at which ``cfg_bvalid`` rises for its write, and is taken only if busy is
-low in that cycle.
+low in that cycle. A start whose ``cfg_bvalid`` edge comes two or more core
+edges before the core logic leaves reset is lost; a later one is judged as
+above. lane_done of a lane that the job does not enable reads 0. A start
+with lane_enable 0 clears the counters and STATUS like any other, and busy
+falls again.
 
-STATUS.over_limit in B0 is set at the core edge after an offset-table read
-returns a length above the job's LEN_LIMIT copy, and holds until it is
+STATUS.over_limit in B0 is set at the core edge after a lookup's
+offset-table entry returns a length above the job's LEN_LIMIT copy, by the
+compare that OVER_LIMIT_COUNT uses, and holds until it is
 cleared. A write to STATUS with bit 8 at 1 and byte strobe 1 clears it;
 other bits of STATUS ignore writes. The clear takes effect at the AXI4-Lite
 edge that ends the write's cycle, the edge at which ``cfg_bvalid`` rises. A
@@ -396,12 +404,15 @@ Where requests meet
        order is unchanged.
    * - A row whose column page is absent
      - It waits alone for the page fill; up to one such row per lane waits
-       while later rows go on. Output order is unchanged.
+       while later rows go on. While a row waits in the miss register, at
+       most ``PENDING_DEPTH`` - 1 later rows are taken. Output order is
+       unchanged.
    * - A row probed while its code's lookup returns
-     - A return written by the row's filter access edge leaves the code not
-       in flight, so the row issues a new lookup. A return written later, up
-       to the row's classify cycle, makes the row a duplicate of that lookup,
-       and it takes its result. Either way the row gets its string.
+     - A return written before the row's filter access edge leaves the code
+       not in flight, so the row issues a new lookup. A return written at that
+       edge or later, up to the row's classify cycle, makes the row a
+       duplicate of that lookup, and it takes its result. Either way the row
+       gets its string.
    * - A code whose earlier lookup is still in flight but whose filter way
        was taken by another code (A0)
      - The code is fetched again under a new pending entry. Each return
@@ -414,8 +425,9 @@ Where requests meet
        entry and clears no in-flight flop; the strings leave in row order.
    * - Two unique rows of different codes in one classify stage whose
        inserts would take the same way (B0)
-     - The first row takes the way. The second row is fetched without an
-       insert, even when the other way is free.
+     - The slot-0 (even) row of a stage is classified first. The first row
+       takes the way. The second row is fetched without an insert, even when
+       the other way is free.
    * - A write that clears STATUS.over_limit and an offset-table read above
        the limit in one core cycle (B0)
      - The bit is set. A read above the limit whose compare ends at the
@@ -513,7 +525,8 @@ is 4 at a depth of 16, 5 from 17 to 32 and 6 from 33 to 48.
    * - ``job_start``
      - in
      - 1
-     - One-cycle pulse at a job start; empties the column page tags.
+     - One-cycle pulse at a job start; empties the column page tags. Given
+       only while ``idle`` is high.
    * - ``run``
      - in
      - 1

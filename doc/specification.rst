@@ -147,7 +147,9 @@ Intake and dispatch
    beat with the same parity take two cycles. A row whose column page is
    absent moves to the miss register, where it waits alone for its page
    while later rows go on; a second absent row holds the dispatcher until
-   the first has gone. A beat is taken from the link only when the
+   the first has gone. While a row waits in the miss register, at most
+   PENDING_DEPTH - 1 later rows are taken, so that they cannot fill the
+   pending table ahead of it. A beat is taken from the link only when the
    row-order queue has two free entries.
 
 Code page buffer
@@ -201,7 +203,7 @@ Classify
    else to the way not inserted last (A0 replacement). A lane inserts at
    most one code per cycle, so when both rows of the stage are unique with
    different codes the second is classified one cycle later and the stages
-   behind it hold. The pipeline also holds when no pending entry is free or
+   behind it hold. The slot-0 (even) row of a stage is classified first. The pipeline also holds when no pending entry is free or
    the lookup register is still full. A held stage reads its SRAM again at
    the next edge, since a macro output is valid only in the cycle after its
    access.
@@ -213,8 +215,9 @@ Pending table
    row} and the count of rows in the row-order queue that point at it.
 
    - A return completes exactly the entry named in its tag. If that entry
-     owns its way, the way's in-flight flop is cleared, unless an insert
-     writes the same way in the same cycle.
+     owns its way, the way's in-flight flop is cleared one edge after the
+     return is written, from the registered tag, unless an insert writes the
+     same way in that cycle.
    - An insert into a way clears the owns-way bit of any entry that owns it,
      so that a late return of an evicted code never clears another code's
      flop.
@@ -233,11 +236,11 @@ Pending table
 
    A duplicate always finds a current entry: its way's in-flight flop was
    set when it was compared, so the owning entry was not yet done, and it
-   cannot be freed before the duplicate joins. A return that is written by
-   the filter access edge clears the flop before the compare, so that row
-   issues a new lookup; a return written from the end of the compare cycle
-   until the row joins makes it a duplicate, and it takes the returned
-   result. Strings of duplicates are served from the entry, never re-read.
+   cannot be freed before the duplicate joins. A return written before the
+   row's filter access edge has cleared the flop by that edge, so the row
+   issues a new lookup. A return written at that edge or later, until the
+   row joins, makes it a duplicate, and it takes the returned result.
+   Strings of duplicates are served from the entry, never re-read.
 
 Row-order queue
    64 entries in request order, allocated at dispatch and written at
@@ -554,17 +557,18 @@ synchronized core reset. They are low from the first rising edge of ``clk``
 after ``rst_n`` falls until the logic leaves reset, and a beat offered at
 that first edge is dropped. The row-link senders and the memory slave share
 ``rst_n``, so they drop it too. While the AXI4-Lite side is in reset its
-ready and valid outputs are low, and its slave accepts a transfer at the
-edge at which its logic leaves reset. The core's handshake outputs can first
-be high one edge after the core logic leaves reset, because they are
-registers; ``row_ready`` rises only once a job has started.
+ready and valid outputs are low, and its slave can take a transfer from the
+first edge after its logic leaves reset, the third ``cfg_clk`` edge after
+``cfg_rst_n`` rises. The core's handshake outputs can first be high one edge
+after the core logic leaves reset, because they are registers;
+``row_ready`` rises only once a job has started.
 
-No synchronizer output reaches a port through logic. An earlier form gated
-the handshakes with the synchronized reset so that they fell with ``rst_n``
-itself, and that gate put the synchronizer's net, which reaches every
-register, on the output paths: ``row_ofs_valid`` missed its budget by
-65.9 ps at SS in sign-off run ``signoff_top5``. A core reset in the middle of a
-job ends it: software resets the memory slave with it and starts again. The
+No synchronizer output reaches a core handshake output through logic. The
+AXI4-Lite slave's ``cfg_awready``, ``cfg_wready``, ``cfg_bvalid``,
+``cfg_arready`` and ``cfg_rvalid`` are ANDed with the output of the
+``cfg_clk`` reset synchronizer, and meet their budget. A core reset in the
+middle of a job ends it: software resets the memory slave with it and
+starts again. The
 filter regfiles are not cleared; their stale entries are harmless because
 the in-flight flops are.
 

@@ -18,8 +18,8 @@ the top is not, and there is no release.** Full RTL, bench, models,
 constraints and our own flow at both levels. The RTL froze at commit
 `385ca9e` (run `rtl_freeze`) and has since changed twice, each time with a
 sign-off report as its reason: the lane intake's ID and skid registers load
-on the registered ready, and every handshake output of the top is a register
-with no synchronizer output in front of it (commit `77260c1`). B0 exists as
+on the registered ready, and every core handshake output of the top is a
+register with no synchronizer output in front of it (commit `77260c1`). B0 exists as
 RTL patches in `eco/` with their own bench runs, and as ECO scripts that
 `make b0` runs on A0's final databases. The B0 lane of run `b0_lane_remap`
 (`runs/b0_lane.rst`) takes 23 spare gates and is signed off (SIGNOFF PASS,

@@ -55,13 +55,19 @@ add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch 0.078
 # 142 at 21.6 um, on the placed top of this netlist. The data banks' own M6 straps therefore stand
 # 21.6 um apart. An offset bank is too narrow for M7 straps of both nets to cross its own M6, which
 # left its VDD unconnected (PSM-0069), so over the offset banks the cell grid's M6 stays.
+# A data bank draws 11 mW, which climbs its M5 straps to M6 and runs along M6 to the M7 strap of
+# its net. With 0.12 um M5 straps and the cell grid's M7 the banks dropped 3.06% on VDD. Wider M5
+# straps, and a pair of M7 straps right over each M5 pair, took them to 1.78% and 1.70% in run
+# top_ir_grid, and leave M6, the banks' only horizontal signal layer, as it was.
 set strap_clearance 1.2
 define_pdn_grid -name data_banks -voltage_domains CORE -macro -cells fakeram_256x128 -halo {1.5 1.5 1.5 1.5}
-add_pdn_stripe -grid data_banks -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid data_banks -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid data_banks -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid data_banks -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.416
 add_pdn_connect -grid data_banks -layers {M4 M5}
 add_pdn_connect -grid data_banks -layers {M5 M6}
 add_pdn_connect -grid data_banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid data_banks -layers {M7 M8} -cut_pitch 0.078
 
 define_pdn_grid -name offset_banks -voltage_domains CORE -macro -cells fakeram7_256x32 -halo {1.5 1.5 1.5 1.5}
 add_pdn_stripe -grid offset_banks -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5

@@ -395,12 +395,23 @@ Rate on hits
 ------------
 
 A hit is a row whose column page is resident and whose offset page and heap
-rows are cached. With at most four unique codes per cycle spread over the
-four banks (at most one per lane) and rows of alternating parity, the engine
-takes eight rows per cycle, or writes 32 bytes per cycle, whichever binds
-first. The bench measures ``rows_per_cycle`` and ``bytes_per_cycle``.
+rows are cached. The requirements ask for eight row IDs in or 32 string
+bytes out per cycle on hits, whichever binds first, with at most four unique
+codes per cycle. The engine writes 32 bytes per cycle (``bytes_per_cycle``
+in bench test ``bytes``).
 
-Three bounds follow from the single-port memories and the fill path, and are
+The engine takes eight rows per cycle only when the four unique codes of a
+cycle lie in the four cache banks, one per lane, and the two rows of each
+beat differ in parity. Bench test ``workload`` measures this case as
+``one_bank_rows_per_cycle`` (8.000) and fails below 7.9. With one unique
+code per lane and cycle drawn from 1,024 resident codes, so in random banks,
+it measures 5.26 to 5.66 rows per cycle over seeds 1 to 4 (figure
+``rows_per_cycle``, 5.35 with the default seed). Each cache bank takes one
+lookup per cycle and the lanes' lookups meet in the banks, so only 2.6 to
+2.8 of the four lookups offered per cycle are served
+(``lookups_per_cycle``). This is a miss of the requirement.
+
+Two bounds follow from the single-port memories and the fill path, and are
 stated here so that a workload outside the conditions above is not taken as
 a fault:
 
@@ -412,8 +423,6 @@ a fault:
   applies to any run whose column pages are not yet resident.
 - Random row parity costs a cycle for each beat whose two rows fall in one
   code bank.
-- Four random lookups per cycle meet in the banks; with the per-bank queues
-  the crossbar serves about three per cycle.
 
 A repeated long string is not bound by one data bank: its tail rows are
 read from the four data banks in turn, and the output stage reads two rows

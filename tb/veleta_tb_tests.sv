@@ -546,6 +546,26 @@ package veleta_tb_tests_pkg;
       end
     endfunction
 
+    // Every code of one tag, so that the sixteen offset pages fill the four
+    // page slots of every bank. The strings of 0 to 4 bytes are packed into
+    // one aligned 4 KB of heap, which the data cache holds whole.
+    static function automatic void tag_codes(output logic [29:0] codes [1024]);
+      logic [19:0] tag;
+      bit clear;
+      do begin
+        tag = 20'($urandom);
+        clear = 1;
+        for (int index = 0; index < 1024; index++)
+          if (!code_usable({tag, 10'(index)}))
+            clear = 0;
+      end while (!clear);
+      heap_next = (heap_next + 4095) & ~32'd4095;
+      for (int index = 0; index < 1024; index++) begin
+        codes[index] = {tag, 10'(index)};
+        define_code(codes[index], $urandom_range(4, 0));
+      end
+    endfunction
+
     static function automatic void push_last_all(logic [3:0] enable);
       for (int lane = 0; lane < 4; lane++)
         if (enable[lane])
@@ -558,16 +578,13 @@ package veleta_tb_tests_pkg;
 
     // WORKLOAD
 
-    static task automatic test_workload();
-      logic [29:0] codes [4][64];
-      memory_fixed(8);
-      bank_codes(codes);
-      for (int lane = 0; lane < 4; lane++)
-        for (int pair = 0; pair < 256; pair++) begin
-          set_row(lane, 32'(2 * pair), codes[lane][(pair * 37) % 64]);
-          set_row(lane, 32'(2 * pair + 1), codes[lane][(pair * 37) % 64]);
-        end
-      write_job_registers(8'hff);
+    // One warm pass over the column, then two measured passes. A read beat
+    // while measuring means a fill, so some measured row was not a hit.
+    static task automatic resident_passes(output real rate, output real lookup_rate);
+      logic [31:0] fetch_first [4];
+      logic [31:0] fetch_last [4];
+      longint beats_first;
+      int lookups = 0;
       start_job(4'hf);
 
       // Pages 0 to 6 stay resident, since page 7 is the only prefetch
@@ -575,6 +592,8 @@ package veleta_tb_tests_pkg;
         push_pairs(lane, 0, 224);
       drain();
 
+      fetch_counts(fetch_first);
+      beats_first = read_beats;
       measure_rows_begin();
       for (int pass = 0; pass < 2; pass++)
         for (int lane = 0; lane < 4; lane++)
@@ -582,10 +601,49 @@ package veleta_tb_tests_pkg;
       wait_sent();
       measure_rows = 0;
       drain();
+      if (read_beats != beats_first)
+        fail("workload_hits", $sformatf("%0d read beats in the measured passes", read_beats - beats_first));
+      fetch_counts(fetch_last);
+      for (int lane = 0; lane < 4; lane++)
+        lookups += int'(fetch_last[lane] - fetch_first[lane]);
 
       push_last_all(4'hf);
       finish_job();
-      print_rate("rows_per_cycle", steady_rate(16));
+      rate = steady_rate(16);
+      lookup_rate = real'(lookups) / real'(measure_edges[$] - measure_edges[0] + 1);
+    endtask
+
+    static task automatic test_workload();
+      logic [29:0] dictionary [1024];
+      logic [29:0] codes [4][64];
+      real rate;
+      real lookup_rate;
+      memory_fixed(8);
+      write_job_registers(8'hff);
+
+      // Random banks, one code per beat
+      tag_codes(dictionary);
+      for (int lane = 0; lane < 4; lane++)
+        for (int pair = 0; pair < 224; pair++) begin
+          logic [29:0] code = dictionary[$urandom_range(1023)];
+          set_row(lane, 32'(2 * pair), code);
+          set_row(lane, 32'(2 * pair + 1), code);
+        end
+      resident_passes(rate, lookup_rate);
+      print_rate("rows_per_cycle", rate);
+      print_rate("lookups_per_cycle", lookup_rate);
+
+      // One bank per lane
+      bank_codes(codes);
+      for (int lane = 0; lane < 4; lane++)
+        for (int pair = 0; pair < 256; pair++) begin
+          set_row(lane, 32'(2 * pair), codes[lane][(pair * 37) % 64]);
+          set_row(lane, 32'(2 * pair + 1), codes[lane][(pair * 37) % 64]);
+        end
+      resident_passes(rate, lookup_rate);
+      print_rate("one_bank_rows_per_cycle", rate);
+      if (rate < 7.9)
+        fail("one_bank_rate", $sformatf("%0.3f rows per cycle with one bank per lane, the specification gives 8", rate));
     endtask
 
     // LONG STRINGS AND LATENCY

@@ -78,7 +78,7 @@ configurations are current. Bench figures come from the head.
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane +2.3 ps, met; B0 lane +2.5 ps, met (`signoff_lane_b0_4`); top -151.8 ps (2,698 of 29,975 endpoints), a miss; estimates (typical-only SRAM views, lane views without derates) | sign-off runs `signoff_lane9` (`runs/lane_eco_electrical.rst`) and `signoff_top9` (`runs/top_eco_guides.rst`) |
 | hold at SS and FF | slack >= 0 | lane +7.2 ps at FF, met; top met at SS, TT and FF (-42.4 ps at FF in `signoff_top8`) | `signoff_lane9`, `signoff_top9` |
-| rows per cycle on hits | >= 8 | 8.000 | bench run `workload` |
+| rows per cycle on hits | >= 8 | 5.350 with four unique codes per cycle in random banks (5.26 to 5.66 over seeds 1 to 4), a miss, because each cache bank takes one lookup per cycle; 8.000 with one bank per lane (`one_bank_rows_per_cycle`) | bench run `workload` |
 | string bytes per cycle | >= 32 | 32.000 | bench run `bytes` |
 | latency, row ID to first byte on a hit | <= 13 cycles | 13 | bench run `bytes` |
 | probe-path slack kept for B0 change (a) | >= 120 ps | 180.5 ps from the probe registers and filter regfiles to the classify registers in the lane's ECO stage of run `lane_eco_electrical` (104.9 ps before its swaps); flat timing over the four lane copies gives 180.6 ps in each on `signoff_lane10` and `signoff_top9` | `runs/lane_eco_electrical.rst`, `make check-flat-timing` |

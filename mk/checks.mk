@@ -89,3 +89,18 @@ check-mutant-proofs:
 	nice formal/mutants/prove.sh $(CHECKS_DIR)/mutant_proofs > $(CHECKS_DIR)/mutant_proofs.log 2>&1 \
 	  || { tail -30 $(CHECKS_DIR)/mutant_proofs.log; exit 1; }
 	@grep -c 'DONE (PASS' $(CHECKS_DIR)/mutant_proofs.log | sed 's/^/mutant proofs passed: /'
+
+# RETURN HEAD
+# The bank with its return head in registers against the bank read through a pointer
+# (formal/return_head/README.md). The planted task must fail; about 15 seconds.
+RETURN_HEAD_DIR := $(CURDIR)/$(CHECKS_DIR)/return_head
+
+.PHONY: check-return-head
+check-return-head:
+	@mkdir -p $(RETURN_HEAD_DIR)
+	cd formal/return_head && nice sby -f -j 4 --prefix $(RETURN_HEAD_DIR)/return_head return_head.sby \
+	  > $(RETURN_HEAD_DIR).log 2>&1 || { tail -30 $(RETURN_HEAD_DIR).log; exit 1; }
+	@grep -q 'return_head_proof\] DONE (PASS' $(RETURN_HEAD_DIR).log
+	@grep -q 'return_head_reset\] DONE (PASS' $(RETURN_HEAD_DIR).log
+	@grep -q 'return_head_planted\] DONE (FAIL' $(RETURN_HEAD_DIR).log
+	@grep -E '\] (DONE|summary: +failed assertion)' $(RETURN_HEAD_DIR).log | sed 's/^SBY [0-9:]* \[.*\/\(return_head_[a-z]*\)\] /\1 /'

@@ -11,7 +11,7 @@ SIGNOFF_LANE_B0 := build/signoff/veleta_lane_b0
 SIGNOFF_TOP_B0 := build/signoff/veleta_b0
 SIGNOFF_FAILED := build/signoff/failed.txt
 OWN_CHECKS := check-scan check-x-reset check-floorplan check-floorplan-top test-check-floorplan-top check-flat-timing check-ir-split \
-  check-b0-gds check-floorplan-b0 check-mutant-proofs
+  check-b0-gds check-floorplan-b0 check-mutant-proofs check-return-head
 
 # One sign-off run, its output kept beside its folder (the run empties the folder), then its verdict
 # line; $(3) is the file that collects misses, or empty to fail at once.

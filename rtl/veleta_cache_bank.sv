@@ -93,14 +93,25 @@ module veleta_cache_bank
   localparam int INFO = 34 + TAG_WIDTH;
 
   logic [1:0]   buffer_count;
+  logic [1:0]   count_next;
   logic         buffer_write;
-  logic         write_pointer;
-  logic         read_pointer;
-  logic [INFO-1:0] buffer_info [2]; // lane, tag, length, offset
-  logic [127:0] buffer_data [2];
-  logic [1:0]   buffer_hit;
-  logic [1:0]   info_clk;
-  logic [1:0]   data_clk;
+  logic         head_write;         // the read goes to the head
+  logic         tail_write;
+  logic         head_shift;         // the head takes the tail
+  logic         tail_read;          // the tail takes the read data
+  logic         head_info_load;
+  logic         head_data_load;
+  logic         tail_load;
+  logic [INFO-1:0] read_info;       // lane, tag, length, offset
+  logic [INFO-1:0] head_info;
+  logic [INFO-1:0] tail_info;
+  logic [127:0] head_data;
+  logic [127:0] tail_data;
+  logic         head_hit;
+  logic         tail_hit;
+  logic         head_info_clk;
+  logic         head_data_clk;
+  logic         tail_clk;
   logic         buffer_credit;
   logic         head_valid;
   logic         head_missed;
@@ -186,9 +197,8 @@ module veleta_cache_bank
   // DATA BANK REQUEST
   // A missed head of the buffer retries after a line fill ends, then keeps its request up until granted.
   // It goes ahead of a waiting first row, which goes ahead of the crossbar register.
-  assign head_valid = (buffer_count != 2'd0);
-  assign head_missed = head_valid & ~buffer_hit[read_pointer];
-  assign head_offset = buffer_info[read_pointer][23:0];
+  assign head_missed = head_valid & ~head_hit;
+  assign head_offset = head_info[23:0];
   assign retry_request = head_missed & ~retry_read & (~line_wait | line_filled | retry_hold);
 
   // Room is counted for the read that lands in the buffer two edges later, without the pop at that edge.
@@ -279,69 +289,89 @@ module veleta_cache_bank
   end
 
   // RETURN BUFFER
-  // A first-row read is written at the tail with its hit flag, and a retry read rewrites the head.
+  // A read goes to the head when the buffer is empty after this edge's pop, and to the tail otherwise.
+  // A pop moves the tail to the head. The tail takes the old head at the same edge only so that the return
+  // fields of an empty buffer match those of a buffer read through a pointer, which the return head proof checks.
+  assign count_next = buffer_count + {1'b0, buffer_write} - {1'b0, return_pop};
+  assign head_write = buffer_write & (buffer_count[0] == return_pop);
+  assign tail_write = buffer_write & (buffer_count[0] != return_pop);
+  assign head_shift = return_pop & ~head_write;
+  assign tail_read = tail_write | (return_pop & retry_read);
+  assign head_info_load = return_pop | head_write;
+  assign head_data_load = head_info_load | retry_read;
+  assign tail_load = return_pop | tail_write;
+  assign read_info = {first_lane, first_tag, first_length, first_offset};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_count <= 2'd0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      head_valid <= 1'b0;
     end else begin
-      buffer_count <= buffer_count + {1'b0, buffer_write} - {1'b0, return_pop};
-      write_pointer <= write_pointer ^ buffer_write;
-      read_pointer <= read_pointer ^ return_pop;
+      buffer_count <= count_next;
+      head_valid <= (count_next != 2'd0);
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : g_entry
-    logic         info_write;
-    logic         data_write;
-    logic [INFO-1:0] stored_info;
-    logic [127:0] stored_data;
-
-    assign info_write = buffer_write & (write_pointer == 1'(i));
-    assign data_write = info_write | (retry_read & (read_pointer == 1'(i)));
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        buffer_hit[i] <= 1'b0;
-      end else if (data_write) begin
-        buffer_hit[i] <= read_hit;
-      end
+  // HEAD ENTRY
+  // A retry read rewrites the head's data and hit flag, or the tail's when the head is popped at that edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_hit <= 1'b0;
+    end else if (head_data_load) begin
+      head_hit <= head_shift ? tail_hit : read_hit;
     end
+  end
 
-    veleta_clock_gate u_info_gate (
-      .clk         (clk),
-      .enable      (info_write),
-      .test_enable (scan_en),
-      .gated_clk   (info_clk[i])
-    );
+  veleta_clock_gate u_head_info_gate (
+    .clk         (clk),
+    .enable      (head_info_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_info_clk)
+  );
 
-    veleta_clock_gate u_data_gate (
-      .clk         (clk),
-      .enable      (data_write),
-      .test_enable (scan_en),
-      .gated_clk   (data_clk[i])
-    );
+  veleta_clock_gate u_head_data_gate (
+    .clk         (clk),
+    .enable      (head_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_data_clk)
+  );
 
-    always_ff @(posedge info_clk[i]) begin
-      stored_info <= {first_lane, first_tag, first_length, first_offset};
+  always_ff @(posedge head_info_clk) begin
+    head_info <= head_shift ? tail_info : read_info;
+  end
+
+  always_ff @(posedge head_data_clk) begin
+    head_data <= head_shift ? tail_data : read_data;
+  end
+
+  // TAIL ENTRY
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_hit <= 1'b0;
+    end else if (tail_load) begin
+      tail_hit <= tail_read ? read_hit : head_hit;
     end
+  end
 
-    always_ff @(posedge data_clk[i]) begin
-      stored_data <= read_data;
-    end
+  veleta_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
 
-    assign buffer_info[i] = stored_info;
-    assign buffer_data[i] = stored_data;
+  always_ff @(posedge tail_clk) begin
+    tail_info <= tail_write ? read_info : head_info;
+    tail_data <= tail_read ? read_data : head_data;
   end
 
   // RETURN
-  assign return_valid = head_valid & buffer_hit[read_pointer];
-  assign return_lane = buffer_info[read_pointer][INFO-1 -: 2];
-  assign return_tag = buffer_info[read_pointer][32 +: TAG_WIDTH];
-  assign return_length = buffer_info[read_pointer][31:24];
+  assign return_valid = head_valid & head_hit;
+  assign return_lane = head_info[INFO-1 -: 2];
+  assign return_tag = head_info[32 +: TAG_WIDTH];
+  assign return_length = head_info[31:24];
   assign return_offset = head_offset;
-  assign return_data = buffer_data[read_pointer];
+  assign return_data = head_data;
 
   assign idle = ~xbar_valid & ~first_valid & ~head_valid;
 

@@ -397,16 +397,16 @@ foreach net_name $keepout_nets {
     continue
   }
   set best ""
-  foreach corner [list [list [expr {$wx1 - $margin_dbu}] [expr {$wy1 - $margin_dbu}]] \
-                       [list [expr {$wx2 + $margin_dbu}] [expr {$wy1 - $margin_dbu}]] \
-                       [list [expr {$wx1 - $margin_dbu}] [expr {$wy2 + $margin_dbu}]] \
-                       [list [expr {$wx2 + $margin_dbu}] [expr {$wy2 + $margin_dbu}]]] {
-    set length [distance $origin $corner]
+  foreach window_corner [list [list [expr {$wx1 - $margin_dbu}] [expr {$wy1 - $margin_dbu}]] \
+                              [list [expr {$wx2 + $margin_dbu}] [expr {$wy1 - $margin_dbu}]] \
+                              [list [expr {$wx1 - $margin_dbu}] [expr {$wy2 + $margin_dbu}]] \
+                              [list [expr {$wx2 + $margin_dbu}] [expr {$wy2 + $margin_dbu}]]] {
+    set length [distance $origin $window_corner]
     foreach term $crossing {
-      set length [expr {$length + [distance $corner [term_xy $term]]}]
+      set length [expr {$length + [distance $window_corner [term_xy $term]]}]
     }
     if {$best eq "" || $length < [lindex $best 0]} {
-      set best [list $length {*}$corner]
+      set best [list $length {*}$window_corner]
     }
   }
   lassign $best length x y

@@ -100,13 +100,13 @@ module bank_retry
       assume (u_reset.retry_read == u_mutant.retry_read);
       assume (u_reset.retry_hold == u_mutant.retry_hold);
       assume (u_reset.buffer_count == u_mutant.buffer_count);
-      assume (u_reset.write_pointer == u_mutant.write_pointer);
-      assume (u_reset.read_pointer == u_mutant.read_pointer);
-      assume (u_reset.buffer_hit == u_mutant.buffer_hit);
-      for (int i = 0; i < 2; i++) begin
-        assume (u_reset.buffer_info[i] == u_mutant.buffer_info[i]);
-        assume (u_reset.buffer_data[i] == u_mutant.buffer_data[i]);
-      end
+      assume (u_reset.head_valid == u_mutant.head_valid);
+      assume (u_reset.head_hit == u_mutant.head_hit);
+      assume (u_reset.tail_hit == u_mutant.tail_hit);
+      assume (u_reset.head_info == u_mutant.head_info);
+      assume (u_reset.tail_info == u_mutant.tail_info);
+      assume (u_reset.head_data == u_mutant.head_data);
+      assume (u_reset.tail_data == u_mutant.tail_data);
       assume (u_reset.u_xbar_gate.u_cell.enable_latched == u_mutant.u_xbar_gate.u_cell.enable_latched);
       assume (u_reset.u_hold_gate.u_cell.enable_latched == u_mutant.u_hold_gate.u_cell.enable_latched);
       assume (u_reset.u_first_gate.u_cell.enable_latched == u_mutant.u_first_gate.u_cell.enable_latched);
@@ -114,10 +114,9 @@ module bank_retry
       assume (u_reset.g_page[1].u_page_gate.u_cell.enable_latched == u_mutant.g_page[1].u_page_gate.u_cell.enable_latched);
       assume (u_reset.g_page[2].u_page_gate.u_cell.enable_latched == u_mutant.g_page[2].u_page_gate.u_cell.enable_latched);
       assume (u_reset.g_page[3].u_page_gate.u_cell.enable_latched == u_mutant.g_page[3].u_page_gate.u_cell.enable_latched);
-      assume (u_reset.g_entry[0].u_info_gate.u_cell.enable_latched == u_mutant.g_entry[0].u_info_gate.u_cell.enable_latched);
-      assume (u_reset.g_entry[1].u_info_gate.u_cell.enable_latched == u_mutant.g_entry[1].u_info_gate.u_cell.enable_latched);
-      assume (u_reset.g_entry[0].u_data_gate.u_cell.enable_latched == u_mutant.g_entry[0].u_data_gate.u_cell.enable_latched);
-      assume (u_reset.g_entry[1].u_data_gate.u_cell.enable_latched == u_mutant.g_entry[1].u_data_gate.u_cell.enable_latched);
+      assume (u_reset.u_head_info_gate.u_cell.enable_latched == u_mutant.u_head_info_gate.u_cell.enable_latched);
+      assume (u_reset.u_head_data_gate.u_cell.enable_latched == u_mutant.u_head_data_gate.u_cell.enable_latched);
+      assume (u_reset.u_tail_gate.u_cell.enable_latched == u_mutant.u_tail_gate.u_cell.enable_latched);
     end
 
   // OFFSET BANK
@@ -127,16 +126,12 @@ module bank_retry
 
   // SAME STATE
   // retry_read may differ only in the cycle after a reset edge, when the
-  // return buffer is empty, and a buffer entry only while it is empty.
-  logic       reset_seen = 1'b0;
-  logic [1:0] held;   // return buffer entries in use
+  // return buffer is empty, and the head entry only while it is empty.
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk)
     if (!rst_n)
       reset_seen <= 1'b1;
-
-  assign held[0] = u_reset.buffer_count == 2'd2 || (u_reset.buffer_count != 2'd0 && !u_reset.read_pointer);
-  assign held[1] = u_reset.buffer_count == 2'd2 || (u_reset.buffer_count != 2'd0 && u_reset.read_pointer);
 
   always_comb begin
     assert (u_reset.u_offset.enable == u_mutant.u_offset.enable);
@@ -163,22 +158,22 @@ module bank_retry
     assert (u_reset.first_offset == u_mutant.first_offset);
     assert (u_reset.retry_hold == u_mutant.retry_hold);
     assert (u_reset.buffer_count == u_mutant.buffer_count);
-    assert (u_reset.write_pointer == u_mutant.write_pointer);
-    assert (u_reset.read_pointer == u_mutant.read_pointer);
+    assert (u_reset.head_valid == u_mutant.head_valid);
     if (reset_seen) begin
       assert (u_reset.buffer_count != 2'd3);
-      assert (u_reset.write_pointer == (u_reset.read_pointer ^ u_reset.buffer_count[0]));
+      assert (u_reset.head_valid == (u_reset.buffer_count != 2'd0));
       if (u_reset.first_valid && u_reset.first_issued)
         assert (u_reset.buffer_count != 2'd2);
     end
     if (u_reset.retry_read != u_mutant.retry_read)
       assert (reset_seen && u_reset.buffer_count == 2'd0);
-    for (int i = 0; i < 2; i++) begin
-      assert (u_reset.buffer_info[i] == u_mutant.buffer_info[i]);
-      if (!reset_seen || held[i]) begin
-        assert (u_reset.buffer_hit[i] == u_mutant.buffer_hit[i]);
-        assert (u_reset.buffer_data[i] == u_mutant.buffer_data[i]);
-      end
+    assert (u_reset.head_info == u_mutant.head_info);
+    assert (u_reset.tail_info == u_mutant.tail_info);
+    assert (u_reset.tail_hit == u_mutant.tail_hit);
+    assert (u_reset.tail_data == u_mutant.tail_data);
+    if (!reset_seen || u_reset.buffer_count != 2'd0) begin
+      assert (u_reset.head_hit == u_mutant.head_hit);
+      assert (u_reset.head_data == u_mutant.head_data);
     end
 
     // Every output in every cycle, and the return data whenever it is valid

@@ -456,60 +456,67 @@ The fill costs follow from the RTL:
   that register.
 
 A unique code thus costs at least T k (1 - h) cycles of line fills, and
-64 (1 - p) + 16 k (1 - h) cycles of the holding register. The engine
-completes at most one unique code per the larger of the two. Rows per cycle
-are that rate times the number of rows that share each code, since a
-duplicate is served from its pending entry. The table assumes a memory that
-returns beats back to back. L = 4 is the bench's memory and L = 50 stands
-for a loaded memory path of about 47 ns.
+64 (1 - p) + 16 k (1 - h) cycles of the holding register. The model leaves
+out one term that the design adds: the output stage reads a string's tail
+rows only when its row leaves in order, and by then other fills into the
+direct-mapped 16-line data cache have often replaced the line, so it is
+filled again. A string longer than 16 bytes therefore takes 1.7 to 1.9 heap
+line fills per lookup, not about one. Beyond 1,024 codes the page and line
+terms also add up more than they overlap.
+
+The table gives what the design reaches, measured by bench test ``fills``
+(seed 1; seed 2 lies within 2.2%). Each row of a job is a new code, drawn
+evenly from the dictionary and not repeated while it can be in flight, on
+all four lanes. Strings of 16 and 32 bytes start on random 16-byte rows, and
+64-byte strings start on 64-byte boundaries. The memory returns beats back
+to back at a fixed latency L. L = 4 is the bench's memory and L = 50 stands
+for a loaded memory path of about 47 ns. Rows per cycle are the rate of
+unique codes times the number of rows that share each code, since a
+duplicate is served from its pending entry.
 
 .. list-table::
    :header-rows: 1
 
    * - dictionary
      - heap
-     - h
-     - p
      - cycles per unique code, L = 4 / 50
+     - heap line fills per lookup, L = 4 / 50
      - string bytes per cycle, L = 4 / 50
    * - 1,000 codes of 16 bytes
      - 16 KB
-     - 25.6%
-     - 100%
-     - 18.9 / 55.1
-     - 0.85 / 0.29
+     - 17.0 / 48.2
+     - 0.69 / 0.69
+     - 0.94 / 0.33
    * - 1,000 codes of 64 bytes
      - 64 KB
-     - 6.4%
-     - 100%
-     - 28.0 / 81.6
-     - 2.29 / 0.78
+     - 44.1 / 122.8
+     - 1.82 / 1.75
+     - 1.44 / 0.52
    * - 10,000 codes of 16 bytes
      - 160 KB
-     - 2.6%
-     - 10.2%
-     - 74.0 / 74.0
-     - 0.22 / 0.22
+     - 78.5 / 108.3
+     - 0.99 / 0.97
+     - 0.21 / 0.15
    * - 10,000 codes of 64 bytes
      - 640 KB
-     - 0.64%
-     - 10.2%
-     - 77.3 / 86.7
-     - 0.83 / 0.74
+     - 94.7 / 155.8
+     - 1.70 / 1.71
+     - 0.68 / 0.42
    * - 100,000 codes of 32 bytes
      - 3.2 MB
-     - 0.13%
-     - 1.0%
-     - 81.3 / 81.3
-     - 0.39 / 0.39
+     - 103.6 / 165.7
+     - 1.87 / 1.79
+     - 0.31 / 0.19
 
 Against 32 bytes and 8 rows per cycle on hits, a dictionary of more than
 4 KB of heap runs one to two orders of magnitude slower once its rows stop
-repeating codes. With no repeats the engine takes one row per 19 to 87
-cycles. Beyond 1,024 codes the offset pages, not the heap lines, set the
-rate at L = 4. The rate comes back toward the figures on hits only as far
-as codes repeat while they are in flight and the strings in use share heap
-lines.
+repeating codes. With no repeats the engine takes one row per 17 to 166
+cycles. Beyond 1,024 codes nearly every lookup also fills its offset page
+(0.90 to 0.99 page fills per lookup). The rate comes back toward the
+figures on hits only as far as codes repeat while they are in flight and
+the strings in use share heap lines. Bench test ``fills`` takes about four
+minutes, so it is run by hand (``make sim TEST=fills``) and is not among the
+runs of the sign-off bench.
 
 Clocks
 ------

@@ -208,6 +208,7 @@ module veleta_axi_memory
             hold_seen = 1;
           if (mem_arid < 4)
             column_bursts[mem_arid]++;
+          read_bursts[mem_arid]++;
         end
       end
 

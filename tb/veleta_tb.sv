@@ -459,6 +459,9 @@ module veleta_tb;
     bit handled;
 `endif
     void'($value$plusargs("test=%s", test_name));
+    // The fills run measures slow dictionaries for a few million cycles
+    if (test_name == "fills")
+      max_cycles = 8000000;
     void'($value$plusargs("max_errors=%d", max_errors));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));

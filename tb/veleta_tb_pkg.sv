@@ -184,6 +184,7 @@ package veleta_tb_pkg;
   int hold_id = 0;
   bit hold_seen = 0;
   longint read_beats = 0;
+  longint read_bursts [9];      // read addresses taken per ARID over the run
   bit rready_seen = 0;          // mem_rready at the last edge
   bit bready_seen = 0;
   bit ar_taken_seen = 0;

@@ -2020,6 +2020,151 @@ package veleta_tb_tests_pkg;
       end
     endtask
 
+    // RATE WHEN FILLS BIND
+
+    // Codes of a dictionary in random order. A code rests for half the
+    // dictionary's size before it can be drawn again, so no row repeats a
+    // code whose lookup may still be in flight.
+    static function automatic void spread_codes(int codes, int count, output int order [$]);
+      int pool [$];
+      int resting [$];
+      order.delete();
+      for (int code = 0; code < codes; code++)
+        pool.push_back(code);
+      for (int index = 0; index < count; index++) begin
+        int pick = $urandom_range(pool.size() - 1);
+        order.push_back(pool[pick]);
+        resting.push_back(pool[pick]);
+        pool[pick] = pool[pool.size() - 1];
+        void'(pool.pop_back());
+        if (resting.size() > codes / 2)
+          pool.push_back(resting.pop_front());
+      end
+    endfunction
+
+    static function automatic int rows_taken();
+      int total = 0;
+      for (int lane = 0; lane < 4; lane++)
+        total += rows_accepted[lane];
+      return total;
+    endfunction
+
+    static function automatic int bytes_out();
+      int total = 0;
+      for (int lane = 0; lane < 4; lane++)
+        total += bytes_written[lane];
+      return total;
+    endfunction
+
+    static function automatic longint page_bursts();
+      return read_bursts[4] + read_bursts[5] + read_bursts[6] + read_bursts[7];
+    endfunction
+
+    static int pairs_sent [4];
+
+    // Tops up every lane's link each cycle, so that no lane runs dry while
+    // the rows are counted.
+    static task automatic wait_rows(int target, int lane_pairs, string name);
+      longint limit = core_edge + 400 * longint'(target - rows_taken()) + 20000;
+      while (rows_taken() < target) begin
+        for (int lane = 0; lane < 4; lane++)
+          while (beat_queue[lane].size() < 4) begin
+            if (pairs_sent[lane] == lane_pairs) begin
+              fail("fills_rows", $sformatf("%s: lane %0d used every row of its column", name, lane));
+              return;
+            end
+            push_pairs(lane, pairs_sent[lane], 1);
+            pairs_sent[lane]++;
+          end
+        cycles(1);
+        if (core_edge > limit) begin
+          fail("fills_timeout", $sformatf("%s: %0d of %0d rows taken", name, rows_taken(), target));
+          return;
+        end
+      end
+    endtask
+
+    // One job on a dictionary of the given number of strings, every row a
+    // new code. A string starts either on a random 16-byte row of a heap of
+    // codes * length bytes, since the heap format allows no finer start, or
+    // at c * length for code c. Random strings may overlap. Each lane's
+    // column holds twice its share of the rows, because the lanes do not
+    // keep exactly in step.
+    static task automatic fills_job(string dictionary, int codes, int length, bit aligned, int latency, int measured);
+      localparam int WARM_ROWS = 512;
+      string name = $sformatf("fills_%s_L%0d", dictionary, latency);
+      int lane_pairs = (WARM_ROWS + measured) / 4;
+      int heap_rows = codes * length / 16;
+      int order [$];
+      bit defined [int];
+      longint first_edge;
+      int first_rows;
+      int first_bytes;
+      longint first_lines;
+      longint first_pages;
+      real edges;
+      real lookups;
+
+      // Dictionary and columns
+      memory_words.delete();
+      memory_fixed(latency);
+      spread_codes(codes, 8 * lane_pairs, order);
+      foreach (order[index]) begin
+        int code = order[index];
+        set_row(index % 4, 32'(index / 4), 30'(code));
+        if (!defined.exists(code)) begin
+          logic [23:0] offset = aligned ? 24'(code * length) : 24'(16 * $urandom_range(heap_rows - length / 16));
+          write_word(dict_base + 32'(4 * code), {8'(length), offset});
+          for (int i = 0; i < length; i++)
+            write_byte(heap_base + {8'h00, offset} + 32'(i), 8'($urandom));
+          defined[code] = 1;
+        end
+      end
+
+      write_job_registers(8'hff);
+      start_job(4'hf);
+      pairs_sent = '{0, 0, 0, 0};
+
+      // Steady window, after the lanes' pending tables have filled
+      wait_rows(WARM_ROWS, lane_pairs, name);
+      first_edge = core_edge;
+      first_rows = rows_taken();
+      first_bytes = bytes_out();
+      first_lines = read_bursts[8];
+      first_pages = page_bursts();
+      wait_rows(WARM_ROWS + measured, lane_pairs, name);
+      edges = real'(core_edge - first_edge);
+      lookups = real'(rows_taken() - first_rows);
+      print_rate({name, "_cycles_per_code"}, edges / lookups);
+      print_rate({name, "_fills_per_lookup"}, real'(read_bursts[8] - first_lines) / lookups);
+      print_rate({name, "_page_fills_per_lookup"}, real'(page_bursts() - first_pages) / lookups);
+      print_rate({name, "_bytes_per_cycle"}, real'(bytes_out() - first_bytes) / edges);
+
+      for (int lane = 0; lane < 4; lane++) begin
+        push_last(lane);
+        exact_fetch[lane] = 2 * pairs_sent[lane];
+        exact_dup[lane] = 0;
+      end
+      finish_job(100000);
+    endtask
+
+    // Strings of 16 and 32 bytes start on random rows. Strings of 64 bytes
+    // are aligned, so each lies in one heap line. The rate swings between
+    // windows most with 64-byte strings and with 1,000 codes at L = 50, so
+    // those rows are measured longest to keep two seeds within about 2%.
+    static task automatic test_fills();
+      fills_job("1k_16", 1000, 16, 0, 4, 2000);
+      fills_job("1k_64", 1000, 64, 1, 4, 5000);
+      fills_job("10k_16", 10000, 16, 0, 4, 1000);
+      fills_job("10k_64", 10000, 64, 1, 4, 3000);
+      fills_job("100k_32", 100000, 32, 0, 4, 1500);
+      fills_job("1k_16", 1000, 16, 0, 50, 8000);
+      fills_job("1k_64", 1000, 64, 1, 50, 14000);
+      fills_job("10k_16", 10000, 16, 0, 50, 1000);
+      fills_job("10k_64", 10000, 64, 1, 50, 2000);
+      fills_job("100k_32", 100000, 32, 0, 50, 2500);
+    endtask
+
     // RUNS
 
     static task automatic power_up();
@@ -2048,6 +2193,7 @@ package veleta_tb_tests_pkg;
         "cfg_reset": test_cfg_reset();
         "reset_phase": test_reset_phase();
         "random": test_random();
+        "fills": test_fills();
         default: fail("test", $sformatf("no test named %s", name));
       endcase
     endtask

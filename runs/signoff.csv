@@ -27,12 +27,14 @@ veleta_lane,bench_after_held_rows_per_cycle,8
 veleta_lane,bench_bytes_per_cycle,32
 veleta_lane,bench_lane_long_string_bytes_per_cycle,23.832
 veleta_lane,bench_latency_cycles,13
+veleta_lane,bench_lookups_per_cycle,2.781
 veleta_lane,bench_moving_stream_rows_per_cycle,1.946
+veleta_lane,bench_one_bank_rows_per_cycle,8
 veleta_lane,bench_one_value_rows_per_cycle,2.007
 veleta_lane,bench_random_banks_lookups_per_cycle,0.981
 veleta_lane,bench_random_banks_rows_per_cycle,1.907
 veleta_lane,bench_random_parity_rows_per_cycle,5.265
-veleta_lane,bench_rows_per_cycle,8
+veleta_lane,bench_rows_per_cycle,5.66
 veleta_lane,bench_xbar_codes_per_cycle,4
 veleta_lane,cell_area_um2,5604.97
 veleta_lane,core_area_um2,10104.8
@@ -41,7 +43,7 @@ veleta_lane,excepted_endpoints,0
 veleta_lane,exceptions,4
 veleta_lane,hold_slack_ns,0.007183
 veleta_lane,period_ns,0.943
-veleta_lane,power_mw,46.8159
+veleta_lane,power_mw,46.362
 veleta_lane,setup_slack_ns,0.002253
 veleta_lane,synth_cells,28695
 veleta_lane,timed_endpoints,29676

@@ -52,7 +52,9 @@ veleta_lane_b0,bench_after_held_rows_per_cycle,8
 veleta_lane_b0,bench_bytes_per_cycle,32
 veleta_lane_b0,bench_lane_long_string_bytes_per_cycle,23.832
 veleta_lane_b0,bench_latency_cycles,13
-veleta_lane_b0,bench_rows_per_cycle,8
+veleta_lane_b0,bench_lookups_per_cycle,2.781
+veleta_lane_b0,bench_one_bank_rows_per_cycle,8
+veleta_lane_b0,bench_rows_per_cycle,5.66
 veleta_lane_b0,cell_area_um2,5604.97
 veleta_lane_b0,core_area_um2,10104.8
 veleta_lane_b0,die_area_um2,10993.1
@@ -60,7 +62,7 @@ veleta_lane_b0,excepted_endpoints,0
 veleta_lane_b0,exceptions,4
 veleta_lane_b0,hold_slack_ns,0.007183
 veleta_lane_b0,period_ns,0.943
-veleta_lane_b0,power_mw,46.8179
+veleta_lane_b0,power_mw,46.3639
 veleta_lane_b0,setup_slack_ns,0.002474
 veleta_lane_b0,synth_cells,28529
 veleta_lane_b0,timed_endpoints,29676

@@ -351,6 +351,30 @@ Results
      - not read
      - not run
      - not read
+   * - ``lane_rebuild`` lane from synthesis on a new machine, ``make lane THREADS=8``, sign-off ``signoff_lane11`` SIGNOFF PASS; its B0 lane ``signoff_lane_b0_5`` SIGNOFF PASS (``runs/top_ret_grid.rst``)
+     - GDS
+     - +0.002 (sign-off)
+     - 0
+     - +7.2 ps at FF
+     - 0
+     - 0 (sign-off)
+     - 5,605
+   * - ``top_grid_base`` top from synthesis with the pointer-read return buffer and the new data bank grid, in a scratch folder (``runs/top_ret_grid.rst``)
+     - global route
+     - -0.120
+     - -238.9
+     - -63.9 ps at FF (before the ECO stage)
+     - 0
+     - not run
+     - 12,236
+   * - ``top_ret_grid`` top from synthesis with the registered return head and the new data bank grid, ``make top THREADS=10`` (``runs/top_ret_grid.rst``)
+     - global route
+     - -0.113
+     - -162.0
+     - -43.4 ps at FF (before the ECO stage)
+     - 0
+     - not run
+     - 12,280
 
 Sizes
 -----

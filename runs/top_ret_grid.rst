@@ -1,0 +1,109 @@
+Top with the registered return head and the data bank grid (run top_ret_grid)
+=============================================================================
+
+The top was built again from synthesis, on a new machine with an empty
+``build/``, with two changes: the cache bank's return buffer keeps its head in
+registers (commit ``4104549``), and the data banks have 0.216 um M5 straps
+with a pair of 0.288 um M7 straps over each M5 pair (``flow/veleta/pdn.tcl``,
+the grid that ``runs/top_ir_grid.rst`` chose). The lane was built first with
+``make lane THREADS=8`` and the top with ``make top THREADS=10`` on the
+lane's early views. For comparison the top of the previous RTL, with the new
+grid, was taken to global route in a scratch folder (run ``top_grid_base``,
+three threads beside the others).
+
+Lane
+----
+
+The rebuilt lane gives the figures of run ``lane_eco_electrical`` again:
+setup +2.3 ps at SS, hold +7.2 ps at FF, 0 router violations. Its sign-off
+``signoff_lane11`` reads SIGNOFF PASS with 28 checks in 18 minutes, and the
+B0 lane built on it, ``signoff_lane_b0_5``, SIGNOFF PASS with 29::
+
+   SIGNOFF PASS veleta_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS veleta_lane_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Grid
+----
+
+``pdngen`` builds the new data bank grid with the strap clearance check
+passing (nearest M5 strap 1.208 um from an offset bank's pin edge, at least
+1.2 um). A scan of the M5 to M8 supply shapes of ``3_pdn.odb`` found no VDD
+shape within 72 nm of a VSS shape on any of those layers. The drop itself
+is read only by sign-off on the final top.
+
+Timing before routing
+---------------------
+
+Setup at SS, global-route parasitics after the global route stage's repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``top_grid_base`` (pointer head)
+     - ``top_ret_grid`` (registered head)
+   * - clock tree, repaired
+     - -94.6 ps / -54.6 ns
+     - -48.3 ps / -35.2 ns
+   * - global route, repaired
+     - -120.4 ps / -238.9 ns
+     - -113.1 ps / -162.0 ns
+   * - hold at FF, global route
+     - -63.9 ps
+     - -43.4 ps
+   * - overflow
+     - 0
+     - 0
+   * - cells at global route
+     - 79,839
+     - 79,954
+
+The lanes' ``ret_data`` pins led the failing endpoints of the pointer form
+(-118.6 ps at ``u_lane0/ret_data[1]``) and are gone from the worst 200 with
+the registered head. The worst endpoints are now the output stages: the
+reply clock gate of ``u_output1`` (-113.1 ps) and the stored beats of
+``u_output0`` (-99.4 ps), then ``u_control.over_limit_total`` (-97.7 ps) and
+an offset bank address (-96.0 ps).
+
+The worst path starts at the port ``row_ofs_ready[1]`` (380 ps input delay
+after the port registers' mean clock arrival of 591 ps) and ends at the
+enable of a copy of the reply clock gate. That copy is clocked one tree
+level up (``flow/cts.tcl``, PORT REGISTER GATES), at 476 ps, so the gate's
+enable check comes about 115 ps before the mean. The data spends 350 ps in
+wires and buffers between the west edge and the output stage::
+
+   380.00  970.94 v input external delay
+    26.00 1018.08 v wire3398/Y (BUFx12f_ASAP7_75t_SL)
+   134.51 1152.59 v wire23630/Y (BUFx12f_ASAP7_75t_SL)
+    98.19 1344.10 v wire26378/Y (BUFx12f_ASAP7_75t_SL)
+    74.54 1459.07 v wire26376/Y (BUFx12f_ASAP7_75t_SL)
+          1418.72 ^ u_output1.u_reply_out_clock_gate.u_cell_split2/CLK (ICGx3_ASAP7_75t_L)
+  -113.07   slack (VIOLATED)
+
+Clock tree by register class
+----------------------------
+
+Register clock latency at SS on ``top_grid_base``, placement parasitics after
+the tree and global-route parasitics at global route
+(``flow/veleta/trials/tree_classes.tcl``, run by hand with ``TREE_DB`` set to
+the database and ``TREE_GRT`` for global routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+     - tree stage: mean, p10 to p90, range
+     - global route: mean, p10 to p90, range
+   * - behind no clock gate
+     - 1,436
+     - 409.9, 388.5 to 421.2, 383.4 to 511.6 ps
+     - 608.2, 583.6 to 633.8, 577.0 to 717.4 ps
+   * - behind a gate copy
+     - 11,711
+     - 436.1, 420.9 to 456.7, 381.3 to 529.2 ps
+     - 633.5, 612.5 to 661.0, 576.1 to 752.2 ps
+
+A gate copy adds about 26 ps. The tree's own estimate sits about 200 ps
+below the latency at global route, and the tails, not the middle, carry the
+spread: 80 ps from p10 to p90 against 176 ps over all registers.

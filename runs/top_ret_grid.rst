@@ -114,13 +114,13 @@ parasitics, by hand on ``5_2_grt.odb``) show where the tails come from::
    699.2 scan_lockup_208 (4,220)            leaf u_output0.u_reply_out_clock_gate.u_cell_split5, fanout 9
    666.8 u_output0.ofs[43] (4,210)          leaf u_output0.u_reply_out_clock_gate.u_cell_split5, fanout 9
    665.4 u_output0.ofs[23] (2,214)          leaf u_output0.u_reply_out_clock_gate.u_cell_split3, fanout 9
-         every one of the 25 latest hangs below wire26495: 18 loads over 140 um along the west edge
+         every one of the 25 latest hangs below buffer wire26495, whose net has 18 loads over 140 um
    497.4 u_output0.queue_valid (114,190)    on clkbuf_6_22_0_clk, a level-6 buffer with 13 loads over 45 um
    521.3 u_output1.fill_position[0] (237,61) leaf clkbuf_leaf_460_clk, fanout 4
 
 The 25 latest registers are the output stages' offset-reply registers and
-spare flops at the west edge (x = 2 to 4 um), all fed through one net of
-the tree, ``wire26495``, that the tree's wire repair left with 18 loads over
-140 um. The earliest hang straight on mid-level buffers of the tree. Both
+spare flops at the west edge (x = 2 to 4 um), all fed through one buffer
+of the tree, ``wire26495``, whose net the tree's wire repair left with 18
+loads over 140 um. The earliest hang straight on mid-level buffers of the tree. Both
 are faults of the tree's shape, not of the gates: the next tree should give
 that west column its own branch and hang no register above leaf level.

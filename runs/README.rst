@@ -367,14 +367,14 @@ Results
      - 0
      - not run
      - 12,236
-   * - ``top_ret_grid`` top from synthesis with the registered return head and the new data bank grid, ``make top THREADS=10`` (``runs/top_ret_grid.rst``)
-     - global route
-     - -0.113
-     - -162.0
-     - -43.4 ps at FF (before the ECO stage)
+   * - ``top_ret_grid`` top from synthesis with the registered return head and the new data bank grid, ``make top THREADS=10`` (``runs/top_ret_grid.rst``); at global route -0.113 / -162.0
+     - GDS
+     - -0.213 (final stage)
+     - -69.9
+     - -7.3 ps at SS, -0.5 ps at FF (final stage)
      - 0
-     - not run
-     - 12,280
+     - 0 (router, last route)
+     - 12,426
 
 Sizes
 -----

@@ -9,7 +9,8 @@ the grid that ``runs/top_ir_grid.rst`` chose). The lane was built first with
 ``make lane THREADS=8`` and the top with ``make top THREADS=10`` on the
 lane's early views. For comparison the top of the previous RTL, with the new
 grid, was taken to global route in a scratch folder (run ``top_grid_base``,
-three threads beside the others).
+three threads beside the others). The top of ``top_ret_grid`` went on
+through detailed routing, the ECO stage and the final stage.
 
 Lane
 ----
@@ -124,3 +125,61 @@ of the tree, ``wire26495``, whose net the tree's wire repair left with 18
 loads over 140 um. The earliest hang straight on mid-level buffers of the tree. Both
 are faults of the tree's shape, not of the gates: the next tree should give
 that west column its own branch and hang no register above leaf level.
+
+Routing, ECO stage and final top
+--------------------------------
+
+On this machine the top took 10 minutes of global placement, 20 of global
+route and 80 of detailed route (0 violations left), and its ECO stage 78
+minutes in all: 36 for the electrical part and the SLVT swaps, 23 for the
+slow session, 15 for the fast one and 5 for the last route. From
+synthesis to GDS the top took about 4 h 10 min on 10 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point, setup at SS
+     - ``top_grt_incremental`` / ``top_eco_guides``
+     - ``top_ret_grid``
+   * - extracted, before the swaps
+     - -266.5 ps
+     - -305.4 ps
+   * - after the swaps
+     - -148.9 ps
+     - -213.3 ps
+   * - final top (the stage's own report)
+     - -151.8 ps / -107.1 ns (sign-off)
+     - -213.3 ps / -69.9 ns
+   * - hold, final top
+     - met (sign-off)
+     - -7.3 ps at SS, -0.5 ps at FF
+   * - router violations after the last route
+     - 4
+     - 0
+   * - clock skew over all registers at SS
+     - 237.9 ps
+     - 201.9 ps
+
+TNS improves by a third, but the worst two paths get worse. Both end at a
+data bank's address pin and pass a buffer that the ECO stage's electrical
+part put in::
+
+   ECO electrical: net21542 driven by wire21555 (BUFx6f_ASAP7_75t_SL), 2 of 3 loads moved to eco_electrical_231801 at 198.72 144.99 um
+
+      80.54  165.31 ^ clkbuf_0_clk/Y
+      ...
+      76.08  650.43 ^ u_cache.u_fill.hold_id[3]$_DFF_P_/QN
+     132.23 1112.06 v _086540_/Y (AND2x2_ASAP7_75t_SL)
+     264.80 1412.70 v eco_electrical_231801/Y (BUFx6f_ASAP7_75t_SL)
+      41.94 1591.67 v u_cache.u_data_cache.u_data2.u_macro/addr_in[0] (fakeram_256x128)
+     -213.31   slack (VIOLATED)
+
+The buffer drives 29.7 fF through 265 ps of wire to the bank's pin edge.
+The electrical part places a buffer at the middle of the loads it takes over
+(the farther half of the net's loads), here between two far-apart pins, and
+does not time the result; the swaps that follow cannot mend a wire.
+The next worst endpoints (-175.2 ps at ``u_data3``'s address, then
+-150 ps at ``u_output3``'s stored bytes and -139 ps at the write master's
+skid gate enables) are the families of the earlier top. The electrical part
+needs a timed choice of buffer place, or a setup repair after it, before
+this top can gain from the registered head.

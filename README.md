@@ -13,8 +13,8 @@ master. The lane holds four SRAMs and the top eight.
 <img src="runs/veleta_routed.png" alt="routed top (run top_eco_guides)" width="420">
 
 **Status: the lane is signed off (SIGNOFF PASS, sign-off run `signoff_lane9`,
-and again `signoff_lane10` with the bench's new tests);
-the top is not, and there is no release.** Full RTL, bench, models,
+and again `signoff_lane11` on the lane rebuilt from synthesis on a new
+machine); the top is not, and there is no release.** Full RTL, bench, models,
 constraints and our own flow at both levels. The RTL froze at commit
 `385ca9e` (run `rtl_freeze`) and has since changed twice, each time with a
 sign-off report as its reason: the lane intake's ID and skid registers load
@@ -60,12 +60,23 @@ series on the insert path).
   151.8 ps at SS, port skew is 80.2 ps against 47.2 ps, 11 pins exceed the
   slew limit at SS, and IR drop is 3.06% on VDD. Setup and port skew need
   the top built again from its RTL or tree, and IR drop from its grid.
-- What the top needs next is in `runs/top_setup_causes.rst`: the failing
-  setup paths carry a mean clock skew of 141 ps against them, the lanes'
-  views leave out the 5% derates (36 ps on the worst path into a lane),
-  and a registered head in the banks' return buffer, with the data bank
-  grid of `runs/top_ir_grid.rst`, takes the top from -140.8 to -103.4 ps
-  at global route (branch `ret-head`, run `top_ret_head`, not yet routed).
+- The top was then built again from synthesis in run `top_ret_grid`
+  (`runs/top_ret_grid.rst`), with a registered head in the cache banks'
+  return buffer (proved equal to the pointer form by `make
+  check-return-head`) and wider M5 plus paired M7 straps over the data
+  banks. At global route it reads -113.1 ps / -162.0 ns against
+  -120.4 ps / -238.9 ns for the old RTL on the same grid. Routed to 0
+  violations and through the ECO stage, its final stage reads -213.3 ps /
+  -69.9 ns: TNS falls by a third, but two data bank address paths run
+  through an electrical ECO buffer placed between far-apart loads. Its
+  sign-off had not finished when these figures were written; the figures
+  of the targets table below are those of `signoff_top9` unless a row
+  names `top_ret_grid`.
+- What the top needs next: the tree (`runs/top_setup_causes.rst`,
+  `runs/top_ret_grid.rst`: the latest registers all hang below one 140 um
+  net at the west edge, the earliest on mid-level tree buffers), a timed
+  placement of the electrical ECO buffers, and views that carry the lane's
+  derates (36 ps on the worst path into a lane).
 
 The partial runs that CI makes (lock, design, bench and mutants at both
 levels, design and bench on B0, and `--early` on the lane's placed database
@@ -76,7 +87,7 @@ configurations are current. Bench figures come from the head.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane +2.3 ps, met; B0 lane +2.5 ps, met (`signoff_lane_b0_4`); top -151.8 ps (2,698 of 29,975 endpoints), a miss; estimates (typical-only SRAM views, lane views without derates) | sign-off runs `signoff_lane9` (`runs/lane_eco_electrical.rst`) and `signoff_top9` (`runs/top_eco_guides.rst`) |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane +2.3 ps, met (again in `signoff_lane11`); B0 lane +2.5 ps, met (`signoff_lane_b0_4`, `signoff_lane_b0_5`); top -151.8 ps (2,698 of 29,975 endpoints), a miss; rebuilt top of run `top_ret_grid` -213.3 ps / -69.9 ns in its final stage, a miss; estimates (typical-only SRAM views, lane views without derates) | sign-off runs `signoff_lane9` (`runs/lane_eco_electrical.rst`) and `signoff_top9` (`runs/top_eco_guides.rst`) |
 | hold at SS and FF | slack >= 0 | lane +7.2 ps at FF, met; top met at SS, TT and FF (-42.4 ps at FF in `signoff_top8`) | `signoff_lane9`, `signoff_top9` |
 | rows per cycle on hits | >= 8 | 5.350 with four unique codes per cycle in random banks (5.26 to 5.66 over seeds 1 to 4), a miss, because each cache bank takes one lookup per cycle; 8.000 with one bank per lane (`one_bank_rows_per_cycle`) | bench run `workload` |
 | string bytes per cycle | >= 32 | 32.000 | bench run `bytes` |
@@ -159,13 +170,19 @@ with pytest, rumur for `make model`, and ImageMagick for the routed pictures.
 The full list, each item with its figure, is `signoff/pending`. In short:
 
 - Not done yet: a top that passes sign-off, and a run of `make signoff`
-  from a clean checkout to its end in one go (every result above was built
-  stage by stage in one build folder). The top alone takes more than seven
-  hours from global placement (global route 2 h, detailed route 2 h 53 min,
-  ECO stage about 2 h), longer than the five hours aimed at.
-- Lane: signed off (`signoff_lane9`, repeated as `signoff_lane10` on the
-  same database with the bench's new tests), with 2.3 ps of setup and
-  7.2 ps of hold to spare.
+  from a clean checkout to its end in one go. On the machine of run
+  `top_ret_grid`, with nothing else large beside it, `make lane` took about
+  an hour and `make top` about 4 h 10 min from synthesis (detailed route
+  80 minutes, ECO stage 78 minutes), and the lane's sign-off 18 minutes.
+  `make signoff` now fails unless every run reads SIGNOFF PASS.
+- Lane: signed off (`signoff_lane9`, repeated as `signoff_lane10` with the
+  bench's new tests, and as `signoff_lane11` on the lane rebuilt from
+  synthesis), with 2.3 ps of setup and 7.2 ps of hold to spare.
+- Rate on hits (requirement 1): with four unique codes per cycle in random
+  banks the engine takes 5.35 rows per cycle (bench run `workload`; 5.66
+  in sign-off's bench), because each cache bank serves one lookup per
+  cycle; 8 rows per cycle only with one bank per lane. A miss, listed as
+  `veleta:goals:bench_rows_per_cycle`.
 - Top (sign-off `signoff_top9` of run `top_eco_guides`): 1 LVS short
   (`net18068` to `net32601`, from the ECO stage's last route), 4 routing violations in sign-off's
   count,
@@ -178,9 +195,9 @@ The full list, each item with its figure, is `signoff/pending`. In short:
   (the failing paths carry a mean skew of 141 ps against them, and the
   registers' latency spreads from 498.7 to 736.6 ps); port skew (80.2 ps,
   the same tree); IR drop at the data banks (3.06% on VDD and 2.77% on
-  VSS, over 2.5%). Branch `ret-head` holds the registered return head and
-  the new data bank grid for that build, with -103.4 ps at global route
-  (`runs/top_setup_causes.rst`, `runs/top_ir_grid.rst`). Two tree trials,
+  VSS, over 2.5%). The rebuilt top of run `top_ret_grid` carries the
+  registered return head and the new data bank grid
+  (`runs/top_ret_grid.rst`, `runs/top_ir_grid.rst`). Two tree trials,
   the builder's own buffering and a padding of the early leaves, made the
   skew worse. The data cache's tail registers drive output-stage gates
   across the bank columns, which block M1 to M4.

@@ -10,7 +10,7 @@ into output offsets, returns them on the row links, and writes the strings
 through a 256-bit AXI4 write master; page fills use a 256-bit AXI4 read
 master. The lane holds four SRAMs and the top eight.
 
-<img src="runs/veleta_routed.png" alt="routed top (run top_eco_guides)" width="420">
+<img src="runs/veleta_routed.png" alt="routed top (run top_ret_grid)" width="420">
 
 **Status: the lane is signed off (SIGNOFF PASS, sign-off run `signoff_lane9`,
 and again `signoff_lane11` on the lane rebuilt from synthesis on a new

@@ -183,3 +183,37 @@ The next worst endpoints (-175.2 ps at ``u_data3``'s address, then
 skid gate enables) are the families of the earlier top. The electrical part
 needs a timed choice of buffer place, or a setup repair after it, before
 this top can gain from the registered head.
+
+Sign-off
+--------
+
+``signoff run signoff/veleta.toml -j 8 --record`` on the final top
+(sign-off ``signoff_top10``, started beside the B0 top's build). The checks
+that had ended when this was written::
+
+   FAIL  lvs          7 of 8 items passed, 729 s
+           fail pending/shorts: nothing fails under the pending row veleta:lvs:shorts: remove the row
+   FAIL  electrical   1 of 13 items passed, 1425 s
+           fail slew/func/SS: 149 pins over; worst eco_electrical_6231861/A 1.069 ns (at most 0.32), _064768_/B 0.8264 ns (at most 0.32)
+           fail capacitance/func/SS: 1 pins over; worst u_cache.u_data_cache.g_tail_data[1].stored_data[113]$_DFF_P_/QN 61.36 fF (at most 46.08)
+   FAIL  slack        40 of 42 items passed, 1427 s
+           fail setup/func/TT: -0.030054 ns (at least 0), scan_lockup_308/Q to u_output1.reply_skid[16]$_DFF_P_/SI; 2 of 29937 endpoints miss
+           fail setup/func/SS: -0.21328 ns (at least 0), u_cache.u_fill.hold_id[3]$_DFF_P_/QN to u_cache.u_data_cache.u_data2.u_macro/addr_in[0]; 2088 of 29937 endpoints miss, by 69.97 ns in all
+   PASS  drc          3 of 3 items passed, 1900 s
+
+LVS now finds no short (one in ``signoff_top9``), DRC passes, and hold
+passes at every corner, but the electrical misses are far worse than in
+``signoff_top9`` (11 pins at SS): 149 pins at SS, 73 at TT and 49 at FF,
+up to 1,069 ps. The worst nets are driven by the data cache's tail
+registers and the banks' new head registers (``return_data``), single-drive
+scan flops whose nets cross the bank columns. The ECO stage's electrical
+part buffered one of three loads of ``stored_data[113]`` and left the rest
+of that net (``eco_electrical_6231861`` at its far end), and the slow
+session's ``repair_design`` then mended one pin of 151::
+
+   ECO 5_3_eco_repair_slow: 151 slew and 1 capacitance pins over their limits before repair
+   ECO 5_3_eco_repair_slow: 150 slew and 1 capacitance pins over their limits after (new nets unextracted)
+
+Why ``repair_design`` left them has not been found. The setup miss at TT
+is a shift path through a lockup latch timed in the functional mode
+(``scan_lockup_308`` into ``u_output1.reply_skid[16]/SI``).

@@ -9,9 +9,9 @@ power only. The first revision is A0. B0 is a metal-only respin of A0.
 
 The lane is signed off: sign-off run ``signoff_lane9``, on the final lane
 of run ``lane_eco_electrical``, gives SIGNOFF PASS. The top is not: sign-off
-run ``signoff_top9``, on the final top of run ``top_eco_guides``, ends
-SIGNOFF OPEN, and every open item is listed with its figure in
-``signoff/pending``. The views described here are those of these two
+run ``signoff_top10``, on the final top of run ``top_ret_grid``, misses
+setup, port skew and the electrical limits, and every open item is listed
+with its figure in ``signoff/pending``. The views described here are those of these two
 layouts, misses included.
 
 Hand-off views
@@ -144,13 +144,13 @@ Note that the budgets count from the mean clock arrival at the top's
 registers, not from the ``clk`` port. The SDC takes the register nearest that
 mean as the reference pin of every input and output delay, so the chip's tree
 must deliver the outside registers' clock in step with the top's registers.
-In the final top of run ``top_eco_guides`` the port registers' mean is
-607.7 ps after the port at SS, and the registers' latency spreads from
-498.7 to 736.6 ps. The Liberty files
+In the final top of run ``top_ret_grid`` the port registers' mean is
+542.7 ps after the port at SS, and the registers' latency spreads over
+201.9 ps. The Liberty files
 carry the minimum and maximum clock tree path at ``clk`` for that balance.
 
-One miss bears on the ports (``signoff_top9``). The registers that serve
-ports lie up to 80.2 ps from the mean at SS (``u_output1.ofs[13]``), against
+One miss bears on the ports (``signoff_top10``). The registers that serve
+ports lie up to 96.2 ps from the mean at SS (``u_output0.ofs[18]``), against
 sign-off's limit of 47.2 ps.
 
 The lane's own budgets are held by the top's timing and matter here only for
@@ -274,20 +274,19 @@ figures per rail against the 3%.
    :header-rows: 1
 
    * - rail
-     - lane (limit 0.5%), ``signoff_lane10``
-     - top (limit 2.5%), ``signoff_top9``
+     - lane (limit 0.5%), ``signoff_lane11``
+     - top (limit 2.5%), ``signoff_top10``
      - sum (limit 3%)
    * - VDD
      - 0.447%
-     - 3.055%, over, at data bank 3
-     - 3.50%, over
+     - 2.000%, at ``u_lane2``
+     - 2.447%
    * - VSS
      - 0.461%
-     - 2.770%, over, at data bank 0
-     - 3.23%, over
+     - 2.374%, at ``u_lane3``
+     - 2.835%
 
-The lane meets its share. The top misses its share at the data banks, and
-the sum fails on both rails.
+Both levels meet their shares, and the sum passes on both rails.
 
 Monitor keep-out
 ----------------
@@ -297,7 +296,7 @@ chip's monitor, from (168.480, 194.400) to (193.480, 219.400) um in the top's
 coordinates. The window holds a placement blockage and routing obstructions
 on M1 to M6, and the monitor is fed from M7 and above.
 
-In the final top of run ``top_eco_guides`` no cell and no M1 to M6 shape
+In the final top of run ``top_ret_grid`` no cell and no M1 to M6 shape
 stands in the window (``scripts/check_floorplan.py``). The monitor's feed
 can use the M7 tracks that the grid and the top's M7 signal wires leave
 free there.
@@ -371,16 +370,16 @@ What the views rest on
   derates, so flat timing over both levels finds the worst path into a lane
   36 ps worse than sign-off on the views (``make check-flat-timing`` on
   ``signoff_lane10`` and ``signoff_top9``).
-- The top's views come from the final database of run ``top_eco_guides`` in
+- The top's views come from the final database of run ``top_ret_grid`` in
   the functional mode, with ``scan_en`` and ``test_mode`` at 0, and include
   the clock tree. Those two ports have no arc in them, and neither have the
   outputs that sign-off allows as constant (``mem_arlen``, ``cfg_bresp`` and
   the like) and the unread low address bits of ``cfg_araddr`` and
   ``cfg_awaddr``.
 - The lane meets timing with 2.3 ps of setup at SS and 7.2 ps of hold at
-  FF (``signoff_lane9``). The top misses setup by 151.8 ps at SS and meets
-  hold at every corner (``signoff_top9``). The Liberty files describe the
+  FF (``signoff_lane9``). The top misses setup by 213.3 ps at SS and meets
+  hold at every corner (``signoff_top10``). The Liberty files describe the
   layout as built, misses included.
 - The lane's layout is clean (zero router violations, LVS and DRC pass in
-  ``signoff_lane9``). The top's layout leaves one LVS short and four router
-  violations, and passes DRC (``signoff_top9``).
+  ``signoff_lane9``). The top's layout passes LVS, routing and DRC
+  (``signoff_top10``).

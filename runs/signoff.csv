@@ -3,26 +3,28 @@ veleta,bench_after_held_rows_per_cycle,8
 veleta,bench_bytes_per_cycle,32
 veleta,bench_lane_long_string_bytes_per_cycle,23.832
 veleta,bench_latency_cycles,13
+veleta,bench_lookups_per_cycle,2.781
 veleta,bench_moving_stream_rows_per_cycle,1.946
+veleta,bench_one_bank_rows_per_cycle,8
 veleta,bench_one_value_rows_per_cycle,2.007
 veleta,bench_random_banks_lookups_per_cycle,0.981
 veleta,bench_random_banks_rows_per_cycle,1.907
 veleta,bench_random_parity_rows_per_cycle,5.265
-veleta,bench_rows_per_cycle,8
+veleta,bench_rows_per_cycle,5.66
 veleta,bench_xbar_codes_per_cycle,4
-veleta,cell_area_um2,12432.9
+veleta,cell_area_um2,12425.5
 veleta,core_area_um2,98241.7
 veleta,die_area_um2,100993
 veleta,excepted_endpoints,16
 veleta,exceptions,8
-veleta,hold_slack_ns,0.003579
+veleta,hold_slack_ns,0.005008
 veleta,max_delays_ns,0.943
 veleta,period_ns,0.943
-veleta,power_mw,281.064
-veleta,setup_slack_ns,-0.151791
-veleta,synth_cells,58587
-veleta,timed_endpoints,61300
-veleta,wire_length_um,1.20111e+06
+veleta,power_mw,277.793
+veleta,setup_slack_ns,-0.213283
+veleta,synth_cells,59622
+veleta,timed_endpoints,61224
+veleta,wire_length_um,1.20686e+06
 veleta_lane,bench_after_held_rows_per_cycle,8
 veleta_lane,bench_bytes_per_cycle,32
 veleta_lane,bench_lane_long_string_bytes_per_cycle,23.832

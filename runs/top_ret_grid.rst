@@ -188,8 +188,12 @@ Sign-off
 --------
 
 ``signoff run signoff/veleta.toml -j 8 --record`` on the final top
-(sign-off ``signoff_top10``, started beside the B0 top's build). The checks
-that had ended when this was written::
+(sign-off ``signoff_top10``, 75 minutes, beside the B0 top's build) ends::
+
+   SIGNOFF FAIL veleta (not signed off): 22 passed; failed: routing, ir, lvs, slack, electrical; open: clocks, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Routing, IR drop and LVS fail only on pending rows of ``signoff_top9`` under
+which nothing fails any more; those rows are gone. The other lines::
 
    FAIL  lvs          7 of 8 items passed, 729 s
            fail pending/shorts: nothing fails under the pending row veleta:lvs:shorts: remove the row
@@ -200,10 +204,20 @@ that had ended when this was written::
            fail setup/func/TT: -0.030054 ns (at least 0), scan_lockup_308/Q to u_output1.reply_skid[16]$_DFF_P_/SI; 2 of 29937 endpoints miss
            fail setup/func/SS: -0.21328 ns (at least 0), u_cache.u_fill.hold_id[3]$_DFF_P_/QN to u_cache.u_data_cache.u_data2.u_macro/addr_in[0]; 2088 of 29937 endpoints miss, by 69.97 ns in all
    PASS  drc          3 of 3 items passed, 1900 s
+   OPEN  clocks       13 of 16 items passed, 3433 s
+           fail port_skew/func/SS/clk: 0.096207 ns (at most 0.04715), u_output0.ofs[18]$_SDFF_PP0_/CLK at 0.6389, mean 0.5427; 79 of 904 port registers over
+   FAIL  ir           2 of 4 items passed, 4282 s
+           drop/VDD: 2.0004 % (at most 2.5), 14 mV at u_lane2 (55.704, 95.112)
+           drop/VSS: 2.3741 % (at most 2.5), 16.6 mV at u_lane3 (306.935, 95.112)
+   FAIL  routing      5 of 8 items passed, 4472 s
 
-LVS now finds no short (one in ``signoff_top9``), DRC passes, and hold
-passes at every corner, but the electrical misses are far worse than in
-``signoff_top9`` (11 pins at SS): 149 pins at SS, 73 at TT and 49 at FF,
+LVS now finds no short (one in ``signoff_top9``), routing no violation
+(four), DRC passes, hold passes at every corner, and the data bank grid
+takes IR drop within the top's share: 2.00% on VDD and 2.37% on VSS, now at
+lane terminals, as run ``top_ir_grid`` foresaw (2.02% and 2.40%). ``make
+check-ir-split`` passes at 2.447% and 2.835%. Port skew grows to 96.2 ps
+(80.2 ps), at the west-edge output registers described above. The electrical misses
+are far worse than in ``signoff_top9`` (11 pins at SS): 149 pins at SS, 73 at TT and 49 at FF,
 up to 1,069 ps. The worst nets are driven by the data cache's tail
 registers and the banks' new head registers (``return_data``), single-drive
 scan flops whose nets cross the bank columns. The ECO stage's electrical

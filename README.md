@@ -69,9 +69,12 @@ series on the insert path).
   violations and through the ECO stage, its final stage reads -213.3 ps /
   -69.9 ns: TNS falls by a third, but two data bank address paths run
   through an electrical ECO buffer placed between far-apart loads. Its
-  sign-off had not finished when these figures were written; the figures
-  of the targets table below are those of `signoff_top9` unless a row
-  names `top_ret_grid`.
+  sign-off `signoff_top10` reads SIGNOFF FAIL with 22 checks passing, on
+  pending rows that no longer fail and have since been removed: LVS,
+  routing (0 violations), DRC, IR drop (2.00% and 2.37%) and hold now pass.
+  Setup misses by 213.3 ps at SS and 30.1 ps at TT, port skew is 96.2 ps,
+  and 149 pins exceed the slew limit at SS (the ECO stage's
+  `repair_design` mended 1 of 151).
 - What the top needs next: the tree (`runs/top_setup_causes.rst`,
   `runs/top_ret_grid.rst`: the latest registers all hang below one 140 um
   net at the west edge, the earliest on mid-level tree buffers), a timed
@@ -87,19 +90,19 @@ configurations are current. Bench figures come from the head.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane +2.3 ps, met (again in `signoff_lane11`); B0 lane +2.5 ps, met (`signoff_lane_b0_4`, `signoff_lane_b0_5`); top -151.8 ps (2,698 of 29,975 endpoints), a miss; rebuilt top of run `top_ret_grid` -213.3 ps / -69.9 ns in its final stage, a miss; estimates (typical-only SRAM views, lane views without derates) | sign-off runs `signoff_lane9` (`runs/lane_eco_electrical.rst`) and `signoff_top9` (`runs/top_eco_guides.rst`) |
-| hold at SS and FF | slack >= 0 | lane +7.2 ps at FF, met; top met at SS, TT and FF (-42.4 ps at FF in `signoff_top8`) | `signoff_lane9`, `signoff_top9` |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps, slack >= 0 | lane +2.3 ps, met (again in `signoff_lane11`); B0 lane +2.5 ps, met (`signoff_lane_b0_5`); top -213.3 ps at SS (2,088 of 29,937 endpoints, -70.0 ns) and -30.1 ps at TT (2 endpoints), a miss (-151.8 ps and -107.1 ns in `signoff_top9`); estimates (typical-only SRAM views, lane views without derates) | sign-off runs `signoff_lane9`, `signoff_lane11` and `signoff_top10` (`runs/top_ret_grid.rst`) |
+| hold at SS and FF | slack >= 0 | lane +7.2 ps at FF, met; top met at SS, TT and FF (`signoff_top10`, and `signoff_top9`) | `signoff_lane9`, `signoff_lane11`, `signoff_top10` |
 | rows per cycle on hits | >= 8 | 5.350 with four unique codes per cycle in random banks (5.26 to 5.66 over seeds 1 to 4), a miss, because each cache bank takes one lookup per cycle; 8.000 with one bank per lane (`one_bank_rows_per_cycle`) | bench run `workload` |
 | string bytes per cycle | >= 32 | 32.000 | bench run `bytes` |
 | latency, row ID to first byte on a hit | <= 13 cycles | 13 | bench run `bytes` |
 | probe-path slack kept for B0 change (a) | >= 120 ps | 180.5 ps from the probe registers and filter regfiles to the classify registers in the lane's ECO stage of run `lane_eco_electrical` (104.9 ps before its swaps); flat timing over the four lane copies gives 180.6 ps in each on `signoff_lane10` and `signoff_top9` | `runs/lane_eco_electrical.rst`, `make check-flat-timing` |
-| SLVT share | <= 32% of cells | lane 13.86% and top 27.20% after the ECO stage | `runs/lane_eco_electrical.rst`, `runs/top_grt_incremental.rst` |
+| SLVT share | <= 32% of cells | lane 13.86%; top 23.65% after the ECO stage of run `top_ret_grid` | `runs/lane_eco_electrical.rst`, `runs/top_ret_grid.rst` |
 | lane starting utilization | 54% | 54.38% at the floorplan in the frozen outline, 68.5% routed | `runs/lane_eco_electrical.rst` |
-| channels between partitions | <= 12 um | 9.98 um | `scripts/check_floorplan.py` on the top's final database of run `top_eco_guides` |
+| channels between partitions | <= 12 um | 9.98 um | `scripts/check_floorplan.py` on the top's final database of run `top_ret_grid` |
 | top aspect | near 1.3:1 | 1.301 (362.448 x 278.640 um) | `runs/make_signoff.rst` |
-| monitor keep-out | 25 x 25 um, no cells, no routing below M7 | no cell and no M1 to M6 shape in the window on the final top of run `top_eco_guides`, whose ECO stage gives the one net routed into it (0.011 um on M6 in run `top_grt_incremental`) a detour buffer | `scripts/check_floorplan.py` |
-| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.461%, within its 0.5%; top 3.06% on VDD at data bank 3 and 2.77% on VSS at data bank 0, over its 2.5%, a miss; `make check-ir-split` on `signoff_lane10` and `signoff_top9` fails (3.50% and 3.23%); a data bank grid that reads 1.78% and 1.70% at the banks is ready for the next build (`runs/top_ir_grid.rst`) | `signoff_lane9`, `signoff_top9` |
-| spares | >= 2% of cell area, 25 um to each type | lane 2.05% on its final database, farthest cell 17.3 um; top 2.10% after its ECO stage added 30 sets (1.95% before), farthest cell 22.0 um; B0 top 2.10%, but 38.2 um to a free NAND2x1 and 32.3 um to a free NOR2x1 once B0 has taken its spares, a miss | `scripts/check_floorplan.py` on the final databases of runs `lane_eco_electrical`, `top_eco_guides` and its B0 top |
+| monitor keep-out | 25 x 25 um, no cells, no routing below M7 | no cell and no M1 to M6 shape in the window on the final top of run `top_ret_grid` | `scripts/check_floorplan.py` |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.447% on VDD and 0.461% on VSS; top 2.00% on VDD and 2.37% on VSS at lane terminals (`signoff_top10`, 3.06% and 2.77% at the data banks in `signoff_top9`), met with the data bank grid of run `top_ret_grid`; `make check-ir-split` passes at 2.447% and 2.835% | `signoff_lane11`, `signoff_top10` |
+| spares | >= 2% of cell area, 25 um to each type | lane 2.05% on its final database, farthest cell 17.3 um; top 2.10% after its ECO stage (run `top_ret_grid`), farthest cell 22.0 um; B0 top 2.10%, but 37.6 um to a free NAND2x1 and 29.5 um to a free NOR2x1 once B0 has taken its spares, a miss | `scripts/check_floorplan.py` on the final databases of runs `lane_eco_electrical`, `top_ret_grid` and its B0 top |
 | lane size | about 27,000 cells | 26,324 logic cells in sign-off's count (28,695 synthesized) at PENDING_DEPTH 21 | `signoff_lane9` |
 | top's own size | about 18,000 cells, corrected to about 55,600 in the specification | 55,637 synthesized | `runs/make_signoff.rst`, `runs/top_unit_sizes.rst` |
 
@@ -183,26 +186,26 @@ The full list, each item with its figure, is `signoff/pending`. In short:
   in sign-off's bench), because each cache bank serves one lookup per
   cycle; 8 rows per cycle only with one bank per lane. A miss, listed as
   `veleta:goals:bench_rows_per_cycle`.
-- Top (sign-off `signoff_top9` of run `top_eco_guides`): 1 LVS short
-  (`net18068` to `net32601`, from the ECO stage's last route), 4 routing violations in sign-off's
-  count,
-  and 11 slew pins at SS on the net of a data cache tail register that the
-  fast session's hold buffer loaded after the slow session's
-  `repair_design`. The ECO stage routes once per session: a second round
-  stopped on DRT-0218 after it moved a cell (`runs/top_eco_guides.rst`).
-- Top, needing a rebuild from an earlier stage: setup at SS (-151.8 ps,
-  2,698 endpoints), of which the clock tree is the largest single cause
-  (the failing paths carry a mean skew of 141 ps against them, and the
-  registers' latency spreads from 498.7 to 736.6 ps); port skew (80.2 ps,
-  the same tree); IR drop at the data banks (3.06% on VDD and 2.77% on
-  VSS, over 2.5%). The rebuilt top of run `top_ret_grid` carries the
-  registered return head and the new data bank grid
-  (`runs/top_ret_grid.rst`, `runs/top_ir_grid.rst`). Two tree trials,
-  the builder's own buffering and a padding of the early leaves, made the
-  skew worse. The data cache's tail registers drive output-stage gates
-  across the bank columns, which block M1 to M4.
-- The B0 top's spare coverage misses after B0 (38.2 um to a free
-  NAND2x1): the ECO stage's top-up does not know which spares B0 takes.
+- Top (sign-off `signoff_top10` of run `top_ret_grid`): electrical, 149
+  slew pins at SS up to 1,069 ps and one capacitance pin, on nets of the
+  data cache's tail registers and the banks' head registers, single-drive
+  flops whose nets cross the bank columns (which block M1 to M4). The ECO
+  stage's electrical part buffered only part of such nets, and the slow
+  session's `repair_design` mended 1 of 151 pins, for a reason not yet
+  found. The ECO stage routes once per session: a second round stopped on
+  DRT-0218 after it moved a cell (`runs/top_eco_guides.rst`).
+- Top, needing a rebuild from an earlier stage: setup at SS (-213.3 ps,
+  2,088 endpoints; the worst two through an untimed electrical ECO buffer,
+  the rest -175 ps and better) and port skew (96.2 ps), of which the clock
+  tree is the largest single cause (`runs/top_setup_causes.rst`: the
+  failing paths of `signoff_top9` carried a mean skew of 141 ps against
+  them; `runs/top_ret_grid.rst`: the latest registers hang below one
+  140 um net at the west edge). Two tree trials, the builder's own
+  buffering and a padding of the early leaves, made the skew worse.
+- The B0 top, built again on the top of `top_ret_grid` and not yet signed
+  off: the GDS comparison passes, and its spare coverage misses after B0
+  (37.6 um to a free NAND2x1, 29.5 um to a free NOR2x1): the ECO stage's
+  top-up does not know which spares B0 takes.
 - ECO routing: `route_touched` in `flow/eco_route.tcl` clears the guides of
   every net it holds, and the incremental global router gives no new guide
   to a net whose pins keep their place, so a held net routed again later got

@@ -367,9 +367,11 @@ What the views rest on
   ``lane_eco_electrical`` (sign-off ``signoff_lane9``, SIGNOFF PASS). They leave ``scan_en`` and ``test_mode`` free, so that they
   also hold the shift-mode arcs. The top's timing and its views rest on
   these views, not on the lane's netlist. The lane's views carry no
-  derates, so flat timing over both levels finds the worst path into a lane
-  36 ps worse than sign-off on the views (``make check-flat-timing`` on
-  ``signoff_lane10`` and ``signoff_top9``).
+  derates, so a path into a lane reads up to 36 ps better on the views than
+  flat (``make lane-view-derates``), and flat timing over both levels finds
+  hold across the lane boundary 4.7 ps short at fast, which the views do not
+  show (``make check-flat-timing`` on the lanes of ``signoff_lane11`` and
+  the top of ``signoff_top10``).
 - The top's views come from the final database of run ``top_ret_grid`` in
   the functional mode, with ``scan_en`` and ``test_mode`` at 0, and include
   the clock tree. Those two ports have no arc in them, and neither have the

@@ -213,18 +213,15 @@ The full list, each item with its figure, is `signoff/pending`. In short:
   and keep every net's guides through each round
   (`flow/veleta/eco_guides.tcl`, run `top_eco_guides`). The lane's ECO
   stage routes once and is unchanged.
-- Flat timing (`make check-flat-timing`): fails on `signoff_lane10` and
-  `signoff_top9` by -185.0 ps of setup at slow, into the clock gate enables
-  of `u_lane3`'s pending table, 36 ps worse than sign-off reads at the lane
-  pin on the lane's views. The views carry no derates:
-  `write_timing_model` leaves `set_timing_derate` out, the view's setup arc
-  for `ret_tag[4]` (281.3 ps) equals the routed lane's path without them,
-  and with the SDC's 5% derates that path has 36.2 ps less slack
-  (`make lane-view-derates`, `runs/top_setup_causes.rst`). Hold inside the
-  top now passes; across the lane boundary it misses by 3.7 ps at slow and
-  5.1 ps at fast (`u_lane3/u_order.out_data` into `u_output3`), which
-  sign-off on the views does not see. The B0 probe-path margin is 180.6 ps
-  in every lane copy.
+- Flat timing (`make check-flat-timing`): fails on the lane of
+  `signoff_lane11` and the top of `signoff_top10`: setup -213.3 ps at slow
+  (the top's own worst path, as sign-off reads it) and -156.0 ps across the
+  lane boundary; hold at fast misses by 4.7 ps across the boundary
+  (`u_lane3/u_order` into `u_output3`), which sign-off on the views does
+  not see. The views carry no derates: `write_timing_model` leaves
+  `set_timing_derate` out, which is worth 36.2 ps on the path into
+  `ret_tag[4]` (`make lane-view-derates`, `runs/top_setup_causes.rst`). The
+  B0 probe-path margin is 180.6 ps in every lane copy.
 - B0 lane (run `b0_lane_remap`): signed off (`signoff_lane_b0_4`), setup
   +2.5 ps and hold +7.2 ps. The remapped ECO depends on this A0 database in
   two choices (the slot enable's gates and the order of spares), which a

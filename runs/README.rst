@@ -368,12 +368,12 @@ Results
      - not run
      - 12,236
    * - ``top_ret_grid`` top from synthesis with the registered return head and the new data bank grid, ``make top THREADS=10`` (``runs/top_ret_grid.rst``); at global route -0.113 / -162.0
-     - GDS
-     - -0.213 (final stage)
-     - -69.9
-     - -7.3 ps at SS, -0.5 ps at FF (final stage)
+     - GDS, sign-off ``signoff_top10``
+     - -0.213 (sign-off)
+     - -70.0
+     - met at SS, TT and FF (sign-off)
      - 0
-     - 0 (router, last route)
+     - 0 (sign-off), LVS and IR drop pass
      - 12,426
 
 Sizes

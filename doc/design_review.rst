@@ -96,7 +96,9 @@ here because it held for the plan.
      - A core reset in the middle of a burst leaves the slave owed beats.
      - high
      - ``rst_n`` is ARESETn of both ``mem_`` interfaces.
-     - Bench run ``core_reset``.
+     - Bench run ``core_reset``: resets in a read burst with a write owed,
+       with an output write offered, and in the half cycle after an edge
+       that took a write response, each followed by a job on every lane.
    * - R14
      - ``cfg_rst_n`` alone clears the bases of a running job.
      - medium

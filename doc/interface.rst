@@ -52,7 +52,9 @@ for 8 AXI4-Lite cycles (16 core cycles), both with ``clk`` and
 ``clk_phase`` running. Each reset is synchronized to its clock inside; the
 logic leaves reset two of its clock edges after the port rises. Every
 handshake output is low from the first rising edge of its clock after its
-reset port falls.
+reset port falls. A core reset ends the job: a handshake taken at the last
+edges before it, a write response included, is not counted after it, and
+the next job runs as after power-up.
 
 Row-ID links and offset replies (west)
 --------------------------------------

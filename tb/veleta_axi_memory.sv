@@ -158,6 +158,8 @@ module veleta_axi_memory
     rready_seen = mem_rready;
     bready_seen = mem_bready;
     ar_taken_seen = ar_taken;
+    b_taken_seen = rst_n && b_taken;
+    b_taken_id = int'(mem_bid);
 
     if (checks_on && in_reset && (mem_arvalid || mem_awvalid || mem_wvalid || mem_rready || mem_bready))
       fail("mem_reset", "a mem_ valid or ready output is high while the core is in reset");

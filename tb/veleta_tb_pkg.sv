@@ -188,6 +188,8 @@ package veleta_tb_pkg;
   bit rready_seen = 0;          // mem_rready at the last edge
   bit bready_seen = 0;
   bit ar_taken_seen = 0;
+  bit b_taken_seen = 0;          // a write response taken at the last edge
+  int b_taken_id = 0;           // and its BID
   bit read_mid_burst = 0;
   bit write_owed = 0;
   bit w_offered = 0;

@@ -1726,6 +1726,28 @@ package veleta_tb_tests_pkg;
       start_job(4'hf);
       finish_job(30000);
 
+      // At a write response: rst_n falls in the half cycle after an edge
+      // that took a B beat, so the reset reaches the write master's response
+      // register at the next edge with that response in it. A response taken
+      // before the reset must not be counted after it: each lane's count of
+      // outstanding writes starts at zero, so the next job on every lane,
+      // the answering one included, must reach done.
+      w_ready_percent = 100;
+      push_plan(plan, 4'hf);
+      start_job(4'hf);
+      limit = core_edge + 4000;
+      do
+        cycles(1);
+      while (!b_taken_seen && core_edge < limit);
+      if (core_edge >= limit)
+        fail("reset_point", "no write response taken");
+      $display("reset point: write response of lane %0d taken at edge %0d", b_taken_id, core_edge);
+      core_reset_aligned(8);
+      expect_core_cleared();
+      push_plan(plan, 4'hf);
+      start_job(4'hf);
+      finish_job(30000);
+
       reset_end_access();
     endtask
 
